@@ -1,0 +1,64 @@
+# qsf_top, function mode (ps, fF)
+
+# core clock
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable is held low in function. Every scan flop then takes its functional input and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set host_outputs [get_ports {
+    host_req_credit host_rwd_credit host_uwr_credit host_birsp_credit
+    host_bisnp_valid host_bisnp_msg[*]
+}]
+set memory_outputs [get_ports {
+    mem0_valid mem0_rwd mem0_hdr[*]
+    mem1_valid mem1_rwd mem1_hdr[*]
+}]
+set_load 4 $host_outputs
+set_load 8 $memory_outputs
+set_load 4 [get_ports scan_out[*]]
+
+# port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# transaction layer, north edge
+set host_inputs [get_ports {
+    host_req_valid host_req_hdr[*]
+    host_rwd_valid host_rwd_hdr[*]
+    host_birsp_valid host_birsp_msg[*]
+    host_bisnp_credit
+}]
+set_input_delay {*}$outside -max 300 $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max 320 $host_outputs
+set_output_delay {*}$outside -min 0 $host_outputs
+
+# memory controllers, south edge
+set memory_inputs [get_ports {mem0_ready mem1_ready}]
+set_input_delay {*}$outside -max 450 $memory_inputs
+set_input_delay {*}$outside -min 0 $memory_inputs
+set_output_delay {*}$outside -max 450 $memory_outputs
+set_output_delay {*}$outside -min 0 $memory_outputs
+
+# Scan ports carry nothing in function, but the chain heads and tails are still timed. A 100 ps outside share
+# leaves room for the longest top wire to a slice's scan pins within the slice's own scan budget.
+set_input_delay {*}$outside -max 100 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 100 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# rst_n is the transaction layer's reset and has no timing relation to clk. It enters the two-flop synchroniser
+# in the spine, so it gets a bound of one cycle to the first stage instead of a port budget, and no hold check.
+set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
