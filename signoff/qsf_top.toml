@@ -1,0 +1,75 @@
+include = "signoff/qsf_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/qsf_top/1_synth.v"
+def = "build/qsf_top/3_3_detail.def"
+gds = "build/qsf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qsf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qsf_top_shift.sdc"]
+
+# Function budgets of the ports that the locked limits leave out
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# hardened slice, placed four times
+[[macro]]
+name = "qsf_slice"
+lef = "build/qsf_slice/qsf_slice.lef"
+gds = "build/qsf_slice/final.gds"
+lib = { slow = "build/qsf_slice/qsf_slice_slow.lib", typical = "build/qsf_slice/qsf_slice_typical.lib", fast = "build/qsf_slice/qsf_slice_fast.lib" }
+
+# memories inside the slices
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the transaction layer's reset, unrelated to clk; qsf_sync's two flops in the spine take it, and only their output resets the block"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
