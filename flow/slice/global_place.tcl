@@ -1,0 +1,10 @@
+source [file dirname [info script]]/../common/stage.tcl
+open_stage 2_6_scan
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_timing_summary $stage_dir/reports/3_1_global_timing.txt
+
+save_stage 3_1_global

@@ -1,0 +1,579 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan of its level."""
+
+# Exit status 1 on any miss and 2 on an input that cannot be read.
+
+import argparse
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Floorplan rules that the settings must agree with. The layout is then
+# checked against the settings.
+RULES = {
+    "qsf_slice": {
+        "max_routing_layer": "M6",
+        "pin_edge": "right",
+        "target_utilization": 62.0,
+        "utilization_tolerance": 1.0,
+        "macro_halo": 2.0,
+        "directory_columns": 4,
+    },
+    "qsf_top": {
+        "max_routing_layer": "M7",
+        "max_slice_channel": 10.0,
+    },
+}
+
+FLOW_FOLDER = {"qsf_slice": "slice", "qsf_top": "top"}
+
+ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+           "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+# settings
+
+def split_words(text):
+    """Split Tcl text into words; braces, brackets and quotes stay whole."""
+    words = []
+    i = 0
+    while i < len(text):
+        if text[i].isspace():
+            i += 1
+            continue
+        opening = text[i]
+        if opening == "\"":
+            j = text.find("\"", i + 1)
+            if j < 0:
+                raise Unreadable(f"unbalanced quote in: {text.strip()[:60]}")
+        elif opening in "{[":
+            closing = "}" if opening == "{" else "]"
+            depth = 0
+            j = i
+            while j < len(text):
+                depth += (text[j] == opening) - (text[j] == closing)
+                if depth == 0:
+                    break
+                j += 1
+            if j >= len(text):
+                raise Unreadable(f"unbalanced {opening} in: {text.strip()[:60]}")
+        else:
+            j = i
+            while j + 1 < len(text) and not text[j + 1].isspace():
+                j += 1
+        words.append(text[i:j + 1])
+        i = j + 1
+    return words
+
+
+def read_settings(path, values):
+    """Read a settings file of plain set commands into values."""
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    statement = ""
+    for number, line in enumerate(text.splitlines(), 1):
+        if not statement and (not line.strip() or line.strip().startswith("#")):
+            continue
+        statement += line + "\n"
+        if statement.count("{") > statement.count("}") or statement.count("[") > statement.count("]"):
+            continue
+        words = split_words(statement)
+        statement = ""
+        if len(words) != 3 or words[0] != "set" or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", words[1]):
+            raise Unreadable(f"{path}:{number}: not a plain set command")
+        values[words[1]] = words[2]
+    if statement:
+        raise Unreadable(f"{path}: file ends inside a command")
+
+
+def evaluate(word, values):
+    """Value of a settings word, with variables and [list] expanded."""
+    if word.startswith("{") and word.endswith("}"):
+        return word[1:-1]
+    if word.startswith("[list ") and word.endswith("]"):
+        return " ".join(evaluate(item, values) for item in split_words(word[6:-1]))
+    if word.startswith("["):
+        raise Unreadable(f"setting {word[:40]} is a command that this check does not run")
+
+    def substitute(match):
+        name = match.group(1)
+        if name.startswith("::env("):
+            key = name[6:-1]
+            if key == "PLATFORM_DIR" and key not in os.environ:
+                return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+            if key not in os.environ:
+                raise Unreadable(f"environment variable {key} is not set")
+            return os.environ[key]
+        if name not in values:
+            raise Unreadable(f"setting {name} is not defined")
+        return evaluate(values[name], values)
+
+    return re.sub(r"\$(::env\([A-Z_]+\)|[A-Za-z_][A-Za-z0-9_]*)", substitute, word)
+
+
+class Settings:
+    def __init__(self, level):
+        self.raw = {}
+        read_settings(ROOT / "flow" / "common" / "settings.tcl", self.raw)
+        read_settings(ROOT / "flow" / FLOW_FOLDER[level] / "settings.tcl", self.raw)
+
+    def text(self, name):
+        if name not in self.raw:
+            raise Unreadable(f"setting {name} is missing")
+        return evaluate(self.raw[name], self.raw)
+
+    def words(self, name):
+        return split_words(self.text(name))
+
+    def number(self, name):
+        try:
+            return float(self.text(name))
+        except ValueError:
+            raise Unreadable(f"setting {name} is not a number: {self.text(name)}")
+
+    def numbers(self, name):
+        try:
+            return [float(word) for word in self.words(name)]
+        except ValueError:
+            raise Unreadable(f"setting {name} is not a list of numbers: {self.text(name)}")
+
+
+# LEF and DEF
+
+def read_lef(path, masters):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(f"cannot read LEF {path}: {error}")
+    current = None
+    pin = None
+    in_obs = False
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            current = {"name": words[1], "class": "", "size": None, "pins": {}}
+            masters[words[1]] = current
+        elif current is None:
+            continue
+        elif words[0] == "CLASS":
+            current["class"] = " ".join(word for word in words[1:] if word != ";")
+        elif words[0] == "SIZE":
+            current["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = current["pins"].setdefault(words[1], {"use": "SIGNAL", "rects": []})
+        elif words[0] == "OBS":
+            in_obs = True
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif words[0] == "RECT" and pin is not None and not in_obs:
+            pin["rects"].append(tuple(float(word) for word in words[1:5]))
+        elif words[0] == "END" and len(words) > 1:
+            if pin is not None and words[1] in current["pins"]:
+                pin = None
+            elif words[1] == current["name"]:
+                current = None
+                in_obs = False
+        elif words[0] == "END":
+            in_obs = False
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        raise Unreadable(f"DEF has no {section} section")
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(f"cannot read DEF {path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise Unreadable(f"{path}: no UNITS or rectangular DIEAREA")
+    scale = float(units.group(1))
+    design = {"die": tuple(int(value) / scale for value in die.groups()), "components": [], "pins": []}
+    place = re.compile(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\w+))?")
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        if words[0] != "-" or len(words) < 3:
+            raise Unreadable(f"{path}: unread component: {statement[:60]}")
+        found = place.search(statement)
+        if not found or found.group(1) == "UNPLACED" or found.group(2) is None:
+            design["components"].append({"name": words[1], "master": words[2], "placed": False})
+            continue
+        design["components"].append({
+            "name": words[1].replace("\\", ""), "master": words[2], "placed": True,
+            "status": found.group(1), "x": int(found.group(2)) / scale, "y": int(found.group(3)) / scale,
+            "orient": ORIENTS.get(found.group(4), found.group(4))})
+    layer = re.compile(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+    for statement in def_statements(text, "PINS"):
+        words = statement.split()
+        if words[0] != "-":
+            raise Unreadable(f"{path}: unread pin: {statement[:60]}")
+        use = re.search(r"\+ USE (\w+)", statement)
+        found = place.search(statement)
+        shapes = layer.findall(statement)
+        pin = {"name": words[1], "use": use.group(1) if use else "SIGNAL", "placed": False}
+        if found and found.group(2) is not None and shapes:
+            x = int(found.group(2)) / scale
+            y = int(found.group(3)) / scale
+            pin.update(placed=True, x=x, y=y, layers=sorted({shape[0] for shape in shapes}))
+        design["pins"].append(pin)
+    return design
+
+
+def box_of(component, masters):
+    master = masters.get(component["master"])
+    if master is None or master["size"] is None:
+        raise Unreadable(f"no LEF size for master {component['master']}")
+    width, height = master["size"]
+    if component["orient"] in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap_area(a, b):
+    dx = min(a[2], b[2]) - max(a[0], b[0])
+    dy = min(a[3], b[3]) - max(a[1], b[1])
+    return dx * dy if dx > 0 and dy > 0 else 0.0
+
+
+def pin_side(master, orient):
+    """Edge of the placed macro that its signal pins lie on."""
+    width, _ = master["size"]
+    xs = [(rect[0] + rect[2]) / 2 for pin in master["pins"].values()
+          if pin["use"] == "SIGNAL" for rect in pin["rects"]]
+    if not xs:
+        return None
+    if all(x < 0.1 * width for x in xs):
+        side = "west"
+    elif all(x > 0.9 * width for x in xs):
+        side = "east"
+    else:
+        return "other"
+    if orient in ("MY", "R180"):
+        side = {"west": "east", "east": "west"}[side]
+    return side
+
+
+def layer_index(name):
+    if name not in LAYER_ORDER:
+        raise Unreadable(f"unknown layer {name}")
+    return LAYER_ORDER.index(name)
+
+
+# checks
+
+class Checker:
+    def __init__(self, level, def_path):
+        self.level = level
+        self.misses = []
+        self.notes = []
+        self.settings = Settings(level)
+        self.design = read_def(def_path)
+        self.masters = {}
+        lefs = self.settings.words("cell_lefs") + self.settings.words("macro_lefs")
+        if level == "qsf_top":
+            lefs.append(os.environ.get("SLICE_LEF", str(ROOT / "build" / "qsf_slice" / "qsf_slice.lef")))
+        for lef in lefs:
+            read_lef(lef, self.masters)
+        self.die = self.design["die"]
+        unplaced = [component["name"] for component in self.design["components"] if not component["placed"]]
+        if unplaced:
+            self.miss(f"{len(unplaced)} components are not placed, first {unplaced[0]}")
+        self.placed = [component for component in self.design["components"] if component["placed"]]
+        for component in self.placed:
+            component["box"] = box_of(component, self.masters)
+            component["block"] = self.masters[component["master"]]["class"].startswith("BLOCK")
+
+    def miss(self, text):
+        self.misses.append(text)
+
+    def rules_agree(self):
+        for name, value in RULES[self.level].items():
+            if name not in self.settings.raw:
+                continue
+            setting = self.settings.text(name)
+            if isinstance(value, float):
+                if not math.isclose(float(setting), value):
+                    self.miss(f"setting {name} is {setting}, the floorplan needs {value}")
+            elif str(value) != setting:
+                self.miss(f"setting {name} is {setting}, the floorplan needs {value}")
+
+    def routing_layers(self):
+        limit = layer_index(RULES[self.level]["max_routing_layer"])
+        setting = self.settings.text("max_routing_layer")
+        if layer_index(setting) > limit:
+            self.miss(f"routing goes up to {setting}, above {LAYER_ORDER[limit]}")
+        for pin in self.design["pins"]:
+            if pin["use"] in ("POWER", "GROUND") or not pin["placed"]:
+                continue
+            for layer in pin["layers"]:
+                if layer_index(layer) > limit:
+                    self.miss(f"pin {pin['name']} is on {layer}, above {LAYER_ORDER[limit]}")
+
+    def scan_flops(self):
+        pattern = re.compile(self.settings.text("flop_pattern"))
+        plain = [component["name"] for component in self.placed if pattern.match(component["master"])]
+        if plain:
+            self.miss(f"{len(plain)} flops have no scan twin, first {plain[0]}")
+
+    def halos(self, macros, halo):
+        cells = [component for component in self.placed if not component["block"]]
+        for macro in macros:
+            x0, y0, x1, y1 = macro["box"]
+            keep_out = (x0 - halo + 1e-3, y0 - halo + 1e-3, x1 + halo - 1e-3, y1 + halo - 1e-3)
+            inside = [cell["name"] for cell in cells if overlap_area(cell["box"], keep_out) > 0]
+            if inside:
+                self.miss(f"{len(inside)} cells inside the {halo} um halo of {macro['name']}, first {inside[0]}")
+
+    def signal_pins(self):
+        pins = {pin["name"]: pin for pin in self.design["pins"] if pin["use"] not in ("POWER", "GROUND")}
+        for pin in pins.values():
+            if not pin["placed"]:
+                self.miss(f"pin {pin['name']} is not placed")
+        return {name: pin for name, pin in pins.items() if pin["placed"]}
+
+    def group_members(self, pins, group):
+        patterns = self.settings.words(f"pins_{group}")
+        members = [name for name in pins
+                   if any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name.split("[")[0])
+                          or re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)]
+        if not members:
+            self.miss(f"pin group {group} matches no pin")
+        return members
+
+    # slice
+
+    def slice(self):
+        rules = RULES["qsf_slice"]
+        self.rules_agree()
+        self.routing_layers()
+        self.scan_flops()
+        halo = self.settings.number("macro_halo")
+        x0, y0, x1, y1 = self.die
+        macros = [component for component in self.placed if component["block"]]
+
+        # directory columns
+        master = self.settings.text("directory_master")
+        orient = self.settings.text("directory_orient")
+        pattern = re.compile(self.settings.text("directory_index_pattern"))
+        directory = [macro for macro in macros if macro["master"] == master]
+        columns = rules["directory_columns"]
+        if len(directory) != 2 * columns:
+            self.miss(f"{len(directory)} {master} macros, the floorplan has {2 * columns}")
+        by_place = {}
+        for macro in directory:
+            found = pattern.search(macro["name"])
+            if not found:
+                self.miss(f"cannot read bank and column of {macro['name']}")
+                continue
+            bank, column = int(found.group(1)), int(found.group(2))
+            by_place[(bank, column)] = macro
+            if macro["orient"] != orient:
+                self.miss(f"{macro['name']} is {macro['orient']}, the floorplan has {orient}")
+            side = pin_side(self.masters[master], macro["orient"])
+            if side != "east":
+                self.miss(f"pins of {macro['name']} face {side}, not east")
+        width = self.masters[master]["size"][0]
+        pitch = width + 2 * halo + self.settings.number("directory_channel")
+        x_first = self.settings.number("directory_x0")
+        bank_y = self.settings.numbers("directory_bank_y")
+        for column in range(columns):
+            for bank in range(2):
+                macro = by_place.get((bank, column))
+                if macro is None:
+                    self.miss(f"no directory macro for bank {bank}, column {column}")
+                    continue
+                if abs(macro["x"] - (x_first + column * pitch)) > 0.06:
+                    self.miss(f"{macro['name']} at x {macro['x']:.3f}, column {column} is at {x_first + column * pitch:.3f}")
+                if abs(macro["y"] - bank_y[bank]) > 0.06:
+                    self.miss(f"{macro['name']} at y {macro['y']:.3f}, bank {bank} is at {bank_y[bank]:.3f}")
+            upper, lower = by_place.get((0, column)), by_place.get((1, column))
+            if upper and lower and upper["box"][1] < lower["box"][3]:
+                self.miss(f"bank 0 is not above bank 1 in column {column}")
+        for column in range(columns - 1):
+            west, east = by_place.get((0, column)), by_place.get((0, column + 1))
+            if west and east:
+                channel = east["box"][0] - west["box"][2] - 2 * halo
+                if channel < self.settings.number("directory_channel") - 0.06:
+                    self.miss(f"channel east of column {column} is {channel:.2f} um")
+
+        # register files
+        for kind, end in (("payload", "north"), ("retry", "south")):
+            found = [macro for macro in macros if macro["master"] == self.settings.text(f"{kind}_master")]
+            if len(found) != 1:
+                self.miss(f"{len(found)} {kind} macros, the floorplan has one")
+                continue
+            macro = found[0]
+            if macro["orient"] != self.settings.text(f"{kind}_orient"):
+                self.miss(f"{macro['name']} is {macro['orient']}, the floorplan has {self.settings.text(kind + '_orient')}")
+            gap = y1 - macro["box"][3] if end == "north" else macro["box"][1] - y0
+            if gap > halo + 0.1:
+                self.miss(f"{macro['name']} stands {gap:.2f} um off the {end} edge")
+            if by_place and macro["box"][0] < max(m["box"][2] for m in by_place.values()) + halo:
+                self.miss(f"{macro['name']} is not in the logic region east of the directory")
+        self.halos(macros, halo)
+
+        # utilization over the core less macros and halos
+        core = self.die
+        core_area = (x1 - x0) * (y1 - y0)
+        macro_area = sum(overlap_area(macro["box"], core) for macro in macros)
+        halo_area = 0.0
+        for macro in macros:
+            mx0, my0, mx1, my1 = macro["box"]
+            grown = (mx0 - halo, my0 - halo, mx1 + halo, my1 + halo)
+            halo_area += overlap_area(grown, core) - overlap_area(macro["box"], core)
+        cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1])
+                        for c in self.placed if not c["block"])
+        free = core_area - macro_area - halo_area
+        utilization = 100.0 * cell_area / free
+        target = self.settings.number("target_utilization")
+        tolerance = self.settings.number("utilization_tolerance")
+        self.notes.append(f"utilization {utilization:.2f}% ({cell_area:.0f} of {free:.0f} um2 free)")
+        if abs(utilization - target) > tolerance:
+            self.miss(f"utilization {utilization:.2f}% is not within {tolerance} of {target}%")
+
+        # pins
+        pins = self.signal_pins()
+        middle = (y0 + y1) / 2
+        grouped = set()
+        for group in self.settings.words("host_pin_groups") + self.settings.words("memory_pin_groups"):
+            north = group in self.settings.words("host_pin_groups")
+            for name in self.group_members(pins, group):
+                grouped.add(name)
+                pin = pins[name]
+                if north and pin["y"] < middle:
+                    self.miss(f"host-side pin {name} ({group}) at y {pin['y']:.2f}, south of {middle:.2f}")
+                if not north and pin["y"] > middle:
+                    self.miss(f"memory pin {name} at y {pin['y']:.2f}, north of {middle:.2f}")
+        clock = self.settings.text("clock_port")
+        grouped.add(clock)
+        if clock not in pins:
+            self.miss(f"no clock pin {clock}")
+        elif abs(pins[clock]["y"] - self.settings.number("clock_pin_y")) > 0.05:
+            self.miss(f"clock pin at y {pins[clock]['y']:.3f}, the plan has {self.settings.number('clock_pin_y')}")
+        for name, pin in pins.items():
+            if name not in grouped:
+                self.miss(f"pin {name} belongs to no group")
+            if abs(pin["x"] - x1) > 0.1:
+                self.miss(f"pin {name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not on the east edge")
+            allowed = sorted(set(self.settings.words("pin_layers") + [self.settings.text("clock_pin_layer")]))
+            for layer in pin["layers"]:
+                if layer not in allowed:
+                    self.miss(f"pin {name} is on {layer}, not on {' or '.join(allowed)}")
+
+    # top
+
+    def top(self):
+        rules = RULES["qsf_top"]
+        self.rules_agree()
+        self.routing_layers()
+        self.scan_flops()
+        x0, y0, x1, y1 = self.die
+        slices = {c["name"]: c for c in self.placed if c["master"] == self.settings.text("slice_master")}
+        expected = {}
+        for name, column, row, orient in (self.settings.words(word) for word in self.settings.words("slice_places")):
+            expected[name] = (int(column), int(row), orient)
+        if sorted(slices) != sorted(expected):
+            self.miss(f"slices placed: {sorted(slices)}, the floorplan has {sorted(expected)}")
+        for name, (column, row, orient) in expected.items():
+            part = slices.get(name)
+            if part is None:
+                continue
+            if part["orient"] != orient:
+                self.miss(f"{name} is {part['orient']}, the floorplan has {orient}")
+            centre_x = (part["box"][0] + part["box"][2]) / 2
+            centre_y = (part["box"][1] + part["box"][3]) / 2
+            if (centre_x > (x0 + x1) / 2) != (column == 1) or (centre_y > (y0 + y1) / 2) != (row == 0):
+                self.miss(f"{name} is not in its quarter of the die")
+
+        # plain channels between slices of one side
+        for west, east in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
+            if west in slices and east in slices:
+                gap = slices[west]["box"][1] - slices[east]["box"][3]
+                if gap > rules["max_slice_channel"] + 1e-3:
+                    self.miss(f"channel between {west} and {east} is {gap:.2f} um")
+                if gap < 0:
+                    self.miss(f"{west} and {east} overlap")
+
+        # spine and edge strips hold all other cells
+        spine = self.settings.numbers("spine_x")
+        strip = self.settings.number("edge_strip")
+        outside = [c["name"] for c in self.placed if not c["block"]
+                   and not (c["box"][0] >= spine[0] - 1e-3 and c["box"][2] <= spine[1] + 1e-3)
+                   and not (c["box"][1] >= y1 - strip - 1e-3 or c["box"][3] <= y0 + strip + 1e-3)]
+        if outside:
+            self.miss(f"{len(outside)} cells lie outside the spine and edge strips, first {outside[0]}")
+        for part in slices.values():
+            inside = [c["name"] for c in self.placed if not c["block"] and overlap_area(c["box"], part["box"]) > 0]
+            if inside:
+                self.miss(f"{len(inside)} cells lie over {part['name']}, first {inside[0]}")
+
+        # pins by edge
+        pins = self.signal_pins()
+        middle = (spine[0] + spine[1]) / 2
+        for group, edge, span in (("north", "north", spine), ("mem0", "south", (spine[0], middle)),
+                                  ("mem1", "south", (middle, spine[1]))):
+            for name in self.group_members(pins, group):
+                pin = pins.pop(name)
+                on_edge = abs(pin["y"] - (y1 if edge == "north" else y0)) < 0.1
+                if not on_edge or not span[0] <= pin["x"] <= span[1]:
+                    self.miss(f"pin {name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not on the {edge} edge"
+                              f" between x {span[0]:.1f} and {span[1]:.1f}")
+                allowed = self.settings.words(f"pin_layers_{group}")
+                for layer in pin["layers"]:
+                    if layer not in allowed:
+                        self.miss(f"pin {name} is on {layer}, not on {' or '.join(allowed)}")
+        for name in pins:
+            self.miss(f"pin {name} belongs to no group")
+        clock = self.settings.text("clock_port")
+        found = [pin for pin in self.design["pins"] if pin["name"] == clock and pin["placed"]]
+        if found and abs(found[0]["x"] - (x0 + x1) / 2) > self.settings.number("clock_pin_tolerance"):
+            self.miss(f"clock pin at x {found[0]['x']:.2f}, not at the centre {(x0 + x1) / 2:.2f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=sorted(RULES), required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    args = parser.parse_args()
+    try:
+        checker = Checker(args.level, args.def_path)
+        if args.level == "qsf_slice":
+            checker.slice()
+        else:
+            checker.top()
+    except (Unreadable, KeyError, ValueError, IndexError) as error:
+        print(f"check_floorplan: {args.level}: cannot check: {error}")
+        return 2
+    for note in checker.notes:
+        print(f"check_floorplan: {args.level}: {note}")
+    for text in checker.misses:
+        print(f"check_floorplan: {args.level}: MISS {text}")
+    if checker.misses:
+        print(f"check_floorplan: {args.level}: {len(checker.misses)} misses in {args.def_path}")
+        return 1
+    print(f"check_floorplan: {args.level}: floorplan holds in {args.def_path}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
