@@ -1,0 +1,110 @@
+Design review
+=============
+
+Before any design work, the plan was reviewed from the specification and the plan alone. The review worked concrete cases through the plan step by step (area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and kept only the faults it could show with a failing case. Rows R1 to R13 are those faults. The plan was then fixed, and a second review of the fixed plan found the cases S1 to S5, which are settled in the *Quilcene-SF interface specification*. The design sizes and budgets that the fixes rest on are derived in the *Quilcene-SF design plan*.
+
+The last column names where each case is tested, and whether each test passes is recorded in the run records and in the results table of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A request for line V matches tracker entry 5 at its search. V's last BIRsp frees entry 5 in the next cycle, and the request ahead allocates it for line W. The request then joins W's list on a stale match, or is lost if the entry stays free.
+     - serious
+     - A match carries its entry index, and a release of that entry before the request's decision clears the match. The request then decides as a miss on its own directory read, which is still current because retirement does not write the directory.
+     - pipeline model, directed (BIRsp one, two and three cycles after the search)
+   * - R2
+     - Two hosts, one set of one way, one tracker entry. G's read of X waits for X's eviction, replays, misses and has to evict Y. The only entry is X's, which stays allocated until its list drains, and its list holds this same request. At 48 entries the same wait closes once the head of every list is such a replay.
+     - serious
+     - No request waits in the pipeline for an entry. A request or replay that finds no free entry joins the overflow list and is replayed when an entry frees.
+     - message model (one-entry tracker), deadlock (full tracker, stream that reuses victims)
+   * - R3
+     - Host H has a window limit of 1 and holds dirty lines that are all victims. The tracker fills, the next request stalls the pipeline, and H's write-back waits behind it in the shared queue. H answers a snoop only after its write-back has completed at memory, so the block deadlocks.
+     - serious
+     - RwD headers get their own queue and credits in every slice, and a Req header enters a slice only with a retry node reserved for it. Write-backs need neither a node nor an entry.
+     - message model (deadlock), deadlock (window limit 1, full tracker, dirty victims)
+   * - R4
+     - On an idle block, two cycles of wake before the slice input register put the first header on the memory port in cycle 12, against a limit of 11. Counted port to port, the plan's own table already came to 11.
+     - serious
+     - One wake for all slices, registered straight from the host valid inputs, so the slice gate is open when the input register loads. Ten registers port to port, counted in the plan.
+     - latency (idle, gated block)
+   * - R5
+     - Reset clears every busy condition, so the slice root gate stays closed through the 256-cycle initialization and the block hangs. A credit returned to a closed slice is lost.
+     - serious
+     - The root gate is held open through reset and initialization and until every credit is home. The wake, reset-stage and credit flops are on the ungated branch.
+     - reset (each reset alone, mid-traffic, first access after reset, reset after scan shift)
+   * - R6
+     - Host 3's copy of X is recorded in slice 0. A rehash moves X to slice 2, where host 5's exclusive read misses, and host 3 is never snooped. A disabled block also held requests in front of the packet that would enable it.
+     - serious
+     - The hash can be written only before the enable is first set after reset, as XOR terms on slice bits 1 and 0, so the stored tag still names one line. While disabled, the spine drops other headers and counts them, and management packets have a queue of their own.
+     - management (late hash write refused, traffic while disabled counted, enable packet behind traffic)
+   * - R7
+     - A duplicate BIRsp at a count of zero wraps the window counter, and the host is never granted again. At 48 entries an index of 48 to 63 also fits the BITag, and a BIRsp from before a reset could clear a bit of a reused entry.
+     - serious
+     - A window count is released only when a slice confirms a BIRsp against a pending entry with the host's acknowledge bit set. Any other BIRsp is dropped and counted. ``rst_n`` is also the transaction layer's reset.
+     - errors (stray, duplicate, out-of-range and unsnooped-host BIRsps)
+   * - R8
+     - The platform's 256x128 model ORs each write into the word, so initialization leaves it unknown. With no write mask, re-encoding the other way of a word would hide its double-bit error.
+     - minor
+     - The project has its own models of all three macros. The other way of a word is written back exactly as it was read.
+     - errors (single and double errors in both ways of a word)
+   * - R9
+     - A slice 150 um wide leaves about 11,000 um2 beside the macros and their 2 um halos, so its 9,000 um2 of cells would sit at about 82%, not 62%.
+     - serious
+     - The slice outline is derived from 62% over the core less the macros and their halos, and the die grows with it.
+     - floorplan check script in CI (utilization at placement)
+   * - R10
+     - Counted from the clock port, the 450 ps memory output budget and the 25 ps uncertainty leave 833 - 450 - 25 = 358 ps of the cycle, less than the 550 ps of insertion alone.
+     - note
+     - No change to a budget, since the budgets are the specification's. Port delays count from the mean clock arrival at the port registers, and the edge registers are balanced to that mean.
+     - sign-off sdc and clocks checks at the top
+   * - R11
+     - If 16 entries take about a third off the total, an entry costs about 690 cells, not 500, and the size table does not add up.
+     - minor
+     - The size table is split again at 690 cells an entry, with the slice still at 60,000 cells.
+     - first synthesis record in runs/ (cells by unit)
+   * - R12
+     - With the set interlock, an entry allocated at a decision is already in the CAM flops before any request that could match it searches. A bypass at the decision lengthens the decision path and never fires.
+     - minor
+     - The allocation is registered and written to the CAM one cycle after the decision, and the search compares that register. A same-set request released by the interlock searches in exactly that cycle.
+     - directed (request for a victim line right behind its eviction), pipeline model
+   * - R13
+     - With four credits, the loop of dispatch, slice input, credit out and credit in takes four cycles, so any added stage holds a slice below one request a cycle.
+     - minor
+     - Six entries and six credits for each slice queue.
+     - workload (one request a cycle into one slice)
+   * - S1
+     - Uncached writes that wait for owners' BIRsps hold the RwD credits and the RwD retry nodes. The owners' write-backs can then not enter, and an owner answers only after its write-back has completed, so nothing moves.
+     - serious
+     - Eight uncached-write credits of the block's own, each returned when an uncached write is transferred on a memory port. A write-back needs only an RwD credit, RwD credits return when a header leaves the ingress FIFO, and every slice keeps eight retry nodes for uncached writes.
+     - message model (deadlock), deadlock (owners with write-backs behind uncached writes)
+   * - S2
+     - A snoop of X overtakes the data of an earlier read of X, and the host answers with BIConflict, for which the plan had no class or path.
+     - serious
+     - A BIConflict class on the RwD channel. It needs no node or entry, leaves the directory alone, and is forwarded in order on the memory port. The memory controller sends BIConflictAck after the completions of the earlier requests of that line.
+     - message model, conflict
+   * - S3
+     - A header waits in an ingress FIFO after the host valid inputs have gone low. Wake drops, the target slice's gate closes, and the header that is dispatched to it is lost.
+     - serious
+     - Wake is also held while either header ingress FIFO, the BIRsp FIFO or the dispatch register holds a header.
+     - directed (header for an idle slice queued behind a burst to another slice), random (seeds 1 and 2)
+   * - S4
+     - A request whose victim V is pending joins V's list. When V's acknowledges are complete the request replays, finds V still pending because its own place in the list keeps V's entry alive, joins the list again, and replays forever.
+     - serious
+     - A request that is replayed from V's list once V's acknowledges are complete evicts V. V's entry is re-armed with V's sharers as a victim snoop, the request takes the way and goes on, and the requests behind it stay on V's list.
+     - message model, pipeline model, deadlock
+   * - S5
+     - A retry node of one 64-bit macro word cannot hold the 128-bit header that it must replay to memory.
+     - serious
+     - Two macro words a node, so 64 nodes, of which 56 are for Req headers and eight for uncached writes. The links are kept in flops.
+     - directed and random (seeds 1 and 2), each forwarded header checked in all 128 bits after a wait
+
+The review found these parts of the plan sound: the SEC-DED width (57 data and 7 check bits), the initialization time, the BITag width at 64 entries, the macro area and column height, the pin counts against the edges, the spine track count, the macro read path, the four-cycle window loop, the 25-cycle allowance behind the snoop-rate goal, an insertion delay near 550 ps, the split of the IR budget between the levels, and the idle power estimate against the 15% limit.
+
+The models named above are the two Murphi models in ``formal/``, one of the message protocol and one of the slice pipeline, cycle by cycle.
