@@ -376,7 +376,7 @@ After reset, every slice writes zeros to its directory. Each macro has 256 words
 Slice port budgets
 ------------------
 
-Every path between the spine and a slice crosses the slice boundary once, and its 833 ps are shared between the two levels. The budgets that each slice port gets, and their derivation, are given in the constraints document (slice ports).
+Every path between the spine and a slice crosses the slice boundary once, and its 833 ps are shared between the two levels. The budgets that each slice port gets, and their derivation, are given in *Timing constraints*, section Slice ports.
 
 Known risks
 -----------
