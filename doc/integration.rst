@@ -67,7 +67,7 @@ Memory controllers
 
 Each memory port is valid/ready. Once ``memN_valid`` is high, the header and ``memN_rwd`` hold until a cycle in which ``memN_ready`` is high, and ``memN_ready`` may stay low for any number of cycles. A header leaves the block exactly as it arrived, with ``memN_rwd`` high for one that came on the RwD channel.
 
-The headers of one slice leave their port in the order in which the slice forwarded them. A BIConflict is forwarded in order behind every earlier request of its slice, and the memory controller must answer it with BIConflictAck only after the completions of all earlier requests of that line. That is how the host learns whether its own request was ordered before the snoop.
+The headers of one slice leave their port in the order in which the slice forwarded them, and between the two slices of a port the order is free. A BIConflict is forwarded in order behind every earlier request of its slice, and the memory controller must answer it with BIConflictAck only after the completions of all earlier requests of that line. That is how the host learns whether its own request was ordered before the snoop.
 
 The memory controllers are reset with the block.
 
