@@ -18,11 +18,11 @@ define synthesize
 	@grep -h -E "FLOW-04[0-2]" $(BUILD)/$(2)/1_synth.log | tail -3
 endef
 
-# $(call place_and_route,flow folder,level,script,log name,extra variables)
+# $(call place_and_route,flow folder,level,script under flow/,log name,extra variables)
 define place_and_route
 	@mkdir -p $(BUILD)/$(2)
 	FLOW_LEVEL=$(1) LEVEL=$(2) BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(5) \
-	  $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/$(1)/$(3).tcl \
+	  $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit flow/$(3).tcl \
 	  > $(BUILD)/$(2)/$(4).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(2)/$(4).log; exit 1; }
 	@grep -h -E "^(utilization|tns|wns|die|scan:)" $(BUILD)/$(2)/$(4).log || true
