@@ -33,35 +33,35 @@ SLICE_DEPS = $(FLOW_COMMON) flow/slice/settings.tcl $(SLICE_SDC)
 $(S)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(FLOW_COMMON) flow/slice/settings.tcl
 	$(call synthesize,slice,qsf_slice,$(SLICE_RTL),$(SLICE_SDC),,)
 
-$(S)/2_1_floorplan.odb: $(S)/1_synth.v flow/slice/floorplan.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,floorplan,2_1_floorplan,$(SLICE_VARS) NETLIST=$<)
+$(S)/2_1_floorplan.odb: $(S)/1_synth.v flow/common/floorplan.tcl $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/floorplan,2_1_floorplan,$(SLICE_VARS) NETLIST=$<)
 
 $(S)/2_2_pins.odb: $(S)/2_1_floorplan.odb flow/slice/pins.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,pins,2_2_pins,$(SLICE_VARS))
+	$(call place_and_route,slice,qsf_slice,slice/pins,2_2_pins,$(SLICE_VARS))
 
 $(S)/2_3_macros.odb: $(S)/2_2_pins.odb flow/slice/macros.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,macros,2_3_macros,$(SLICE_VARS))
+	$(call place_and_route,slice,qsf_slice,slice/macros,2_3_macros,$(SLICE_VARS))
 
 $(S)/2_4_taps.odb: $(S)/2_3_macros.odb flow/slice/taps.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,taps,2_4_taps,$(SLICE_VARS))
+	$(call place_and_route,slice,qsf_slice,slice/taps,2_4_taps,$(SLICE_VARS))
 
 $(S)/2_5_grid.odb: $(S)/2_4_taps.odb flow/slice/grid.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,grid,2_5_grid,$(SLICE_VARS))
+	$(call place_and_route,slice,qsf_slice,slice/grid,2_5_grid,$(SLICE_VARS))
 
-$(S)/2_6_scan.odb: $(S)/2_5_grid.odb flow/slice/scan.tcl flow/common/scan_swap.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,scan,2_6_scan,$(SLICE_VARS))
+$(S)/2_6_scan.odb: $(S)/2_5_grid.odb flow/common/scan.tcl flow/common/scan_swap.tcl $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/scan,2_6_scan,$(SLICE_VARS))
 
-$(S)/3_1_global.odb: $(S)/2_6_scan.odb flow/slice/global_place.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,global_place,3_1_global,$(SLICE_VARS))
+$(S)/3_1_global.odb: $(S)/2_6_scan.odb flow/common/global_place.tcl $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/global_place,3_1_global,$(SLICE_VARS))
 
-$(S)/3_2_repair.odb: $(S)/3_1_global.odb flow/slice/repair.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,repair,3_2_repair,$(SLICE_VARS))
+$(S)/3_2_repair.odb: $(S)/3_1_global.odb flow/common/repair.tcl $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/repair,3_2_repair,$(SLICE_VARS))
 
-$(S)/3_3_detail.odb: $(S)/3_2_repair.odb flow/slice/detail_place.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,detail_place,3_3_detail,$(SLICE_VARS))
+$(S)/3_3_detail.odb: $(S)/3_2_repair.odb flow/common/detail_place.tcl $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/detail_place,3_3_detail,$(SLICE_VARS))
 
 $(S)/qsf_slice.lef: $(S)/3_3_detail.odb flow/slice/abstract.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,abstract,abstract,$(SLICE_VARS))
+	$(call place_and_route,slice,qsf_slice,slice/abstract,abstract,$(SLICE_VARS))
 
 $(S)/3_3_detail.png: $(S)/3_3_detail.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/3_3_detail.def,$@,EXTRA_LEFS=)
@@ -85,15 +85,71 @@ slice-picture: $(S)/3_3_detail.png
 # ---------------------------------------------------------------------------
 # Top: synthesis with the slice as a black box, floorplan and placement
 
-.PHONY: top
-top:
+T := $(BUILD)/qsf_top
+TOP_EXTRA_LIBS ?=
+TOP_VARS = SDC_FILE=$(TOP_SDC) EXTRA_LEFS=$(S)/qsf_slice.lef EXTRA_LIBS="$(TOP_EXTRA_LIBS)"
+TOP_DEPS = $(FLOW_COMMON) flow/top/settings.tcl $(TOP_SDC) $(S)/qsf_slice.lef
+
+$(T)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON) flow/top/settings.tcl
+	$(call synthesize,top,qsf_top,$(TOP_RTL),$(TOP_SDC),qsf_slice,$(TOP_EXTRA_LIBS))
+
+$(T)/2_1_floorplan.odb: $(T)/1_synth.v flow/common/floorplan.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,common/floorplan,2_1_floorplan,$(TOP_VARS) NETLIST=$<)
+
+$(T)/2_2_pins.odb: $(T)/2_1_floorplan.odb flow/top/pins.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,top/pins,2_2_pins,$(TOP_VARS))
+
+$(T)/2_3_macros.odb: $(T)/2_2_pins.odb flow/top/macros.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,top/macros,2_3_macros,$(TOP_VARS))
+
+$(T)/2_4_taps.odb: $(T)/2_3_macros.odb flow/top/taps.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,top/taps,2_4_taps,$(TOP_VARS))
+
+$(T)/2_5_grid.odb: $(T)/2_4_taps.odb flow/top/grid.tcl flow/top/bumps.csv $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,top/grid,2_5_grid,$(TOP_VARS))
+
+$(T)/2_6_scan.odb: $(T)/2_5_grid.odb flow/common/scan.tcl flow/common/scan_swap.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,common/scan,2_6_scan,$(TOP_VARS))
+
+$(T)/3_1_global.odb: $(T)/2_6_scan.odb flow/common/global_place.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,common/global_place,3_1_global,$(TOP_VARS))
+
+$(T)/3_2_repair.odb: $(T)/3_1_global.odb flow/common/repair.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,common/repair,3_2_repair,$(TOP_VARS))
+
+$(T)/3_3_detail.odb: $(T)/3_2_repair.odb flow/common/detail_place.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,common/detail_place,3_3_detail,$(TOP_VARS))
+
+$(T)/3_3_detail.png: $(T)/3_3_detail.odb flow/common/picture.tcl
+	$(call picture,top,qsf_top,$(T)/3_3_detail.def,$@,EXTRA_LEFS=$(S)/qsf_slice.lef)
+
+# The bump array is generated and committed; this target makes it anew.
+flow/top/bumps.csv flow/top/bumps.toml: scripts/make_bumps.py scripts/flow_settings.py flow/top/settings.tcl flow/common/settings.tcl
+	$(PYTHON) scripts/make_bumps.py
+
+.PHONY: top top-synth top-floorplan top-pins top-macros top-taps top-grid top-scan \
+        top-global top-repair top-place top-picture bumps
+top: top-place
+top-synth: $(T)/1_synth.v
+top-floorplan: $(T)/2_1_floorplan.odb
+top-pins: $(T)/2_2_pins.odb
+top-macros: $(T)/2_3_macros.odb
+top-taps: $(T)/2_4_taps.odb
+top-grid: $(T)/2_5_grid.odb
+top-scan: $(T)/2_6_scan.odb
+top-global: $(T)/3_1_global.odb
+top-repair: $(T)/3_2_repair.odb
+top-place: $(T)/3_3_detail.odb
+top-picture: $(T)/3_3_detail.png
+bumps: flow/top/bumps.csv
 
 # ---------------------------------------------------------------------------
 # Floorplan check
 
 .PHONY: check-floorplan check-floorplan-fails
-check-floorplan: $(S)/3_3_detail.def
+check-floorplan: $(S)/3_3_detail.odb $(T)/3_3_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --level qsf_slice --def $(S)/3_3_detail.def
+	SLICE_LEF=$(S)/qsf_slice.lef $(PYTHON) scripts/check_floorplan.py --level qsf_top --def $(T)/3_3_detail.def
 
 # The bad case must be caught: a miss, not a crash or a pass.
 check-floorplan-fails:
@@ -104,3 +160,5 @@ check-floorplan-fails:
 .PHONY: clean-slice clean-top
 clean-slice:
 	rm -rf $(S)
+clean-top:
+	rm -rf $(T)

@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from flow_settings import ROOT, Settings, Unreadable, split_words
 
 # Floorplan rules that the settings must agree with. The layout is then
 # checked against the settings.
@@ -29,125 +29,10 @@ RULES = {
     },
 }
 
-FLOW_FOLDER = {"qsf_slice": "slice", "qsf_top": "top"}
-
 ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
            "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-
-
-class Unreadable(Exception):
-    pass
-
-
-# settings
-
-def split_words(text):
-    """Split Tcl text into words; braces, brackets and quotes stay whole."""
-    words = []
-    i = 0
-    while i < len(text):
-        if text[i].isspace():
-            i += 1
-            continue
-        opening = text[i]
-        if opening == "\"":
-            j = text.find("\"", i + 1)
-            if j < 0:
-                raise Unreadable(f"unbalanced quote in: {text.strip()[:60]}")
-        elif opening in "{[":
-            closing = "}" if opening == "{" else "]"
-            depth = 0
-            j = i
-            while j < len(text):
-                depth += (text[j] == opening) - (text[j] == closing)
-                if depth == 0:
-                    break
-                j += 1
-            if j >= len(text):
-                raise Unreadable(f"unbalanced {opening} in: {text.strip()[:60]}")
-        else:
-            j = i
-            while j + 1 < len(text) and not text[j + 1].isspace():
-                j += 1
-        words.append(text[i:j + 1])
-        i = j + 1
-    return words
-
-
-def read_settings(path, values):
-    """Read a settings file of plain set commands into values."""
-    try:
-        text = path.read_text()
-    except OSError as error:
-        raise Unreadable(f"cannot read {path}: {error}")
-    statement = ""
-    for number, line in enumerate(text.splitlines(), 1):
-        if not statement and (not line.strip() or line.strip().startswith("#")):
-            continue
-        statement += line + "\n"
-        if statement.count("{") > statement.count("}") or statement.count("[") > statement.count("]"):
-            continue
-        words = split_words(statement)
-        statement = ""
-        if len(words) != 3 or words[0] != "set" or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", words[1]):
-            raise Unreadable(f"{path}:{number}: not a plain set command")
-        values[words[1]] = words[2]
-    if statement:
-        raise Unreadable(f"{path}: file ends inside a command")
-
-
-def evaluate(word, values):
-    """Value of a settings word, with variables and [list] expanded."""
-    if word.startswith("{") and word.endswith("}"):
-        return word[1:-1]
-    if word.startswith("[list ") and word.endswith("]"):
-        return " ".join(evaluate(item, values) for item in split_words(word[6:-1]))
-    if word.startswith("["):
-        raise Unreadable(f"setting {word[:40]} is a command that this check does not run")
-
-    def substitute(match):
-        name = match.group(1)
-        if name.startswith("::env("):
-            key = name[6:-1]
-            if key == "PLATFORM_DIR" and key not in os.environ:
-                return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-            if key not in os.environ:
-                raise Unreadable(f"environment variable {key} is not set")
-            return os.environ[key]
-        if name not in values:
-            raise Unreadable(f"setting {name} is not defined")
-        return evaluate(values[name], values)
-
-    return re.sub(r"\$(::env\([A-Z_]+\)|[A-Za-z_][A-Za-z0-9_]*)", substitute, word)
-
-
-class Settings:
-    def __init__(self, level):
-        self.raw = {}
-        read_settings(ROOT / "flow" / "common" / "settings.tcl", self.raw)
-        read_settings(ROOT / "flow" / FLOW_FOLDER[level] / "settings.tcl", self.raw)
-
-    def text(self, name):
-        if name not in self.raw:
-            raise Unreadable(f"setting {name} is missing")
-        return evaluate(self.raw[name], self.raw)
-
-    def words(self, name):
-        return split_words(self.text(name))
-
-    def number(self, name):
-        try:
-            return float(self.text(name))
-        except ValueError:
-            raise Unreadable(f"setting {name} is not a number: {self.text(name)}")
-
-    def numbers(self, name):
-        try:
-            return [float(word) for word in self.words(name)]
-        except ValueError:
-            raise Unreadable(f"setting {name} is not a list of numbers: {self.text(name)}")
 
 
 # LEF and DEF
@@ -490,7 +375,8 @@ class Checker:
         x0, y0, x1, y1 = self.die
         slices = {c["name"]: c for c in self.placed if c["master"] == self.settings.text("slice_master")}
         expected = {}
-        for name, column, row, orient in (self.settings.words(word) for word in self.settings.words("slice_places")):
+        for entry in self.settings.words("slice_places"):
+            name, column, row, orient = split_words(entry.strip("{}"))
             expected[name] = (int(column), int(row), orient)
         if sorted(slices) != sorted(expected):
             self.miss(f"slices placed: {sorted(slices)}, the floorplan has {sorted(expected)}")
@@ -506,20 +392,27 @@ class Checker:
                 self.miss(f"{name} is not in its quarter of the die")
 
         # plain channels between slices of one side
-        for west, east in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
-            if west in slices and east in slices:
-                gap = slices[west]["box"][1] - slices[east]["box"][3]
+        for north, south in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
+            if north in slices and south in slices:
+                gap = slices[north]["box"][1] - slices[south]["box"][3]
                 if gap > rules["max_slice_channel"] + 1e-3:
-                    self.miss(f"channel between {west} and {east} is {gap:.2f} um")
+                    self.miss(f"channel between {north} and {south} is {gap:.2f} um")
                 if gap < 0:
-                    self.miss(f"{west} and {east} overlap")
+                    self.miss(f"{north} and {south} overlap")
 
         # spine and edge strips hold all other cells
-        spine = self.settings.numbers("spine_x")
-        strip = self.settings.number("edge_strip")
+        west = [part["box"] for part in slices.values() if part["box"][0] <= x0 + 1e-3]
+        east = [part["box"] for part in slices.values() if part["box"][2] >= x1 - 1e-3]
+        if not west or not east:
+            raise Unreadable("no slice on the west or east edge of the die")
+        spine = (max(box[2] for box in west), min(box[0] for box in east))
+        strip_south = min(part["box"][1] for part in slices.values())
+        strip_north = max(part["box"][3] for part in slices.values())
+        self.notes.append(f"spine from x {spine[0]:.3f} to {spine[1]:.3f}, strips below y {strip_south:.3f}"
+                          f" and above {strip_north:.3f}")
         outside = [c["name"] for c in self.placed if not c["block"]
                    and not (c["box"][0] >= spine[0] - 1e-3 and c["box"][2] <= spine[1] + 1e-3)
-                   and not (c["box"][1] >= y1 - strip - 1e-3 or c["box"][3] <= y0 + strip + 1e-3)]
+                   and not (c["box"][1] >= strip_north - 1e-3 or c["box"][3] <= strip_south + 1e-3)]
         if outside:
             self.miss(f"{len(outside)} cells lie outside the spine and edge strips, first {outside[0]}")
         for part in slices.values():

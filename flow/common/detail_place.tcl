@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/stage.tcl
 open_stage 3_2_repair
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

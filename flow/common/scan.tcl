@@ -1,5 +1,5 @@
-source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/stage.tcl
 open_stage 2_5_grid
-source $flow_dir/common/scan_swap.tcl
+source [file dirname [info script]]/scan_swap.tcl
 
 save_stage 2_6_scan
