@@ -63,11 +63,18 @@ $(S)/3_3_detail.odb: $(S)/3_2_repair.odb flow/common/detail_place.tcl $(SLICE_DE
 $(S)/qsf_slice.lef: $(S)/3_3_detail.odb flow/slice/abstract.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,slice/abstract,abstract,$(SLICE_VARS))
 
+# Timing views for the top, each corner in a session of its own
+$(S)/view_func.sdc: $(SLICE_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(S)/qsf_slice_%.lib: $(S)/3_3_detail.odb $(S)/view_func.sdc flow/slice/timing_view.tcl $(FLOW_COMMON) flow/slice/settings.tcl
+	$(call place_and_route,slice,qsf_slice,slice/timing_view,timing_view_$*,SDC_FILE=$(S)/view_func.sdc EXTRA_LEFS= EXTRA_LIBS= CORNER=$*)
+
 $(S)/3_3_detail.png: $(S)/3_3_detail.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/3_3_detail.def,$@,EXTRA_LEFS=)
 
 .PHONY: slice slice-synth slice-floorplan slice-pins slice-macros slice-taps slice-grid slice-scan \
-        slice-global slice-repair slice-place slice-abstract slice-picture
+        slice-global slice-repair slice-place slice-abstract slice-views slice-picture
 slice: slice-place slice-abstract
 slice-synth: $(S)/1_synth.v
 slice-floorplan: $(S)/2_1_floorplan.odb
@@ -80,6 +87,7 @@ slice-global: $(S)/3_1_global.odb
 slice-repair: $(S)/3_2_repair.odb
 slice-place: $(S)/3_3_detail.odb
 slice-abstract: $(S)/qsf_slice.lef
+slice-views: $(S)/qsf_slice_slow.lib $(S)/qsf_slice_fast.lib
 slice-picture: $(S)/3_3_detail.png
 
 # ---------------------------------------------------------------------------
@@ -151,11 +159,17 @@ check-floorplan: $(S)/3_3_detail.odb $(T)/3_3_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --level qsf_slice --def $(S)/3_3_detail.def
 	SLICE_LEF=$(S)/qsf_slice.lef $(PYTHON) scripts/check_floorplan.py --level qsf_top --def $(T)/3_3_detail.def
 
-# The bad case must be caught: a miss, not a crash or a pass.
+# Each bad case must be caught: a miss, not a crash or a pass.
+BAD_CASES := qsf_slice:tests/cases/bad_slice.def qsf_top:tests/cases/bad_top.def
+
 check-floorplan-fails:
-	@$(PYTHON) scripts/check_floorplan.py --level qsf_slice --def tests/cases/bad_slice.def; status=$$?; \
-	if [ $$status -eq 1 ]; then echo "bad floorplan rejected, as it must be"; \
-	else echo "check_floorplan.py ended with $$status on a bad floorplan, not 1"; exit 1; fi
+	@for case in $(BAD_CASES); do \
+	  level=$${case%%:*}; def=$${case#*:}; \
+	  SLICE_LEF=tests/cases/slice_outline.lef $(PYTHON) scripts/check_floorplan.py --level $$level --def $$def; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "$$def rejected, as it must be"; \
+	  else echo "check_floorplan.py ended with $$status on $$def, not 1"; exit 1; fi; \
+	done
 
 .PHONY: clean-slice clean-top
 clean-slice:

@@ -8,13 +8,18 @@ set stage_dir [file normalize $::env(BUILD_DIR)/$::env(LEVEL)]
 file mkdir $stage_dir/reports
 set_thread_count $::env(THREADS)
 
+# One corner a session: slow unless CORNER names fast.
 proc read_libraries {} {
-  global tech_lef cell_lefs macro_lefs slow_libs macro_libs
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs $::env(EXTRA_LEFS)] {
     read_lef $lef
   }
-  foreach lib [concat $slow_libs $macro_libs $::env(EXTRA_LIBS)] {
+  set corner slow
+  if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corner $::env(CORNER)
+  }
+  foreach lib [concat [set ${corner}_libs] $macro_libs $::env(EXTRA_LIBS)] {
     read_liberty $lib
   }
 }
