@@ -1,0 +1,61 @@
+// FIFO sized by the credits of its writer, so a push never finds it full
+module qsf_spine_fifo #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             full
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  assign head_valid = count != 0;
+  assign head_data = entry[read_pointer];
+  assign full = count == (POINTER_BITS + 1)'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pop && !head_valid)) else $error("qsf_spine_fifo: pop from an empty FIFO");
+    end
+  end
+
+endmodule
