@@ -1,0 +1,116 @@
+// One memory port shared by two slices. Each slice writes into a skid FIFO as deep as its memory
+// credits, and the two FIFO heads take turns at the output register at the south edge, which holds
+// its header until the memory controller is ready. A memory credit goes back to a slice when its
+// header moves into the output register, and an uncached write returns its host credit on transfer.
+module qsf_spine_memory_port
+  import qsf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // memory port
+  output logic                  mem_valid,
+  output logic                  mem_rwd,
+  output logic [HDR_BITS-1:0]   mem_hdr,
+  input  logic                  mem_ready,
+
+  // the two slices of the port
+  input  logic [1:0]            slice_mem_valid,
+  input  logic [1:0]            slice_mem_rwd,
+  input  logic [1:0][HDR_BITS-1:0] slice_mem_hdr,
+  output logic [1:0]            slice_mem_credit,
+
+  // an uncached write transferred
+  output logic                  uwr_transferred
+);
+
+  logic                   gated_clk;
+  logic                   clock_enable;
+  logic [1:0]             head_valid;
+  logic [1:0][HDR_BITS:0] head;
+  logic [1:0]             head_full;
+  logic [1:0]             grant;
+  logic                   load;
+  logic [HDR_BITS:0]      chosen;
+  logic                   mem_uwr;
+
+  // clock, open while anything can change
+  assign clock_enable = !rst_n || slice_mem_valid != '0 || head_valid != '0 || mem_valid || uwr_transferred;
+
+  qsf_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // skid FIFOs, the arbiter registers of the port
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    qsf_spine_fifo #(
+      .DEPTH(MEM_CREDITS),
+      .WIDTH(HDR_BITS + 1)
+    ) u_fifo (
+      .clk       (gated_clk),
+      .rst_n     (rst_n),
+      .push      (slice_mem_valid[i]),
+      .push_data ({slice_mem_rwd[i], slice_mem_hdr[i]}),
+      .pop       (load && grant[i]),
+      .head_valid(head_valid[i]),
+      .head_data (head[i]),
+      .full      (head_full[i])
+    );
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        assert (!(slice_mem_valid[i] && head_full[i]))
+          else $error("qsf_spine_memory_port: header without a memory credit");
+      end
+    end
+  end
+
+  // The output register loads whenever it is empty or transfers in this cycle, so mem_ready
+  // reaches only these enables and no wide logic.
+  assign load = (!mem_valid || mem_ready) && head_valid != '0;
+
+  qsf_spine_round_robin #(
+    .N(2)
+  ) u_arbiter (
+    .clk    (gated_clk),
+    .rst_n  (rst_n),
+    .request(head_valid),
+    .advance(load),
+    .grant  (grant)
+  );
+
+  assign chosen = grant[1] ? head[1] : head[0];
+
+  // output register at the south edge
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      mem_valid <= 1'b0;
+      slice_mem_credit <= '0;
+      uwr_transferred <= 1'b0;
+    end else begin
+      if (load) begin
+        mem_valid <= 1'b1;
+      end else if (mem_ready) begin
+        mem_valid <= 1'b0;
+      end
+      slice_mem_credit <= load ? grant : 2'b00;
+      uwr_transferred <= mem_valid && mem_ready && mem_uwr;
+    end
+  end
+
+  // The header register also loads when no head is waiting, because mem_valid then falls.
+  always_ff @(posedge gated_clk) begin
+    if (!mem_valid || mem_ready) begin
+      mem_rwd <= chosen[HDR_BITS];
+      mem_hdr <= chosen[HDR_BITS-1:0];
+      mem_uwr <= classify(chosen[HDR_BITS], chosen[HDR_BITS-1:0]) == CLASS_UNCACHED_WRITE;
+    end
+  end
+
+endmodule
