@@ -168,4 +168,61 @@ package qsf_pkg;
     return CLASS_UNCACHED_READ;
   endfunction
 
+  // line address within the slice: set and tag, line[1:0] follows from the slice
+  localparam int LINE_SET_LSB = 2;
+  localparam int LINE_TAG_LSB = 11;
+  localparam int LINE_KEY_LSB = LINE_SET_LSB;
+  localparam int LINE_KEY_BITS = LINE_BITS - LINE_KEY_LSB;
+  localparam int HDR_SET_LSB = HDR_ADDR_LSB + LINE_SET_LSB;
+  localparam int HDR_DIR_TAG_LSB = HDR_ADDR_LSB + LINE_TAG_LSB;
+  localparam int HDR_KEY_LSB = HDR_ADDR_LSB + LINE_KEY_LSB;
+
+  // directory entry fields
+  localparam int DIR_TAG_LSB = 0;
+  localparam int DIR_SHARERS_LSB = 35;
+  localparam int DIR_STATE_LSB = 51;
+  localparam int DIR_AGE_LSB = 53;
+  localparam int DIR_CHECK_LSB = 57;
+  localparam int AGE_BITS = 4;
+
+  // SEC-DED column of data bit i: the i-th value from 3 to 63 that is not a power of two
+  function automatic logic [5:0] secded_column(input int data_bit);
+    int found;
+    logic [5:0] column;
+    found = 0;
+    column = '0;
+    for (int value = 3; value < 64; value++) begin
+      if ((value & (value - 1)) != 0) begin
+        if (found == data_bit) begin
+          column = 6'(value);
+        end
+        found++;
+      end
+    end
+    return column;
+  endfunction
+
+  // Hamming bits of an entry
+  function automatic logic [5:0] secded_hamming(input logic [ENTRY_DATA_BITS-1:0] data);
+    logic [5:0] hamming;
+    logic [5:0] column;
+    hamming = '0;
+    for (int i = 0; i < ENTRY_DATA_BITS; i++) begin
+      column = secded_column(i);
+      for (int j = 0; j < 6; j++) begin
+        if (column[j]) begin
+          hamming[j] = hamming[j] ^ data[i];
+        end
+      end
+    end
+    return hamming;
+  endfunction
+
+  // check bits of an entry: the Hamming bits, then the parity of all 63 other bits
+  function automatic logic [CHECK_BITS-1:0] secded_check_bits(input logic [ENTRY_DATA_BITS-1:0] data);
+    logic [5:0] hamming;
+    hamming = secded_hamming(data);
+    return {(^data) ^ (^hamming), hamming};
+  endfunction
+
 endpackage

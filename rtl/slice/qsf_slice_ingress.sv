@@ -1,0 +1,130 @@
+// Input register and the Req and RwD queues with their credits.
+// Every header lands in the input register. It is offered to the issue logic from there when its
+// queue is empty, and otherwise it joins the tail of its queue. A credit is owed back for every
+// header that leaves, and a Req credit goes out only while the retry queue can reserve a node.
+module qsf_slice_ingress
+  import qsf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                gated_clk,
+  input  logic                rst_n,
+  input  logic                init_done,
+
+  // request port
+  input  logic                req_valid,
+  input  logic                req_rwd,
+  input  logic [HDR_BITS-1:0] req_hdr,
+  output logic                req_credit,
+  output logic                rwd_credit,
+
+  // heads offered to the issue logic
+  output logic                req_head_valid,
+  output logic [HDR_BITS-1:0] req_head,
+  input  logic                req_take,
+  output logic                rwd_head_valid,
+  output logic [HDR_BITS-1:0] rwd_head,
+  input  logic                rwd_take,
+
+  // node reservation for Req credits
+  input  logic                req_credit_allowed,
+  output logic                req_credit_sent,
+
+  output logic                busy
+);
+
+  localparam int OWED_BITS = $clog2(SLICE_QUEUE_DEPTH + 1);
+
+  logic                 in_valid;
+  logic                 in_rwd;
+  logic [HDR_BITS-1:0]  in_hdr;
+  logic                 req_queued;
+  logic [HDR_BITS-1:0]  req_queue_head;
+  logic                 rwd_queued;
+  logic [HDR_BITS-1:0]  rwd_queue_head;
+  logic                 req_push;
+  logic                 rwd_push;
+  logic [OWED_BITS-1:0] req_owed;
+  logic [OWED_BITS-1:0] rwd_owed;
+  logic                 rwd_credit_sent;
+
+  // input register
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= req_valid && init_done;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    in_rwd <= req_rwd;
+    in_hdr <= req_hdr;
+  end
+
+  // queues
+  assign req_push = in_valid && !in_rwd && (req_queued || !req_take);
+  assign rwd_push = in_valid && in_rwd && (rwd_queued || !rwd_take);
+
+  qsf_slice_queue #(
+    .DEPTH(SLICE_QUEUE_DEPTH),
+    .WIDTH(HDR_BITS)
+  ) u_req_queue (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .push      (req_push),
+    .push_data (in_hdr),
+    .pop       (req_take && req_queued),
+    .head_valid(req_queued),
+    .head_data (req_queue_head)
+  );
+
+  qsf_slice_queue #(
+    .DEPTH(SLICE_QUEUE_DEPTH),
+    .WIDTH(HDR_BITS)
+  ) u_rwd_queue (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .push      (rwd_push),
+    .push_data (in_hdr),
+    .pop       (rwd_take && rwd_queued),
+    .head_valid(rwd_queued),
+    .head_data (rwd_queue_head)
+  );
+
+  // heads, the input register standing in for an empty queue
+  assign req_head_valid = req_queued || (in_valid && !in_rwd);
+  assign req_head = req_queued ? req_queue_head : in_hdr;
+  assign rwd_head_valid = rwd_queued || (in_valid && in_rwd);
+  assign rwd_head = rwd_queued ? rwd_queue_head : in_hdr;
+
+  // credits, ungated; the initial credits are owed from reset
+  assign req_credit_sent = init_done && req_owed != '0 && req_credit_allowed;
+  assign rwd_credit_sent = init_done && rwd_owed != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_owed <= OWED_BITS'(SLICE_QUEUE_DEPTH);
+      rwd_owed <= OWED_BITS'(SLICE_QUEUE_DEPTH);
+      req_credit <= 1'b0;
+      rwd_credit <= 1'b0;
+    end else begin
+      req_owed <= req_owed + OWED_BITS'(req_take) - OWED_BITS'(req_credit_sent);
+      rwd_owed <= rwd_owed + OWED_BITS'(rwd_take) - OWED_BITS'(rwd_credit_sent);
+      req_credit <= req_credit_sent;
+      rwd_credit <= rwd_credit_sent;
+    end
+  end
+
+  assign busy = in_valid || req_queued || rwd_queued || req_owed != '0 || rwd_owed != '0
+                || req_credit || rwd_credit;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n) begin
+      assert (!(req_take && !req_head_valid))
+        else $error("qsf_slice_ingress: Req header taken from an empty queue");
+      assert (!(rwd_take && !rwd_head_valid))
+        else $error("qsf_slice_ingress: RwD header taken from an empty queue");
+    end
+  end
+
+endmodule

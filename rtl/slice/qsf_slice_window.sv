@@ -1,0 +1,89 @@
+// Window request, grant capture and release registers.
+// One snoop at a time asks for its host's window. The request is held until the grant has been
+// captured, and the granted snoop waits in a register for a snoop credit. A new request is raised
+// only while that register is free, so a grant always finds room.
+module qsf_slice_window
+  import qsf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // next snoop from the tracker
+  input  logic                          want_valid,
+  input  logic [HOST_BITS-1:0]          want_host,
+  input  logic [TRACKER_INDEX_BITS-1:0] want_entry,
+  output logic                          want_taken,
+
+  // granted snoop, waiting for a snoop credit
+  output logic                          granted_valid,
+  output logic [HOST_BITS-1:0]          granted_host,
+  output logic [TRACKER_INDEX_BITS-1:0] granted_entry,
+  input  logic                          granted_taken,
+
+  // window release for a confirmed BIRsp
+  input  logic                          release_valid,
+  input  logic [HOST_BITS-1:0]          release_host,
+
+  // window port
+  output logic                          win_req_valid,
+  output logic [HOST_BITS-1:0]          win_req_host,
+  input  logic                          win_grant,
+  output logic                          win_rel_valid,
+  output logic [HOST_BITS-1:0]          win_rel_host,
+
+  output logic                          busy
+);
+
+  logic                          grant_in;
+  logic [TRACKER_INDEX_BITS-1:0] request_entry;
+
+  assign want_taken = want_valid && !win_req_valid && (!granted_valid || granted_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_in <= 1'b0;
+      win_req_valid <= 1'b0;
+      granted_valid <= 1'b0;
+      win_rel_valid <= 1'b0;
+    end else begin
+      grant_in <= win_grant;
+      if (grant_in) begin
+        win_req_valid <= 1'b0;
+      end else if (want_taken) begin
+        win_req_valid <= 1'b1;
+      end
+      if (grant_in) begin
+        granted_valid <= 1'b1;
+      end else if (granted_taken) begin
+        granted_valid <= 1'b0;
+      end
+      win_rel_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (want_taken) begin
+      win_req_host <= want_host;
+      request_entry <= want_entry;
+    end
+    if (grant_in) begin
+      granted_host <= win_req_host;
+      granted_entry <= request_entry;
+    end
+    if (release_valid) begin
+      win_rel_host <= release_host;
+    end
+  end
+
+  assign busy = win_req_valid || grant_in || granted_valid || win_rel_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_in && !win_req_valid))
+        else $error("qsf_slice_window: grant without a request");
+      assert (!(grant_in && granted_valid && !granted_taken))
+        else $error("qsf_slice_window: grant while a granted snoop waits");
+    end
+  end
+
+endmodule
