@@ -254,6 +254,8 @@ module qsf_spine
     .slice_bisnp_valid (slice_bisnp_valid),
     .slice_bisnp_msg   (slice_bisnp_msg),
     .slice_bisnp_credit(slice_bisnp_credit),
+    .hash_mask0        (hash_mask0),
+    .hash_mask1        (hash_mask1),
     .response_valid    (response_valid),
     .response_msg      (response_msg),
     .response_taken    (response_taken)

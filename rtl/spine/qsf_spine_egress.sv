@@ -1,7 +1,8 @@
 // S2M egress: the BISnps of the four slices and the management responses share the host port in
 // round-robin, one message for each S2M credit that the host has granted. Each slice has a FIFO as
 // deep as its snoop credits, and a credit goes back to the slice when its message leaves the FIFO.
-// The spine fills in the slice number of the BITag, and only the named fields of a BISnp are kept.
+// The spine fills in the slice number of the BITag and the two low line bits, which the slice
+// need not know because the hash gives them from the slice number and the rest of the line.
 module qsf_spine_egress
   import qsf_pkg::*;
 (
@@ -19,13 +20,17 @@ module qsf_spine_egress
   input  logic [SLICES-1:0][MSG_BITS-1:0] slice_bisnp_msg,
   output logic [SLICES-1:0]               slice_bisnp_credit,
 
+  // hash masks
+  input  logic [LINE_BITS-3:0]            hash_mask0,
+  input  logic [LINE_BITS-3:0]            hash_mask1,
+
   // management response
   input  logic                            response_valid,
   input  logic [MSG_BITS-1:0]             response_msg,
   output logic                            response_taken
 );
 
-  localparam int SNOOP_BITS = LINE_BITS + TRACKER_INDEX_BITS + HOST_BITS + 4;
+  localparam int SNOOP_BITS = LINE_BITS - 2 + TRACKER_INDEX_BITS + HOST_BITS + 4;
   localparam int SOURCES = SLICES + 1;
 
   logic                              gated_clk;
@@ -38,6 +43,9 @@ module qsf_spine_egress
   logic [SOURCES-1:0]                request;
   logic [SOURCES-1:0]                grant;
   logic                              send;
+  logic [SNOOP_BITS-1:0]             chosen;
+  logic [1:0]                        chosen_slice;
+  logic [1:0]                        chosen_low_bits;
   logic [MSG_BITS-1:0]               message;
 
   // The credit port register stays on the free clock so that no credit is missed while the rest is gated.
@@ -69,7 +77,7 @@ module qsf_spine_egress
       .clk      (gated_clk),
       .rst_n    (rst_n),
       .push     (slice_bisnp_valid[s]),
-      .push_data({slice_bisnp_msg[s][MSG_ADDR_LSB +: LINE_BITS],
+      .push_data({slice_bisnp_msg[s][MSG_ADDR_LSB + 2 +: LINE_BITS - 2],
                    slice_bisnp_msg[s][MSG_BITAG_LSB +: TRACKER_INDEX_BITS],
                    slice_bisnp_msg[s][MSG_HOST_LSB +: HOST_BITS],
                    slice_bisnp_msg[s][MSG_OPCODE_LSB +: 4]}),
@@ -115,18 +123,34 @@ module qsf_spine_egress
 
   // message of the granted source
   always_comb begin
-    message = '0;
-    if (grant[SLICES]) begin
-      message = response_msg;
-    end
+    chosen = '0;
+    chosen_slice = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (grant[s]) begin
-        message[MSG_OPCODE_LSB +: 4] = snoop[s][3:0];
-        message[MSG_HOST_LSB +: HOST_BITS] = snoop[s][4 +: HOST_BITS];
-        message[MSG_BITAG_LSB +: TRACKER_INDEX_BITS] = snoop[s][4 + HOST_BITS +: TRACKER_INDEX_BITS];
-        message[MSG_BITAG_LSB + 6 +: 2] = 2'(s);
-        message[MSG_ADDR_LSB +: LINE_BITS] = snoop[s][4 + HOST_BITS + TRACKER_INDEX_BITS +: LINE_BITS];
+        chosen = chosen | snoop[s];
+        chosen_slice = chosen_slice | 2'(s);
       end
+    end
+  end
+
+  qsf_spine_hash u_low_bits (
+    .line ({chosen[4 + HOST_BITS + TRACKER_INDEX_BITS +: LINE_BITS - 2], chosen_slice}),
+    .mask0(hash_mask0),
+    .mask1(hash_mask1),
+    .slice(chosen_low_bits)
+  );
+
+  always_comb begin
+    if (grant[SLICES]) begin
+      message = response_msg;
+    end else begin
+      message = '0;
+      message[MSG_OPCODE_LSB +: 4] = chosen[3:0];
+      message[MSG_HOST_LSB +: HOST_BITS] = chosen[4 +: HOST_BITS];
+      message[MSG_BITAG_LSB +: TRACKER_INDEX_BITS] = chosen[4 + HOST_BITS +: TRACKER_INDEX_BITS];
+      message[MSG_BITAG_LSB + 6 +: 2] = chosen_slice;
+      message[MSG_ADDR_LSB +: 2] = chosen_low_bits;
+      message[MSG_ADDR_LSB + 2 +: LINE_BITS - 2] = chosen[4 + HOST_BITS + TRACKER_INDEX_BITS +: LINE_BITS - 2];
     end
   end
 
