@@ -17,7 +17,7 @@ all: slice top
 PKG_RTL := rtl/qsf_pkg.sv
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
 SLICE_RTL ?= $(PKG_RTL) $(LIB_RTL) $(sort $(wildcard rtl/slice/*.sv))
-TOP_RTL ?= $(PKG_RTL) $(LIB_RTL) $(sort $(wildcard rtl/spine/*.sv)) rtl/slice/qsf_slice.sv rtl/qsf_top.sv
+TOP_RTL ?= $(PKG_RTL) $(LIB_RTL) $(sort $(wildcard rtl/spine/*.sv)) $(BUILD)/qsf_top/qsf_slice_ports.sv rtl/qsf_top.sv
 SLICE_SDC ?= constraints/qsf_slice_func.sdc
 TOP_SDC ?= constraints/qsf_top_func.sdc
 
@@ -97,6 +97,11 @@ T := $(BUILD)/qsf_top
 TOP_EXTRA_LIBS ?=
 TOP_VARS = SDC_FILE=$(TOP_SDC) EXTRA_LEFS=$(S)/qsf_slice.lef EXTRA_LIBS="$(TOP_EXTRA_LIBS)"
 TOP_DEPS = $(FLOW_COMMON) flow/top/settings.tcl $(TOP_SDC) $(S)/qsf_slice.lef
+
+# The top sees the slice as a black box with the slice's own port list.
+$(T)/qsf_slice_ports.sv: rtl/slice/qsf_slice.sv
+	@mkdir -p $(@D)
+	{ sed -n '1,/^);/p' $<; echo endmodule; } > $@
 
 $(T)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON) flow/top/settings.tcl
 	$(call synthesize,top,qsf_top,$(TOP_RTL),$(TOP_SDC),qsf_slice,$(TOP_EXTRA_LIBS))

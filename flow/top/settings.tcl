@@ -42,7 +42,7 @@ set south_pin_groups {mem0 mem1}
 set pins_mem0 {mem0_*}
 set pins_mem1 {mem1_*}
 set span_mem0 {168.0 196.0}
-set span_mem1 {198.5 226.0}
+set span_mem1 {198.0 225.0}
 set pins_north {host_* scan_* rst_n clk}
 set pin_layers_north {M5 M7}
 set pin_layers_mem0 {M5 M7}
