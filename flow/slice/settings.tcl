@@ -39,7 +39,7 @@ set span_memory {30.0 86.0}
 # macros: directory in four columns of two, bank 0 north of bank 1, pins east
 set macro_halo 2.0
 set directory_master fakeram_256x128
-set directory_index_pattern {g_bank\[(\d)\].*g_column\[(\d)\]}
+set directory_index_pattern {g_bank\[(\d)\].*g_macro\[(\d)\]}
 set directory_orient MY
 set directory_columns 4
 set directory_x0 2.0

@@ -5,14 +5,14 @@ DESIGN qsf_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 167022 176040 ) ;
 COMPONENTS 14 ;
-    - g_bank\[0\].g_column\[0\].u_ram.u_macro fakeram_256x128 + FIXED ( 1998 90048 ) N ;
-    - g_bank\[0\].g_column\[1\].u_ram.u_macro fakeram_256x128 + FIXED ( 30726 90048 ) FN ;
-    - g_bank\[0\].g_column\[2\].u_ram.u_macro fakeram_256x128 + FIXED ( 59454 90048 ) FN ;
-    - g_bank\[0\].g_column\[3\].u_ram.u_macro fakeram_256x128 + FIXED ( 88182 90048 ) FN ;
-    - g_bank\[1\].g_column\[0\].u_ram.u_macro fakeram_256x128 + FIXED ( 1998 2016 ) FN ;
-    - g_bank\[1\].g_column\[1\].u_ram.u_macro fakeram_256x128 + FIXED ( 30726 2016 ) FN ;
-    - g_bank\[1\].g_column\[2\].u_ram.u_macro fakeram_256x128 + FIXED ( 59454 2016 ) FN ;
-    - g_bank\[1\].g_column\[3\].u_ram.u_macro fakeram_256x128 + FIXED ( 88182 2016 ) FN ;
+    - g_bank\[0\].g_macro\[0\].u_ram.u_macro fakeram_256x128 + FIXED ( 1998 90048 ) N ;
+    - g_bank\[0\].g_macro\[1\].u_ram.u_macro fakeram_256x128 + FIXED ( 30726 90048 ) FN ;
+    - g_bank\[0\].g_macro\[2\].u_ram.u_macro fakeram_256x128 + FIXED ( 59454 90048 ) FN ;
+    - g_bank\[0\].g_macro\[3\].u_ram.u_macro fakeram_256x128 + FIXED ( 88182 90048 ) FN ;
+    - g_bank\[1\].g_macro\[0\].u_ram.u_macro fakeram_256x128 + FIXED ( 1998 2016 ) FN ;
+    - g_bank\[1\].g_macro\[1\].u_ram.u_macro fakeram_256x128 + FIXED ( 30726 2016 ) FN ;
+    - g_bank\[1\].g_macro\[2\].u_ram.u_macro fakeram_256x128 + FIXED ( 59454 2016 ) FN ;
+    - g_bank\[1\].g_macro\[3\].u_ram.u_macro fakeram_256x128 + FIXED ( 88182 2016 ) FN ;
     - u_payload.u_macro fakeregfile_64x64 + FIXED ( 133002 146016 ) FN ;
     - u_retry.u_macro fakeregfile_128x64 + FIXED ( 133002 2016 ) FN ;
     - u_capture_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 19170 40230 ) N ;
