@@ -107,8 +107,17 @@ module qsf_spine_memory_port
   // The header register also loads when no head is waiting, because mem_valid then falls.
   always_ff @(posedge gated_clk) begin
     if (!mem_valid || mem_ready) begin
-      mem_rwd <= chosen[HDR_BITS];
       mem_hdr <= chosen[HDR_BITS-1:0];
+    end
+  end
+
+  // mem_rwd is reset and loads only with a header, so that it is never unknown at the port.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      mem_rwd <= 1'b0;
+      mem_uwr <= 1'b0;
+    end else if (load) begin
+      mem_rwd <= chosen[HDR_BITS];
       mem_uwr <= classify(chosen[HDR_BITS], chosen[HDR_BITS-1:0]) == CLASS_UNCACHED_WRITE;
     end
   end
