@@ -70,11 +70,14 @@ $(S)/view_func.sdc: $(SLICE_SDC)
 $(S)/qsf_slice_%.lib: $(S)/3_3_detail.odb $(S)/view_func.sdc flow/slice/timing_view.tcl $(FLOW_COMMON) flow/slice/settings.tcl
 	$(call place_and_route,slice,qsf_slice,slice/timing_view,timing_view_$*,SDC_FILE=$(S)/view_func.sdc EXTRA_LEFS= EXTRA_LIBS= CORNER=$*)
 
+$(S)/cells_by_unit.txt: $(S)/1_synth.v scripts/count_cells.py
+	$(PYTHON) scripts/count_cells.py --level qsf_slice --depth 2 $< > $@
+
 $(S)/3_3_detail.png: $(S)/3_3_detail.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/3_3_detail.def,$@,EXTRA_LEFS=)
 
 .PHONY: slice slice-synth slice-floorplan slice-pins slice-macros slice-taps slice-grid slice-scan \
-        slice-global slice-repair slice-place slice-abstract slice-views slice-picture
+        slice-global slice-repair slice-place slice-abstract slice-views slice-count slice-picture
 slice: slice-place slice-abstract
 slice-synth: $(S)/1_synth.v
 slice-floorplan: $(S)/2_1_floorplan.odb
@@ -88,6 +91,7 @@ slice-repair: $(S)/3_2_repair.odb
 slice-place: $(S)/3_3_detail.odb
 slice-abstract: $(S)/qsf_slice.lef
 slice-views: $(S)/qsf_slice_slow.lib $(S)/qsf_slice_fast.lib
+slice-count: $(S)/cells_by_unit.txt
 slice-picture: $(S)/3_3_detail.png
 
 # ---------------------------------------------------------------------------
@@ -133,6 +137,9 @@ $(T)/3_2_repair.odb: $(T)/3_1_global.odb flow/common/repair.tcl $(TOP_DEPS)
 $(T)/3_3_detail.odb: $(T)/3_2_repair.odb flow/common/detail_place.tcl $(TOP_DEPS)
 	$(call place_and_route,top,qsf_top,common/detail_place,3_3_detail,$(TOP_VARS))
 
+$(T)/cells_by_unit.txt: $(T)/1_synth.v scripts/count_cells.py
+	$(PYTHON) scripts/count_cells.py --level qsf_top --depth 2 $< > $@
+
 $(T)/3_3_detail.png: $(T)/3_3_detail.odb flow/common/picture.tcl
 	$(call picture,top,qsf_top,$(T)/3_3_detail.def,$@,EXTRA_LEFS=$(S)/qsf_slice.lef)
 
@@ -141,7 +148,7 @@ flow/top/bumps.csv flow/top/bumps.toml: scripts/make_bumps.py scripts/flow_setti
 	$(PYTHON) scripts/make_bumps.py
 
 .PHONY: top top-synth top-floorplan top-pins top-macros top-taps top-grid top-scan \
-        top-global top-repair top-place top-picture bumps
+        top-global top-repair top-place top-count top-picture bumps
 top: top-place
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_1_floorplan.odb
@@ -154,6 +161,7 @@ top-global: $(T)/3_1_global.odb
 top-repair: $(T)/3_2_repair.odb
 top-place: $(T)/3_3_detail.odb
 top-picture: $(T)/3_3_detail.png
+top-count: $(T)/cells_by_unit.txt
 bumps: flow/top/bumps.csv
 
 # ---------------------------------------------------------------------------
