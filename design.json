@@ -8,22 +8,64 @@
     "rtl/qsf_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "qsf_top_tb",
-    "files": ["tb/qsf_top_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": [
+      "tb/qsf_top_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=management",
+      "+test=errors",
+      "+test=reset",
+      "+test=deadlock",
+      "+test=latency",
+      "+test=workload",
+      "+test=conflict"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["qsf_slice", "fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "qsf_slice",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/qsf_top_func.sdc"]},
-  "goal": {"figure": "bench_req_to_mem_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/qsf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_req_to_mem_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

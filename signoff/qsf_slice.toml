@@ -59,4 +59,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 macro_mw = { fakeram_256x128 = 3.0, fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }

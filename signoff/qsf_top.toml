@@ -73,3 +73,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
