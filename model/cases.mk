@@ -1,0 +1,8 @@
+# Case files of the testbench, written by the reference model
+
+CASE_NAMES := directed management errors deadlock conflict
+CASE_FILES := $(CASE_NAMES:%=tests/cases/%.hex)
+
+.PHONY: model-cases
+model-cases:
+	$(PYTHON) model/qsf_cases.py tests/cases
