@@ -1,0 +1,53 @@
+# Testbench commands: Verilator builds and runs every bench run, the simulator (Poppy) runs them in four states
+
+BENCH_BUILD ?= $(BUILD)/bench
+BENCH_THREADS ?= 2
+BENCH_PERIOD ?= 0.833
+BENCH_RTL = rtl/qsf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+            $(sort $(wildcard rtl/spine/*.sv)) rtl/qsf_top.sv
+BENCH_MODELS = macros/fakeram_256x128.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v tb/qsf_tb_cells.sv
+BENCH_TB = tb/qsf_top_tb.sv
+BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+BENCH_DEPS = $(BENCH_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
+
+# run names: test, or test:seed. Verilator's own report lines ("- ") do not count as the last line
+BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict
+BENCH_RESET_STARTS ?= 1 2 3
+
+$(BENCH_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS)
+	mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -I. --top-module qsf_top_tb --Mdir $(BENCH_BUILD)/verilator $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1
+
+.PHONY: bench bench-4state bench-reset-random
+bench: $(BENCH_BUILD)/verilator/Vqsf_top_tb
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
+	  log=$(BENCH_BUILD)/$$(echo $$run | tr ':' '_').log; \
+	  $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; \
+	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+$(BENCH_BUILD)/files.f: $(BENCH_DEPS)
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' -I. --timescale 1ns/1ps $(BENCH_SOURCES) > $@
+
+bench-4state: $(BENCH_BUILD)/files.f
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
+	  log=$(BENCH_BUILD)/poppy_$$(echo $$run | tr ':' '_').log; \
+	  poppy sim -f $< --top qsf_top_tb --seed 1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; \
+	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+# reset runs from random start states of the block
+bench-reset-random: $(BENCH_BUILD)/files.f
+	@for n in $(BENCH_RESET_STARTS); do \
+	  log=$(BENCH_BUILD)/poppy_reset_random_$$n.log; \
+	  poppy sim -f $< --top qsf_top_tb --seed $$n --two-state=random:$$n --two-state-module qsf_top \
+	    +test=reset +seed=$$n +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass reset from start $$n"; \
+	  else echo "FAIL reset from start $$n (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
