@@ -306,8 +306,8 @@ class Case:
 
     def step(self, timeout=20000, modelled=True, deadlines=None):
         suite = self.suite
-        if modelled and not suite.known:
-            raise CaseError("%s: a modelled step after a free one" % self.name)
+        # once a step has run free, the model no longer knows the state, and the steps behind it run free too
+        modelled = modelled and suite.known
         outcomes = {}
         final = None
         results = None

@@ -716,6 +716,8 @@ def deadlock(path):
     suite = Suite(path, 41)
     lines = Lines()
     enable(suite, {1: 1, 2: 64, 3: 64})
+    case4(suite, lines)
+    r2_stream(suite, lines)
     s = 0
     set_number = lines.set(s)
     c = Case(suite, "r3_setup")
@@ -750,6 +752,29 @@ def deadlock(path):
     c.step(timeout=40000, modelled=False)
     suite.write(GENERATOR)
     return suite
+
+
+def r2_stream(suite, lines):
+    """R2 at full size: a full tracker and a stream of requests for the lines just evicted."""
+    s = 1
+    held = [2, 3]
+    hold_tracker(suite, lines, s, m.TRACKER_DEPTH - 8, held)
+    set_number = lines.set(s)
+    c = Case(suite, "r2_stream")
+    filled = fill(c, lines, s, set_number, [4])
+    c.step()
+    c = Case(suite, "r2_stream")
+    c.delay(4, 100)
+    victims = list(filled)
+    for k in range(24):
+        new = line(s, set_number, lines.tag())
+        c.read(5 + k % 10, new)
+        c.read(5 + (k + 5) % 10, victims[k], "exclusive" if k % 2 else "shared")
+        victims.append(new)
+    c.wait(1500)
+    for h in held:
+        c.hold(h, False, 30, 60)
+    c.step(timeout=60000, modelled=False)
 
 
 # ---------------------------------------------------------------- conflict
