@@ -20,6 +20,11 @@ module qsf_slice_window
   output logic [TRACKER_INDEX_BITS-1:0] granted_entry,
   input  logic                          granted_taken,
 
+  // the snoop between its choice and its BISnp
+  output logic                          unsent_valid,
+  output logic [TRACKER_INDEX_BITS-1:0] unsent_entry,
+  output logic [HOST_BITS-1:0]          unsent_host,
+
   // window release for a confirmed BIRsp
   input  logic                          release_valid,
   input  logic [HOST_BITS-1:0]          release_host,
@@ -74,6 +79,10 @@ module qsf_slice_window
       win_rel_host <= release_host;
     end
   end
+
+  assign unsent_valid = win_req_valid || granted_valid;
+  assign unsent_entry = win_req_valid ? request_entry : granted_entry;
+  assign unsent_host = win_req_valid ? win_req_host : granted_host;
 
   assign busy = win_req_valid || grant_in || granted_valid || win_rel_valid;
 

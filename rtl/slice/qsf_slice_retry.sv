@@ -1,0 +1,348 @@
+// Retry queue: waiting headers in linked lists, one list per tracker entry and one overflow list.
+// A node is two words of the two-port macro (the 128-bit header); the links, the list heads and
+// tails and the free nodes are flops. A waiting header is stored over two cycles while the
+// pipeline holds. An entry whose BIRsps are all in replays its list head, one request at a time,
+// and after an entry frees the overflow list gets the turn until it is empty or no entry is free.
+// Req credits go out only while every Req header that the spine may hold can still get a node.
+module qsf_slice_retry
+  import qsf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // decision actions
+  input  logic                          execute,
+  input  logic                          store_first,
+  input  logic [HDR_BITS-1:0]           action_hdr,
+  input  logic                          action_rwd,
+  input  logic                          action_replay,
+  input  logic [RETRY_NODE_BITS-1:0]    action_node,
+  input  logic                          action_append,
+  input  logic                          action_append_overflow,
+  input  logic [TRACKER_INDEX_BITS-1:0] action_append_entry,
+  input  logic                          action_pop,
+  input  logic                          action_source_overflow,
+  input  logic [TRACKER_INDEX_BITS-1:0] action_source_entry,
+  input  logic                          action_free_node,
+  input  logic                          action_token,
+  output logic [RETRY_NODE_BITS-1:0]    store_node,
+
+  // tracker state
+  input  logic [TRACKER_DEPTH-1:0]      entry_valid,
+  input  logic [TRACKER_DEPTH-1:0]      acks_clear,
+  input  logic [TRACKER_DEPTH-1:0]      free_now,
+  input  logic                          free_available,
+  output logic [TRACKER_DEPTH-1:0]      entry_held,
+
+  // replay candidate
+  output logic                          replay_valid,
+  output logic [HDR_BITS-1:0]           replay_hdr,
+  output logic                          replay_rwd,
+  output logic                          replay_source_overflow,
+  output logic [TRACKER_INDEX_BITS-1:0] replay_source_entry,
+  output logic [RETRY_NODE_BITS-1:0]    replay_node,
+  input  logic                          replay_take,
+  output logic                          overflow_turn,
+
+  // node reservation behind the Req credits
+  input  logic                          req_credit_sent,
+  output logic                          req_credit_allowed,
+
+  output logic                          busy
+);
+
+  localparam int TOKEN_BITS = RETRY_NODE_BITS + 1;
+  localparam int ADDRESS_BITS = RETRY_NODE_BITS + 1;
+
+  typedef enum logic [1:0] {
+    REPLAY_IDLE,
+    REPLAY_LOW,
+    REPLAY_HIGH,
+    REPLAY_READY
+  } replay_state_t;
+
+  logic [RETRY_NODES-1:0]                              node_free;
+  logic [RETRY_NODES-1:0]                              node_free_next;
+  logic [RETRY_NODES-1:0]                              node_rwd;
+  logic [RETRY_NODES-1:0][RETRY_NODE_BITS-1:0]         link;
+  logic [TRACKER_DEPTH-1:0]                            list_nonempty;
+  logic [TRACKER_DEPTH-1:0][RETRY_NODE_BITS-1:0]       list_head;
+  logic [TRACKER_DEPTH-1:0][RETRY_NODE_BITS-1:0]       list_tail;
+  logic [TRACKER_DEPTH-1:0]                            in_flight;
+  logic                                                overflow_nonempty;
+  logic [RETRY_NODE_BITS-1:0]                          overflow_head;
+  logic [RETRY_NODE_BITS-1:0]                          overflow_tail;
+  logic                                                overflow_in_flight;
+  logic [TOKEN_BITS-1:0]                               tokens;
+
+  replay_state_t                                       replay_state;
+  logic [HDR_BITS/2-1:0]                               replay_low;
+  logic [TRACKER_DEPTH-1:0]                            replayable;
+  logic                                                pick_entry;
+  logic                                                pick_overflow;
+  logic [TRACKER_INDEX_BITS-1:0]                       picked_entry;
+
+  logic [TRACKER_DEPTH-1:0]                            pop_list;
+  logic [TRACKER_DEPTH-1:0]                            append_list;
+  logic [TRACKER_DEPTH-1:0]                            done_list;
+  logic                                                pop_overflow;
+  logic                                                append_overflow;
+  logic                                                overflow_single;
+
+  logic                                                write;
+  logic [ADDRESS_BITS-1:0]                             write_address;
+  logic [HDR_BITS/2-1:0]                               write_data;
+  logic                                                read;
+  logic [ADDRESS_BITS-1:0]                             read_address;
+  logic [HDR_BITS/2-1:0]                               read_data;
+
+  // list operations of the decision register
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      pop_list[e] = execute && action_replay && action_pop && !action_source_overflow
+                    && action_source_entry == TRACKER_INDEX_BITS'(e);
+      append_list[e] = execute && action_append && !action_append_overflow
+                       && action_append_entry == TRACKER_INDEX_BITS'(e);
+      done_list[e] = execute && action_replay && !action_source_overflow
+                     && action_source_entry == TRACKER_INDEX_BITS'(e);
+    end
+  end
+
+  assign pop_overflow = execute && action_replay && action_pop && action_source_overflow;
+  assign append_overflow = execute && action_append && action_append_overflow;
+  assign overflow_single = overflow_head == overflow_tail;
+
+  // an entry stays allocated while its list holds a node or its head is being replayed
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      entry_held[e] = append_list[e]
+                      || (list_nonempty[e] && !(pop_list[e] && list_head[e] == list_tail[e]))
+                      || (in_flight[e] && !done_list[e])
+                      || (pick_entry && picked_entry == TRACKER_INDEX_BITS'(e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_nonempty <= '0;
+      in_flight <= '0;
+    end else begin
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        if (pop_list[e] && list_head[e] == list_tail[e]) begin
+          list_nonempty[e] <= 1'b0;
+        end
+        if (append_list[e]) begin
+          list_nonempty[e] <= 1'b1;
+        end
+        if (done_list[e]) begin
+          in_flight[e] <= 1'b0;
+        end
+        if (pick_entry && picked_entry == TRACKER_INDEX_BITS'(e)) begin
+          in_flight[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A list that is empty after the pop takes the appended node as its head.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      if (pop_list[e]) begin
+        list_head[e] <= link[list_head[e]];
+      end
+      if (append_list[e]) begin
+        if (!list_nonempty[e] || (pop_list[e] && list_head[e] == list_tail[e])) begin
+          list_head[e] <= action_node;
+        end
+        list_tail[e] <= action_node;
+      end
+    end
+    if (pop_overflow) begin
+      overflow_head <= link[overflow_head];
+    end
+    if (append_overflow) begin
+      if (!overflow_nonempty || (pop_overflow && overflow_single)) begin
+        overflow_head <= action_node;
+      end
+      overflow_tail <= action_node;
+    end
+  end
+
+  // The tail of the list that gains a node links to it; a list emptied by this pop has no tail.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      if (append_list[e] && list_nonempty[e] && !(pop_list[e] && list_head[e] == list_tail[e])) begin
+        link[list_tail[e]] <= action_node;
+      end
+    end
+    if (append_overflow && overflow_nonempty && !(pop_overflow && overflow_single)) begin
+      link[overflow_tail] <= action_node;
+    end
+  end
+
+  // overflow list and its turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_nonempty <= 1'b0;
+      overflow_in_flight <= 1'b0;
+      overflow_turn <= 1'b0;
+    end else begin
+      if (pop_overflow && overflow_single) begin
+        overflow_nonempty <= 1'b0;
+      end
+      if (append_overflow) begin
+        overflow_nonempty <= 1'b1;
+      end
+      if (pick_overflow) begin
+        overflow_in_flight <= 1'b1;
+      end else if (execute && action_replay && action_source_overflow) begin
+        overflow_in_flight <= 1'b0;
+      end
+      if (free_now != '0 && overflow_nonempty) begin
+        overflow_turn <= 1'b1;
+      end else if (execute && action_replay && action_source_overflow) begin
+        overflow_turn <= (append_overflow || !(pop_overflow && overflow_single)) && free_available;
+      end else if (!overflow_nonempty) begin
+        overflow_turn <= 1'b0;
+      end
+    end
+  end
+
+  // free nodes; the lowest one is ready for the next waiting header
+  always_comb begin
+    node_free_next = node_free;
+    if (store_first) begin
+      node_free_next[store_node] = 1'b0;
+    end
+    if (execute && action_free_node) begin
+      node_free_next[action_node] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_free <= '1;
+      store_node <= '0;
+    end else begin
+      node_free <= node_free_next;
+      for (int n = RETRY_NODES - 1; n >= 0; n--) begin
+        if (node_free_next[n]) begin
+          store_node <= RETRY_NODE_BITS'(n);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_first) begin
+      node_rwd[store_node] <= action_rwd;
+    end
+  end
+
+  // node words: the low half while the pipeline holds, the high half as the header is linked
+  assign write = store_first || (execute && action_append && !action_replay);
+  assign write_address = store_first ? {store_node, 1'b0} : {action_node, 1'b1};
+  assign write_data = store_first ? action_hdr[HDR_BITS/2-1:0] : action_hdr[HDR_BITS-1:HDR_BITS/2];
+
+  // replay: pick a list, read its head node, offer it until it issues
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      replayable[e] = entry_valid[e] && acks_clear[e] && list_nonempty[e] && !in_flight[e];
+    end
+  end
+
+  always_comb begin
+    picked_entry = '0;
+    for (int e = TRACKER_DEPTH - 1; e >= 0; e--) begin
+      if (replayable[e]) begin
+        picked_entry = TRACKER_INDEX_BITS'(e);
+      end
+    end
+  end
+
+  assign pick_overflow = replay_state == REPLAY_IDLE && overflow_turn && overflow_nonempty
+                         && !overflow_in_flight;
+  assign pick_entry = replay_state == REPLAY_IDLE && !overflow_turn && replayable != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_state <= REPLAY_IDLE;
+    end else begin
+      unique case (replay_state)
+        REPLAY_IDLE: begin
+          if (pick_overflow || pick_entry) begin
+            replay_state <= REPLAY_LOW;
+          end
+        end
+        REPLAY_LOW: begin
+          replay_state <= REPLAY_HIGH;
+        end
+        REPLAY_HIGH: begin
+          replay_state <= REPLAY_READY;
+        end
+        default: begin
+          if (replay_take) begin
+            replay_state <= REPLAY_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_overflow) begin
+      replay_source_overflow <= 1'b1;
+      replay_node <= overflow_head;
+    end else if (pick_entry) begin
+      replay_source_overflow <= 1'b0;
+      replay_source_entry <= picked_entry;
+      replay_node <= list_head[picked_entry];
+    end
+    if (replay_state == REPLAY_HIGH) begin
+      replay_low <= read_data;
+    end
+  end
+
+  assign read = replay_state == REPLAY_LOW || replay_state == REPLAY_HIGH;
+  assign read_address = {replay_node, replay_state == REPLAY_HIGH};
+
+  assign replay_valid = replay_state == REPLAY_READY;
+  assign replay_hdr = {read_data, replay_low};
+  assign replay_rwd = node_rwd[replay_node];
+
+  qsf_sram_tp_128x64 u_nodes (
+    .clk          (clk),
+    .write        (write),
+    .write_address(write_address),
+    .write_data   (write_data),
+    .read         (read),
+    .read_address (read_address),
+    .read_data    (read_data)
+  );
+
+  // Req tokens: a credit at the spine, an undecided Req header, or a node of a waiting one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens <= '0;
+    end else begin
+      tokens <= tokens + TOKEN_BITS'(req_credit_sent) - TOKEN_BITS'(execute && action_token);
+    end
+  end
+
+  assign req_credit_allowed = tokens < TOKEN_BITS'(RETRY_REQ_NODES);
+
+  assign busy = list_nonempty != '0 || overflow_nonempty || in_flight != '0 || overflow_in_flight
+                || replay_state != REPLAY_IDLE || node_free != '1;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store_first && !node_free[store_node]))
+        else $error("qsf_slice_retry: no free node for a waiting header");
+      assert (!(execute && action_free_node && node_free[action_node]))
+        else $error("qsf_slice_retry: node freed twice");
+      assert (!(pop_overflow && !overflow_nonempty))
+        else $error("qsf_slice_retry: pop from the empty overflow list");
+    end
+  end
+
+endmodule

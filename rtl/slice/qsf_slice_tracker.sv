@@ -1,0 +1,300 @@
+// Tracker of pending back-invalidates: TRACKER_DEPTH entries, each with its line in a flop CAM,
+// the hosts that still owe a BIRsp (acknowledge mask) and the hosts still to be snooped. The CAM
+// is searched by the Req or replay candidate and by the RwD candidate at issue, comparing the
+// allocation register as well, and by the victim of the request being decided. A new entry is
+// written from the allocation register one cycle after its decision; a re-arm sets the masks at
+// once. An entry is freed once it owes nothing and its retry list is empty, but never while a
+// request between its decision and its action names it.
+module qsf_slice_tracker
+  import qsf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // searches
+  input  logic [LINE_KEY_BITS-1:0]      req_search_line,
+  output logic [TRACKER_DEPTH-1:0]      req_search_match,
+  input  logic [LINE_KEY_BITS-1:0]      rwd_search_line,
+  output logic [TRACKER_DEPTH-1:0]      rwd_search_match,
+  input  logic                          decide_valid,
+  input  logic [TRACKER_DEPTH-1:0]      decide_match,
+  input  logic [LINE_KEY_BITS-1:0]      victim_line,
+  output logic [TRACKER_DEPTH-1:0]      victim_match,
+
+  // free entries
+  output logic                          free_available,
+  output logic [TRACKER_INDEX_BITS-1:0] free_entry,
+  output logic [TRACKER_DEPTH-1:0]      free_now,
+  output logic [TRACKER_DEPTH-1:0]      entry_valid,
+  output logic [TRACKER_DEPTH-1:0]      acks_clear,
+  input  logic [TRACKER_DEPTH-1:0]      entry_held,
+
+  // decision actions
+  input  logic                          action_valid,
+  input  logic                          execute,
+  input  logic                          action_allocate,
+  input  logic                          action_rearm,
+  input  logic [TRACKER_INDEX_BITS-1:0] action_entry,
+  input  logic [LINE_KEY_BITS-1:0]      action_line,
+  input  logic [HOSTS-1:0]              action_mask,
+  input  logic                          action_inv,
+  input  logic                          held_reference,
+  input  logic [TRACKER_INDEX_BITS-1:0] held_entry,
+
+  // BIRsp
+  input  logic                          birsp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [BIRSP_BITS-1:0]         birsp_msg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                          release_valid,
+  output logic [HOST_BITS-1:0]          release_host,
+  output logic                          stat_stray_birsp,
+
+  // snoops
+  output logic                          want_valid,
+  output logic [HOST_BITS-1:0]          want_host,
+  output logic [TRACKER_INDEX_BITS-1:0] want_entry,
+  input  logic                          want_taken,
+  input  logic                          unsent_valid,
+  input  logic [TRACKER_INDEX_BITS-1:0] unsent_entry,
+  input  logic [HOST_BITS-1:0]          unsent_host,
+  input  logic                          send,
+  input  logic [TRACKER_INDEX_BITS-1:0] send_entry,
+  output logic                          payload_inv,
+  output logic [LINE_KEY_BITS-1:0]      payload_line,
+
+  output logic                          busy
+);
+
+  logic [TRACKER_DEPTH-1:0]                    valid;
+  logic [TRACKER_DEPTH-1:0][LINE_KEY_BITS-1:0] line;
+  logic [TRACKER_DEPTH-1:0][HOSTS-1:0]         ack;
+  logic [TRACKER_DEPTH-1:0][HOSTS-1:0]         to_snoop;
+
+  logic                          alloc_valid;
+  logic                          alloc_rearm;
+  logic [TRACKER_INDEX_BITS-1:0] alloc_entry;
+  logic [LINE_KEY_BITS-1:0]      alloc_line;
+  logic [HOSTS-1:0]              alloc_mask;
+  logic                          alloc_inv;
+
+  logic                          response_valid;
+  logic [HOST_BITS-1:0]          response_host;
+  logic [TRACKER_INDEX_BITS-1:0] response_entry;
+  logic                          confirm;
+  logic [TRACKER_DEPTH-1:0]      candidate;
+  logic [TRACKER_DEPTH-1:0]      snooping;
+  logic [TRACKER_DEPTH-1:0]      referenced;
+  logic [TRACKER_DEPTH-1:0]      rearm_now;
+  logic [HOSTS-1:0]              want_mask;
+  logic [63:0]                   payload_word;
+  logic [HOSTS-1:0]              confirm_clear;
+  logic [TRACKER_DEPTH-1:0]      responding;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]                   payload_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // CAM searches; the allocation register stands in for the entry it is about to write
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      req_search_match[e] = (valid[e] && line[e] == req_search_line)
+                            || (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)
+                                && alloc_line == req_search_line);
+      rwd_search_match[e] = (valid[e] && line[e] == rwd_search_line)
+                            || (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)
+                                && alloc_line == rwd_search_line);
+      victim_match[e] = valid[e] && line[e] == victim_line;
+    end
+  end
+
+  // allocation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= execute && (action_allocate || action_rearm);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      alloc_rearm <= action_rearm;
+      alloc_entry <= action_entry;
+      alloc_line <= action_line;
+      alloc_mask <= action_mask;
+      alloc_inv <= action_inv;
+    end
+  end
+
+  // lowest entry that no decision has claimed
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      candidate[e] = !valid[e]
+                     && !(alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e))
+                     && !(action_valid && action_allocate && action_entry == TRACKER_INDEX_BITS'(e));
+    end
+  end
+
+  always_comb begin
+    free_entry = '0;
+    for (int e = TRACKER_DEPTH - 1; e >= 0; e--) begin
+      if (candidate[e]) begin
+        free_entry = TRACKER_INDEX_BITS'(e);
+      end
+    end
+  end
+
+  assign free_available = candidate != '0;
+
+  // BIRsp capture and confirmation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= birsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_host <= birsp_msg[BIRSP_HOST_LSB +: HOST_BITS];
+    response_entry <= birsp_msg[BIRSP_BITAG_LSB +: TRACKER_INDEX_BITS];
+  end
+
+  // A host's answer counts only once its snoop has left, so an early or unsnooped BIRsp is stray.
+  always_comb begin
+    confirm = 1'b0;
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      responding[e] = response_valid && response_entry == TRACKER_INDEX_BITS'(e);
+      if (responding[e] && valid[e] && ack[e][response_host] && !to_snoop[e][response_host]
+          && !(unsent_valid && unsent_entry == response_entry && unsent_host == response_host)) begin
+        confirm = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    confirm_clear = '0;
+    confirm_clear[response_host] = confirm;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_stray_birsp <= 1'b0;
+    end else begin
+      stat_stray_birsp <= response_valid && !confirm;
+    end
+  end
+
+  assign release_valid = confirm;
+  assign release_host = response_host;
+
+  // freeing
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      rearm_now[e] = execute && action_rearm && action_entry == TRACKER_INDEX_BITS'(e);
+      referenced[e] = (decide_valid && (decide_match[e] || victim_match[e]))
+                      || (held_reference && held_entry == TRACKER_INDEX_BITS'(e));
+      free_now[e] = valid[e] && !entry_held[e] && !referenced[e] && !rearm_now[e]
+                    && (ack[e] & ~(responding[e] ? confirm_clear : '0)) == '0;
+      acks_clear[e] = ack[e] == '0;
+    end
+  end
+
+  assign entry_valid = valid;
+
+  // snoop choice: lowest entry with a host to snoop, lowest host first
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      snooping[e] = valid[e] && to_snoop[e] != '0;
+    end
+  end
+
+  always_comb begin
+    want_entry = '0;
+    want_mask = '0;
+    for (int e = TRACKER_DEPTH - 1; e >= 0; e--) begin
+      if (snooping[e]) begin
+        want_entry = TRACKER_INDEX_BITS'(e);
+        want_mask = to_snoop[e];
+      end
+    end
+    want_host = '0;
+    for (int h = HOSTS - 1; h >= 0; h--) begin
+      if (want_mask[h]) begin
+        want_host = HOST_BITS'(h);
+      end
+    end
+  end
+
+  assign want_valid = snooping != '0;
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      ack <= '0;
+      to_snoop <= '0;
+    end else begin
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        if (free_now[e]) begin
+          valid[e] <= 1'b0;
+        end
+        if (responding[e]) begin
+          ack[e] <= ack[e] & ~confirm_clear;
+        end
+        if (want_taken && want_entry == TRACKER_INDEX_BITS'(e)) begin
+          to_snoop[e][want_host] <= 1'b0;
+        end
+        if (rearm_now[e]) begin
+          ack[e] <= action_mask;
+          to_snoop[e] <= action_mask;
+        end
+        if (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)) begin
+          valid[e] <= 1'b1;
+          ack[e] <= alloc_mask;
+          to_snoop[e] <= alloc_mask;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      if (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)) begin
+        line[e] <= alloc_line;
+      end
+    end
+  end
+
+  // payload: line and snoop opcode, read when the BISnp leaves
+  assign payload_word = {{(64 - 1 - LINE_KEY_BITS){1'b0}}, alloc_inv, alloc_line};
+
+  qsf_sram_tp_64x64 u_payload (
+    .clk          (clk),
+    .write        (alloc_valid),
+    .write_address(alloc_entry),
+    .write_data   (payload_word),
+    .read         (send),
+    .read_address (send_entry),
+    .read_data    (payload_read)
+  );
+
+  assign payload_inv = payload_read[LINE_KEY_BITS];
+  assign payload_line = payload_read[LINE_KEY_BITS-1:0];
+
+  assign busy = valid != '0 || alloc_valid || response_valid || stat_stray_birsp;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        assert (!(valid[e] && (to_snoop[e] & ~ack[e]) != '0))
+          else $error("qsf_slice_tracker: entry %0d snoops a host it does not wait for", e);
+      end
+      assert (!(alloc_valid && !alloc_rearm && valid[alloc_entry]))
+        else $error("qsf_slice_tracker: allocation of an entry in use");
+      assert (!(execute && action_rearm && !valid[action_entry]))
+        else $error("qsf_slice_tracker: re-arm of a free entry");
+    end
+  end
+
+endmodule
