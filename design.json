@@ -36,6 +36,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=management",
       "+test=errors",
       "+test=reset",
@@ -46,7 +47,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/qsf_model.py",
   "macros": [
     "qsf_slice",
     "fakeram_256x128",

@@ -34,6 +34,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=management",
       "+test=errors",
       "+test=reset",
@@ -47,7 +48,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/qsf_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeregfile_64x64",
