@@ -151,7 +151,7 @@ The slice is placed four times. Its inputs come from spine registers and its out
    * - snoop
      - ``bisnp_valid``, ``bisnp_msg[95:0]``
      - out
-     - A BISnp, uses a snoop credit. Message bits 15:14 are zero (the spine fills in the slice number)
+     - A BISnp, uses a snoop credit. Message bits 15:14 and 21:20 are zero, and the spine fills in the slice number and the two low line bits
    * - snoop
      - ``bisnp_credit``
      - in
@@ -354,7 +354,7 @@ The class decides the directory update at the request's decision and whether the
      - No allocation
      - Only when O was snooped
    * - write-back
-     - Meta shared and R exclusive: shared {R}. Otherwise remove R, and the way becomes invalid when S is empty
+     - Meta shared: R stays recorded and the way becomes shared with the same sharers. Meta invalid: remove R, and the way becomes invalid when S is empty
      - No change
      - Never
    * - uncached write
@@ -377,6 +377,8 @@ The class decides the directory update at the request's decision and whether the
 A request that does not wait is forwarded to memory at its decision. A request that waits gets a tracker entry for its line whose acknowledge mask is the set of snooped hosts, joins that entry's retry list, and is forwarded after the entry's last BIRsp (see Tracker). Write-back, clean evict and BIConflict never wait, need no retry node and no tracker entry, and are forwarded at their decision even when their line has a pending entry.
 
 BIConflict leaves the directory alone and is forwarded in order behind every request of the same slice forwarded before it. The memory controller answers it with BIConflictAck after the completions of all earlier requests of that line, so the host learns whether its own request was ordered before the snoop.
+
+The protocol rests on two duties of the neighbours. A host answers a BISnp only after its own write-back of that line has completed at memory, and a host that answers BISnpData may keep the line shared and write it back with meta shared. The memory controller serves the forwarded stream of one line in order, and its completions and BIConflictAck reach a host in that order.
 
 Directory
 ---------
@@ -422,10 +424,14 @@ A tracker entry belongs to one line and holds the hosts that still owe a BIRsp (
 
 * A request that finds a pending entry for its line joins the tail of its retry list, unless its class never waits.
 * Each snoop of an entry needs one window grant for its target host. The entry asks for a grant, and the BISnp leaves once the grant is in and a snoop credit is free. Entries of one slice send their BISnps in grant order.
-* A BIRsp is confirmed when its tracker index is below ``TRACKER_DEPTH``, that entry is pending, and the responding host's acknowledge bit is set. A confirmed BIRsp clears the bit and releases one snoop of that host's window. Any other BIRsp is dropped, counted in ``STRAY_BIRSP``, and releases nothing.
-* When the last acknowledge bit clears, the entry replays its retry list from the head, one request at a time, in list order. A replayed request is decided again on a fresh directory read. A replayed request that needs a new snoop of the same line re-arms the same entry and stays at the head of the list. The entry is freed when its list is empty.
+* A BIRsp is confirmed when its tracker index is below ``TRACKER_DEPTH``, that entry is pending, the responding host's acknowledge bit is set, and the BISnp to that host has been sent. A confirmed BIRsp clears the bit and releases one snoop of that host's window. Any other BIRsp is dropped, counted in ``STRAY_BIRSP``, and releases nothing.
+* When the last acknowledge bit clears, the entry replays its retry list from the head, one request at a time, in list order, with at most one replay of an entry in the pipeline. Every replayed request is decided again on a fresh directory read, including the request whose own snoops the entry waited for, which then finds nothing more to snoop and is forwarded. A replayed request that needs a new snoop of the same line re-arms the same entry and stays at the head of the list. A replayed request whose line has another pending entry moves to the tail of that entry's list. The entry is freed when its list is empty.
 * A request that joined the list of its pending victim V, and is replayed from V's list once V's acknowledges are complete, evicts V: V's entry is re-armed with V's sharers as a victim snoop, the request takes the way and goes on, and the requests behind it stay on V's list.
-* When an entry frees, the overflow list is replayed from its head.
+* A replayed request that needs an entry for another line when none is free leaves its list and joins the tail of the overflow list. An entry that this leaves empty is freed after the decision and is not offered to that same decision.
+* An entry that frees while the overflow list holds requests is reserved for the overflow list, and only an overflow replay may take it. The overflow list is replayed from its head, one request at a time. The reservation passes from one overflow request to the next until one of them takes the entry or the list is empty. An overflow request that still finds no entry at its decision goes back to the head of the overflow list.
+* A release of an entry clears every match to it that is in flight, including one that the search loads at the same edge. A release before the allocation register has written the entry into the CAM cancels that write. Entry state changes at the decision, and the CAM tag and its valid bit are written from the allocation register one edge later.
+
+The BITag carries no sequence bit. A duplicate BIRsp that arrives after its entry has snooped the same host again is therefore taken as the answer to the new snoop, and the genuine answer is then dropped and counted. Hosts must never send a duplicate BIRsp, and the block only counts those that it can tell apart.
 
 A request that must wait is held in the retry queue, which has 64 nodes of two macro words each. Eight nodes are kept for uncached writes. A Req header enters a slice only with a node reserved for it, so the slice returns a Req credit only while a node is free for every Req header that the spine can send. An RwD header never waits for a node.
 
@@ -435,7 +441,8 @@ Ordering on one line
 * Requests that wait for one entry are forwarded in the order in which they joined its list.
 * A write-back, clean evict or BIConflict is forwarded at its decision, so it passes requests of the same line that wait.
 * A request on the overflow list has not been decided, and later requests of its line can be decided first. Their order is free.
-* Two headers for one slice that arrive at it in the same cycle are decided RwD first.
+* Two headers for one slice that arrive at it in the same cycle are decided RwD first. The slice input register takes, in this order, a list head whose entry has all its acknowledges, the overflow head when it holds a reserved entry, an RwD header and a Req header.
+* A request waits at the input register while an older request of the same set is at edges 4 to 7, so a directory read never meets an older write of its set.
 * Between the Req and RwD channels of the host ports the order is free, and so is the order between lines.
 
 Window
