@@ -98,16 +98,16 @@ slice-picture: $(S)/3_3_detail.png
 # Top: synthesis with the slice as a black box, floorplan and placement
 
 T := $(BUILD)/qsf_top
-TOP_EXTRA_LIBS ?=
+TOP_EXTRA_LIBS ?= $(S)/qsf_slice_slow.lib
 TOP_VARS = SDC_FILE=$(TOP_SDC) EXTRA_LEFS=$(S)/qsf_slice.lef EXTRA_LIBS="$(TOP_EXTRA_LIBS)"
-TOP_DEPS = $(FLOW_COMMON) flow/top/settings.tcl $(TOP_SDC) $(S)/qsf_slice.lef
+TOP_DEPS = $(FLOW_COMMON) flow/top/settings.tcl $(TOP_SDC) $(S)/qsf_slice.lef $(TOP_EXTRA_LIBS)
 
 # The top sees the slice as a black box with the slice's own port list.
 $(T)/qsf_slice_ports.sv: rtl/slice/qsf_slice.sv
 	@mkdir -p $(@D)
 	{ sed -n '1,/^);/p' $<; echo endmodule; } > $@
 
-$(T)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON) flow/top/settings.tcl
+$(T)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_EXTRA_LIBS) tools/synth.tcl $(FLOW_COMMON) flow/top/settings.tcl
 	$(call synthesize,top,qsf_top,$(TOP_RTL),$(TOP_SDC),qsf_slice,$(TOP_EXTRA_LIBS))
 
 $(T)/2_1_floorplan.odb: $(T)/1_synth.v flow/common/floorplan.tcl $(TOP_DEPS)

@@ -3,6 +3,11 @@ open_stage 3_2_repair
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_placement
+
+# Legalizing a full core costs slack; repair again and place what moved.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
