@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS
+libraries, typical-only macro views derated by 10%) with the function-mode
+constraints, 5% derates and 25 ps setup uncertainty, on placement estimates
+and an ideal clock, so hold is not yet judged. Every figure that rests on the
+macro views is an estimate. Utilization is standard-cell area, taps included,
+over the core less macros and their 2 um halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - `slice-first-synthesis`_
+     - qsf_slice
+     - 51c5a79
+     - synthesis
+     - -71 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 66,922
+     - 64.0% before scan (8,932 of 13,956 um2)
+   * - `slice-first-placement`_
+     - qsf_slice
+     - 51c5a79
+     - detailed placement
+     - +32.0
+     - 0
+     - not run
+     - 0.098 (placement density)
+     - not routed
+     - 83,468 (6,114 taps)
+     - 75.5%
+   * - `slice-wide-trial`_
+     - qsf_slice, 184.3 x 176.0 um trial outline
+     - 51c5a79
+     - detailed placement
+     - +31.4
+     - 0
+     - not run
+     - not read
+     - not routed
+     - not read
+     - 61.8%
+   * - `top-first-placement`_
+     - qsf_top
+     - 51c5a79
+     - detailed placement
+     - +53.9
+     - 0
+     - not run
+     - not read
+     - not routed
+     - 25,982 spine cells at synthesis
+     - 16.0% of the spine and strips
+
+.. _slice-first-synthesis: slice_first_synthesis.rst
+.. _slice-first-placement: slice_first_placement.rst
+.. _slice-wide-trial: slice_first_placement.rst
+.. _top-first-placement: top_first_placement.rst
