@@ -104,6 +104,7 @@ module qsf_spine
   logic                  birsp_valid;
   logic [19:0]           birsp_msg;
   logic [1:0]            uwr_transferred;
+  logic                  uwr_dropped;
   logic                  management_full;
   logic                  management_push;
   logic [1:0]            dropped;
@@ -159,7 +160,8 @@ module qsf_spine
     .rwd_pop          (rwd_pop),
     .birsp_valid      (birsp_valid),
     .birsp_msg        (birsp_msg),
-    .uwr_transferred  (uwr_transferred)
+    .uwr_transferred  (uwr_transferred),
+    .uwr_dropped      (uwr_dropped)
   );
 
   // dispatch to the slices
@@ -179,6 +181,7 @@ module qsf_spine
     .management_full (management_full),
     .management_push (management_push),
     .dropped         (dropped),
+    .uwr_dropped     (uwr_dropped),
     .slice_req_valid (slice_req_valid),
     .slice_req_rwd   (slice_req_rwd),
     .slice_req_hdr   (slice_req_hdr),

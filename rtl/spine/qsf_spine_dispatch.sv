@@ -28,6 +28,7 @@ module qsf_spine_dispatch
 
   // dropped headers
   output logic [1:0]                         dropped,
+  output logic                               uwr_dropped,
 
   // slices
   output logic [SLICES-1:0]                  slice_req_valid,
@@ -86,6 +87,7 @@ module qsf_spine_dispatch
   assign req_pop = req_to_management || req_send || req_drop;
 
   assign management_push = req_to_management;
+  assign uwr_dropped = rwd_drop && classify(1'b1, rwd_hdr) == CLASS_UNCACHED_WRITE;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin

@@ -1,7 +1,7 @@
 // Host side of the spine: the Req and RwD header channels with their FIFOs, the BIRsp port register
 // and the credits of all four host channels. A BIRsp is routed in the cycle after it arrives and is
 // never held, so its port register is the whole BIRsp FIFO. Uncached-write credits come back when
-// such a write transfers on a memory port.
+// such a write transfers on a memory port or is dropped while the block is disabled.
 module qsf_spine_ingress
   import qsf_pkg::*;
 (
@@ -48,8 +48,9 @@ module qsf_spine_ingress
   output logic                  birsp_valid,
   output logic [19:0]           birsp_msg,
 
-  // uncached writes transferred on the memory ports
-  input  logic [1:0]            uwr_transferred
+  // uncached writes that left the block
+  input  logic [1:0]            uwr_transferred,
+  input  logic                  uwr_dropped
 );
 
   // header channels
@@ -121,12 +122,12 @@ module qsf_spine_ingress
 
   qsf_spine_credit_return #(
     .INITIAL(UWR_CREDITS),
-    .RETURNS(2)
+    .RETURNS(3)
   ) u_uwr_credit (
     .clk     (clk),
     .rst_n   (rst_n),
     .ready   (ready),
-    .returned(uwr_transferred),
+    .returned({uwr_transferred, uwr_dropped}),
     .credit  (host_uwr_credit)
   );
 
