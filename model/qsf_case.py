@@ -318,6 +318,7 @@ class Case:
         for k in range(SCHEDULES if explore else 1):
             rng = None if k == 0 else random.Random(suite.rng.getrandbits(32))
             block = base_block.copy()
+            block.strict = modelled
             hosts = Hosts()
             hosts.state = collections.defaultdict(dict, {h: dict(d) for h, d in base_hosts.state.items()})
             held = set(base_held)
@@ -359,6 +360,7 @@ class Case:
         if len(channels) > 1:
             return True
         block = self.suite.block.copy()
+        block.strict = True
         hosts = Hosts()
         hosts.state = collections.defaultdict(dict, {h: dict(d) for h, d in self.suite.hosts.state.items()})
         saved = dict(getattr(self.suite, "last_tag", {}))

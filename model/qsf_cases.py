@@ -49,26 +49,27 @@ def fill(c, lines, s, set_number, hosts, kind="shared"):
 
 
 def hold_tracker(suite, lines, s, count, hosts):
-    """Leaves count victim entries pending in slice s, their sharers held."""
-    c = Case(suite, "tracker_fill")
-    for h in hosts:
-        c.hold(h)
+    """Leaves count victim entries pending in slice s, their sharers held.
+
+    Each set is filled and then evicted at once, so that no victim choice sees a way 16 allocations old."""
     sets = []
-    while len(sets) * m.WAYS < count:
-        sets.append(lines.set(s))
-    for k, set_number in enumerate(sets):
+    made = 0
+    k = 0
+    while made < count:
+        set_number = lines.set(s)
+        sets.append(set_number)
+        c = Case(suite, "tracker_fill")
+        for h in hosts:
+            c.hold(h)
         for way in range(m.WAYS):
             c.read(hosts[(k * m.WAYS + way) % len(hosts)], line(s, set_number, lines.tag()))
-    c.step()
-    c = Case(suite, "tracker_fill")
-    made = 0
-    for set_number in sets:
-        for way in range(m.WAYS):
-            if made == count:
-                break
-            c.read(15, line(s, set_number, lines.tag()), "uncached" if False else "shared")
+        c.step()
+        c = Case(suite, "tracker_fill")
+        for way in range(min(m.WAYS, count - made)):
+            c.read(15, line(s, set_number, lines.tag()))
             made += 1
-    c.step()
+        c.step()
+        k += 1
     return sets
 
 
@@ -187,7 +188,6 @@ def r1(suite, lines):
         c.step()
         v = ws[0]
         c = Case(suite, name)
-        c.hold(3, False, 20, 20)
         c.delay(5, 300)
         if offset < 0:
             c.release(3, v)
@@ -198,6 +198,7 @@ def r1(suite, lines):
             c.wait(offset)
         if offset >= 0:
             c.release(3, v)
+        c.hold(3, False, 20, 20)
         c.step()
         c = Case(suite, name)
         c.delay(5, 20)

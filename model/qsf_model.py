@@ -108,6 +108,10 @@ def tag_of(line):
     return line >> 11
 
 
+class AmbiguousVictim(Exception):
+    pass
+
+
 class Request:
     def __init__(self, rwd, hdr, serial):
         self.rwd = rwd
@@ -213,16 +217,24 @@ class Slice:
         self.write(w)
 
     def victim(self, ways):
-        best = None
-        best_age = -1
-        for i, w in enumerate(ways):
-            if w.err == 2:
-                continue
-            age = (self.counter - w.age) % 16
-            if age > best_age:
-                best = i
-                best_age = age
-        return best
+        chosen = []
+        # The specification does not say whether a new way records the counter before or after
+        # it steps. The two readings differ only where a way is a multiple of 16 allocations old,
+        # so a case that reaches such a choice is refused.
+        for shift in (0, 1):
+            best = None
+            best_age = -1
+            for i, w in enumerate(ways):
+                if w.err == 2:
+                    continue
+                age = (self.counter - w.age - shift) % 16
+                if age > best_age:
+                    best = i
+                    best_age = age
+            chosen.append(best)
+        if chosen[0] != chosen[1] and self.block.strict:
+            raise AmbiguousVictim("slice %d: the victim depends on when the allocation counter steps" % self.number)
+        return chosen[0]
 
     def line_of(self, way, line):
         return (way.tag << 11) | (set_of(line) << 2) | (line & 3)
@@ -374,6 +386,7 @@ class Block:
         self.snoops = []
         self.chains = {}
         self.listener = None
+        self.strict = True
 
     def reset_registers(self):
         self.enabled = False
