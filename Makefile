@@ -90,7 +90,7 @@ slice-global: $(S)/3_1_global.odb
 slice-repair: $(S)/3_2_repair.odb
 slice-place: $(S)/3_3_detail.odb
 slice-abstract: $(S)/qsf_slice.lef
-slice-views: $(S)/qsf_slice_slow.lib $(S)/qsf_slice_fast.lib
+slice-views: $(S)/qsf_slice_slow.lib $(S)/qsf_slice_typical.lib $(S)/qsf_slice_fast.lib
 slice-count: $(S)/cells_by_unit.txt
 slice-picture: $(S)/3_3_detail.png
 

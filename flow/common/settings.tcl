@@ -14,6 +14,7 @@ set site asap7sc7p5t
 set lib_dir $platform_dir/lib/NLDM
 set vt_tags {R L SL}
 set slow_libs [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_SS_nldm_*.lib*]]
+set typical_libs [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_TT_nldm_*.lib*]]
 set fast_libs [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_FF_nldm_211120.lib* $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_{RVT,LVT,SLVT}_FF_nldm_22012?.lib*]]
 set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeregfile_128x64.lib]
 

@@ -13,9 +13,9 @@ set stage_dir [file normalize $::env(BUILD_DIR)/$::env(LEVEL)]
 file mkdir $stage_dir/reports
 set_thread_count $::env(THREADS)
 
-# One corner a session: slow unless CORNER names fast.
+# One corner a session: slow unless CORNER names typical or fast.
 proc read_libraries {} {
-  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
+  global tech_lef cell_lefs macro_lefs slow_libs typical_libs fast_libs macro_libs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs $::env(EXTRA_LEFS)] {
     read_lef $lef
