@@ -304,7 +304,7 @@ class Case:
             elif r.cls == m.EXCLUSIVE_READ:
                 hosts.set(r.host, r.line, m.EXCLUSIVE)
 
-    def step(self, timeout=20000, modelled=True, deadlines=None):
+    def step(self, timeout=8000, modelled=True, deadlines=None):
         suite = self.suite
         # once a step has run free, the model no longer knows the state, and the steps behind it run free too
         modelled = modelled and suite.known
