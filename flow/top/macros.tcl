@@ -14,6 +14,12 @@ if {[llength $slices] != [llength $slice_places]} {
 }
 set slice_width [expr {$slice_sites * $site_width}]
 set slice_height [expr {$slice_rows * $row_height}]
+
+# The top's settings repeat the slice outline; the slice's own LEF must agree.
+set master [[lindex $slices 0] getMaster]
+if {[$master getWidth] != round($slice_width * $dbu) || [$master getHeight] != round($slice_height * $dbu)} {
+  error "slice LEF is [expr {[$master getWidth] / double($dbu)}] x [expr {[$master getHeight] / double($dbu)}] um, the top's settings have $slice_width x $slice_height"
+}
 set strip [expr {$strip_rows * $row_height}]
 set x_of(0) [expr {[$die xMin] / double($dbu)}]
 set x_of(1) [expr {[$die xMax] / double($dbu) - $slice_width}]
