@@ -155,31 +155,17 @@ module qsf_spine_window
 
   // Four-cycle bound: a request that is new at the slice port in cycle c, and is alone and below
   // its limit in cycle c + 1, must see its grant pulse in cycle c + 2, so the slice captures it at
-  // the fourth register of the loop.
-  logic [SLICES-1:0] check_new;
-  logic [SLICES-1:0] check_grant;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      check_new <= '0;
-      check_grant <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        check_new[s] <= slice_win_req_valid[s] && !slice_win_grant[s] && !grant_delay1[s]
-                        && (!request_valid[s] || grant_delay2[s]);
-        check_grant[s] <= check_new[s]
-                          && (request_valid & ~granted_lately & ~(SLICES'(1) << s)) == '0
-                          && window_count[request_host[s]] < window_limit[request_host[s]];
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
-      for (int s = 0; s < SLICES; s++) begin
-        assert (!check_grant[s] || slice_win_grant[s])
-          else $error("qsf_spine_window: slice %0d not granted within four cycles of its request", s);
-      end
+  // the fourth register of the loop. The check runs on the free clock so that its history counts
+  // cycles, not edges of the gated clock, and skips requests that a reset cuts off.
+  for (genvar s = 0; s < SLICES; s++) begin : g_bound
+    always_ff @(posedge clk) begin
+      assert (!(rst_n
+                && $past(rst_n && slice_win_req_valid[s] && !slice_win_grant[s] && !grant_delay1[s]
+                         && (!request_valid[s] || grant_delay2[s]), 2)
+                && $past(rst_n && (request_valid & ~granted_lately & ~(SLICES'(1) << s)) == '0
+                         && window_count[request_host[s]] < window_limit[request_host[s]]))
+              || slice_win_grant[s])
+        else $error("qsf_spine_window: slice %0d not granted within four cycles of its request", s);
     end
   end
 
