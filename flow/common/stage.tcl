@@ -115,3 +115,37 @@ proc report_timing_summary {file} {
   report_wns
   report_tns
 }
+
+# Pins of one group, in the order given, spread evenly over a span of one
+# edge and put on tracks of one layer at least two tracks apart.
+proc place_pin_group {names edge layer low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$edge eq "right" || $edge eq "left"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set pitch [expr {($high - $low) / [llength $names]}]
+  set last -1
+  set index 0
+  foreach name $names {
+    set along [expr {round(($low + ($index + 0.5) * $pitch) * $dbu)}]
+    set track [expr {max(round(double($along - $origin) / $step), $last + 2)}]
+    set along [expr {($origin + $track * $step) / double($dbu)}]
+    if {$along > $high} {
+      error "pins of [lindex $names 0] do not fit between $low and $high um on $layer"
+    }
+    switch $edge {
+      right { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+      left { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      top { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      bottom { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set last $track
+    incr index
+  }
+}
