@@ -99,7 +99,7 @@ A sender may raise ``valid`` only while it holds a credit of that channel, and e
      - a header leaves the RwD ingress FIFO
    * - Uncached write
      - 8
-     - an uncached write is transferred on a memory port
+     - an uncached write is transferred on a memory port, or dropped while the block is disabled
    * - BIRsp
      - 4
      - a BIRsp leaves the BIRsp ingress FIFO (routed or dropped)
@@ -147,7 +147,7 @@ The slice is placed four times. Its inputs come from spine registers and its out
    * - memory
      - ``mem_credit``
      - in
-     - The spine returns a memory credit. Four after the spine's reset
+     - The spine returns a memory credit. The slice holds four after reset
    * - snoop
      - ``bisnp_valid``, ``bisnp_msg[95:0]``
      - out
@@ -155,7 +155,7 @@ The slice is placed four times. Its inputs come from spine registers and its out
    * - snoop
      - ``bisnp_credit``
      - in
-     - The spine returns a snoop credit. Four after the spine's reset
+     - The spine returns a snoop credit. The slice holds four after reset
    * - response
      - ``birsp_valid``, ``birsp_msg[31:0]``
      - in
@@ -163,7 +163,7 @@ The slice is placed four times. Its inputs come from spine registers and its out
    * - window
      - ``win_req_valid``, ``win_req_host[3:0]``
      - out
-     - The slice asks for one snoop of the window of that host, and holds the request until the grant
+     - The slice asks for one snoop of the window of that host, and holds the request until the grant. After a grant in cycle g the request is ignored in cycles g and g+1, and from g+2 on it counts as a new request
    * - window
      - ``win_grant``
      - in
