@@ -8,7 +8,7 @@ import qsf_model as m
 # record commands, as the testbench reads them
 CMD = dict(CASE=0x01, REQ=0x02, RWD=0x03, PAIR=0x04, MGMT=0x05, OPEN=0x06, BISNP=0x07, MEM=0x08,
            STEP=0x09, WAIT=0x0A, DELAY=0x0B, RELEASE=0x0C, MEMCFG=0x0D, RAWRSP=0x0E, LOST=0x0F,
-           HASH=0x10, S2M=0x11, SETTLE=0x12, WAITING=0x13, FORGE=0x14, CONFLICTS=0x15, END=0xFF)
+           HASH=0x10, S2M=0x11, SETTLE=0x12, WAITING=0x13, FORGE=0x14, CONFLICTS=0x15, SWEEP=0x16, END=0xFF)
 
 SEND_DROP = 1
 SEND_MAY_DROP = 2
@@ -139,6 +139,11 @@ class Case:
     def forge(self, snooped, line, responder, mask=0):
         self.commands.append(("forge", snooped, line, responder, mask))
 
+    def sweep(self, host, slice_number, line):
+        # Strays of the host for every entry of the slice but the one whose BISnp to it was sent.
+        # None can be confirmed, because no other BISnp to the host has been sent.
+        self.commands.append(("sweep", host, slice_number, line))
+
     def memcfg(self, port, ready, low, high):
         self.commands.append(("memcfg", port, ready, low, high))
 
@@ -203,6 +208,8 @@ class Case:
                     else:
                         s, index = self.last_tag[(snooped, line)]
                     block.birsp(responder, ((s << 6) | index) ^ mask)
+                elif kind == "sweep":
+                    block.stray = (block.stray + m.TRACKER_DEPTH - 1) & m.MASK32
                 elif kind == "waiting":
                     waiting_counts.append(self.count_waiting(block))
                 elif kind == "settle":
@@ -436,6 +443,9 @@ class Case:
             elif kind == "forge":
                 _k, snooped, line, responder, mask = cmd
                 rec.append(record("FORGE", a=snooped, b=mask, c=responder, p=line))
+            elif kind == "sweep":
+                _k, host, slice_number, line = cmd
+                rec.append(record("SWEEP", a=host, b=slice_number, p=line))
             elif kind == "memcfg":
                 _k, port, ready, low, high = cmd
                 rec.append(record("MEMCFG", a=port, b=ready, c=low << 16 | high))

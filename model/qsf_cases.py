@@ -416,6 +416,86 @@ def case5(suite, lines):
     c.step()
 
 
+def model_cases(suite, lines):
+    """Counterexamples of the protocol models."""
+    # write-back with meta shared after a snoop
+    a = lines.fresh(2)
+    c = Case(suite, "wb_shared_snoop")
+    c.read(1, a, "exclusive")
+    c.step()
+    c = Case(suite, "wb_shared_snoop")
+    c.hold(1)
+    c.read(2, a, "shared")
+    c.wait(60)
+    c.write_back(1, a, shared=True)
+    c.wait(60)
+    c.release(1, a)
+    c.hold(1, False, 20, 20)
+    c.step()
+    c = Case(suite, "wb_shared_snoop")
+    c.read(3, a, "exclusive")
+    c.step()
+
+    # overflow request starved by younger decisions
+    s = 3
+    held = [1, 2]
+    hold_tracker(suite, lines, s, m.TRACKER_DEPTH - 1, held)
+    set_number = lines.set(s)
+    c = Case(suite, "overflow_first")
+    c.hold(3)
+    ws = fill(c, lines, s, set_number, [3])
+    w = lines.fresh(s)
+    c.read(5, w, "exclusive")
+    stream = [lines.fresh(s) for _ in range(20)]
+    for l in stream:
+        c.read(6, l)
+    c.step()
+    c = Case(suite, "overflow_first")
+    c.read(4, line(s, set_number, lines.tag()))
+    c.step()
+    c = Case(suite, "overflow_first")
+    c.hold(5)
+    c.hold(6)
+    c.read(7, w, "exclusive")
+    c.wait(30)
+    for k in range(20):
+        c.read(8 + k % 8, stream[k], "exclusive")
+        if k == 9:
+            c.wait(10)
+            c.release(3, ws[0])
+    c.wait(60)
+    c.release(5, w)
+    c.wait(100)
+    c.waiting()
+    for h in (3, 5, 6):
+        c.hold(h, False, 20, 20)
+    c.step()
+    release_all(suite, held, "overflow_first")
+
+    # write-back behind an uncached write
+    s = 2
+    hold_tracker(suite, lines, s, m.TRACKER_DEPTH - 1, held)
+    set_number = lines.set(s)
+    c = Case(suite, "wb_behind_uw")
+    ws = fill(c, lines, s, set_number, [1], "exclusive")
+    u = lines.fresh(s)
+    c.read(4, u)
+    c.step()
+    c = Case(suite, "wb_behind_uw")
+    c.hold(1)
+    c.read(9, line(s, set_number, lines.tag()))
+    c.wait(40)
+    c.uncached_write(1, u)
+    c.wait(40)
+    c.write_back(1, ws[0])
+    c.wait(80)
+    c.waiting()
+    c.release(1, ws[0])
+    c.hold(1, False, 20, 20)
+    c.step()
+    release_all(suite, held, "wb_behind_uw")
+
+
 def directed(path):
     suite = Suite(path, 11)
     lines = Lines()
@@ -432,6 +512,7 @@ def directed(path):
     case3(suite, lines)
     case4(suite, lines)
     case5(suite, lines)
+    model_cases(suite, lines)
     suite.write(GENERATOR)
     return suite
 
@@ -627,9 +708,39 @@ def errors(path):
     c.mgmt(0, m.REG_WINDOW_COUNT + 5)
     c.mgmt(0, m.REG_STRAY_BIRSP)
     c.step()
+    stray_unsent(suite, lines)
     ecc(suite, lines)
     suite.write(GENERATOR)
     return suite
+
+
+def stray_unsent(suite, lines):
+    """A stray BIRsp that names an entry which has not yet sent its BISnp to that host."""
+    x = lines.fresh(0)
+    y = lines.fresh(0)
+    c = Case(suite, "stray_unsent")
+    c.mgmt(1, m.REG_WINDOW_LIMIT + 1, 1)
+    c.read(1, x)
+    c.read(1, y)
+    c.step()
+    c = Case(suite, "stray_unsent")
+    c.hold(1)
+    c.read(2, x, "exclusive")
+    c.wait(60)
+    c.read(3, y, "exclusive")
+    c.wait(60)
+    c.sweep(1, 0, x)
+    c.wait(120)
+    c.waiting()
+    c.mgmt(0, m.REG_WINDOW_COUNT + 1)
+    c.mgmt(0, m.REG_STRAY_BIRSP)
+    c.wait(40)
+    c.hold(1, False, 20, 20)
+    c.step()
+    c = Case(suite, "stray_unsent")
+    c.mgmt(0, m.REG_WINDOW_COUNT + 1)
+    c.mgmt(1, m.REG_WINDOW_LIMIT + 1, 8)
+    c.step()
 
 
 def counters(suite, name):

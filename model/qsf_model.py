@@ -255,8 +255,9 @@ class Slice:
             ways, hit = self.lookup(line)
             if req.cls != BI_CONFLICT and hit is not None:
                 w = ways[hit]
-                if req.cls == WRITE_BACK and req.meta == META_SHARED and w.state == EXCLUSIVE and r in w.sharers:
-                    self.update(ways, hit, {r}, SHARED)
+                if req.cls == WRITE_BACK and req.meta == META_SHARED:
+                    if r in w.sharers:
+                        self.update(ways, hit, set(w.sharers), SHARED)
                 elif r in w.sharers:
                     self.update(ways, hit, set(w.sharers) - {r}, w.state)
             self.block.forward(self.number, req, None)
