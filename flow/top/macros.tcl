@@ -15,7 +15,11 @@ if {[llength $slices] != [llength $slice_places]} {
 set slice_width [expr {$slice_sites * $site_width}]
 set slice_height [expr {$slice_rows * $row_height}]
 
-# The top's settings repeat the slice outline; the slice's own LEF must agree.
+# The top's settings repeat the slice outline; the slice's own LEF and the
+# die must agree with it.
+if {$core_sites != 2 * $slice_sites + $spine_sites || $core_rows != 2 * $slice_rows + 3 * $strip_rows} {
+  error "die of $core_sites sites by $core_rows rows does not hold two slices, the spine and three strips"
+}
 set master [[lindex $slices 0] getMaster]
 if {[$master getWidth] != round($slice_width * $dbu) || [$master getHeight] != round($slice_height * $dbu)} {
   error "slice LEF is [expr {[$master getWidth] / double($dbu)}] x [expr {[$master getHeight] / double($dbu)}] um, the top's settings have $slice_width x $slice_height"

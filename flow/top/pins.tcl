@@ -6,13 +6,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_north [expr {[$die yMax] / double($dbu)}]
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set spine_west [expr {[$die xMin] / double($dbu) + $slice_sites * [lindex $site_size 0]}]
 
 # Each group keeps its bus order inside its own span over the spine, pins
 # placed one by one at fixed positions.
 foreach {edge groups} [list top $north_pin_groups bottom $south_pin_groups] {
   foreach group $groups {
     set names [lsort -dictionary [lmap port [get_ports [set pins_$group]] {get_property $port name}]]
-    place_pin_group $names $edge [lindex $pin_layers 0] {*}[set span_$group]
+    lassign [set span_$group] low high
+    place_pin_group $names $edge [lindex $pin_layers 0] [expr {$spine_west + $low}] [expr {$spine_west + $high}]
   }
 }
 

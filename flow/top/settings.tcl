@@ -11,6 +11,7 @@ set core_sites 7298
 set core_rows 1415
 set slice_sites 3093
 set slice_rows 652
+set spine_sites 1112
 set strip_rows 37
 
 # macros: name, column (0 west, 1 east), row (0 north, 1 south), orientation
@@ -19,8 +20,8 @@ set slice_halo 1.0
 set macro_halo 1.0
 
 # pins: host, scan and reset over the spine on the north edge, memory ports on
-# the south edge; spans are x ranges in um, each wide enough for its group
-# on one layer at two tracks a pin
+# the south edge; spans are x ranges in um from the spine's west edge, each
+# wide enough for its group on one layer at two tracks a pin
 set pin_layers {M5 M7}
 set clock_port clk
 set clock_pin_layer M7
@@ -32,17 +33,17 @@ set pins_birsp {host_birsp_*}
 set pins_req {host_req_*}
 set pins_rwd {host_rwd_* host_uwr_credit}
 set pins_bisnp {host_bisnp_*}
-set span_scan {168.0 175.5}
-set span_reset {175.7 176.3}
-set span_birsp {176.5 180.5}
-set span_req {181.0 196.0}
-set span_rwd {198.0 212.0}
-set span_bisnp {212.5 226.0}
+set span_scan {1.0 8.5}
+set span_reset {8.7 9.3}
+set span_birsp {9.5 13.5}
+set span_req {14.0 29.0}
+set span_rwd {31.0 45.0}
+set span_bisnp {45.5 59.0}
 set south_pin_groups {mem0 mem1}
 set pins_mem0 {mem0_*}
 set pins_mem1 {mem1_*}
-set span_mem0 {168.0 196.0}
-set span_mem1 {198.0 225.0}
+set span_mem0 {1.0 29.0}
+set span_mem1 {31.0 58.0}
 set pins_north {host_* scan_* rst_n clk}
 set pin_layers_north {M5 M7}
 set pin_layers_mem0 {M5 M7}
