@@ -5,9 +5,10 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/settings.tcl
 source $flow_dir/$::env(FLOW_LEVEL)/settings.tcl
 
-# A trial may change settings from a file of its own, never committed.
-if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
-  source $::env(TRIAL_SETTINGS)
+# A trial may change settings from a folder of its own, never committed,
+# with one file a level (slice.tcl, top.tcl).
+if {[info exists ::env(TRIAL_SETTINGS)] && [file exists $::env(TRIAL_SETTINGS)/$::env(FLOW_LEVEL).tcl]} {
+  source $::env(TRIAL_SETTINGS)/$::env(FLOW_LEVEL).tcl
 }
 set stage_dir [file normalize $::env(BUILD_DIR)/$::env(LEVEL)]
 file mkdir $stage_dir/reports
