@@ -37,35 +37,35 @@ over the core less macros and their 2 um halos.
      - qsf_slice
      - 51c5a79
      - detailed placement
-     - +32.0
+     - +32.1
      - 0
      - not run
      - 0.098 (placement density)
      - not routed
      - 83,468 (6,114 taps)
-     - 75.5%
+     - 76.0%
    * - `slice-wide-trial`_
-     - qsf_slice, 184.3 x 176.0 um trial outline
+     - qsf_slice and qsf_top, trial outline of 184.3 x 176.0 um (die 428.7 x 382.1 um)
      - 51c5a79
      - detailed placement
-     - +31.4
+     - slice +12.4, top +61.8
      - 0
      - not run
      - not read
      - not routed
      - not read
-     - 61.8%
+     - slice 61.8%
    * - `top-first-placement`_
      - qsf_top
      - 51c5a79
      - detailed placement
-     - +53.9
+     - +61.5
      - 0
      - not run
      - not read
      - not routed
-     - 25,982 spine cells at synthesis
-     - 16.0% of the spine and strips
+     - 25,753 at synthesis
+     - 15.8% of the spine and strips
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst

@@ -39,13 +39,21 @@ cells that it changed, gave the slack back.
      - +32.0
      - 0
      - 75.5%
+   * - the same, with pins placed one by one by the flow
+     - +32.1
+     - 0
+     - 76.0%
 
 The milestone's slack target (no worse than -42 ps) is met. The utilization
-target is not: 75.5% against 62 +/- 1%, which ``check_floorplan.py`` reports
-as a miss. A trial with the slice widened to 3,413 sites (184.3 um) and the
-register files moved to x = 150 um, from a settings file outside the
-repository, placed at 61.8% with +31.4 ps. That outline would make the die
-about 429 um wide.
+target is not: 76.0% against 62 +/- 1%, which ``check_floorplan.py`` reports
+as a miss. Even before placement the cells, scan twins and taps take 70% of
+the free area, so no setting of the flow reaches 62% on this outline.
+
+A trial with the slice widened to 3,413 sites (184.3 um) and the register
+files moved to x = 150 um, from trial settings outside the repository,
+placed at 61.8% with +12.4 ps (+31.4 ps in an earlier trial that let the pin
+placer choose the pins). The top then grows to 7,938 sites (428.7 um) and
+placed with +61.8 ps.
 
 Not run: clock tree, hold, routing, the sign-off checks. The slack rests on
 placement estimates, an ideal clock and typical-only macro views.
