@@ -62,9 +62,11 @@ module qsf_slice
   // ingress
   logic                              req_head_valid;
   logic [HDR_BITS-1:0]               req_head;
+  logic [4:0]                        req_stamp;
   logic                              req_take;
   logic                              rwd_head_valid;
   logic [HDR_BITS-1:0]               rwd_head;
+  logic [4:0]                        rwd_stamp;
   logic                              rwd_take;
   logic                              req_credit_allowed;
   logic                              req_credit_sent;
@@ -113,9 +115,14 @@ module qsf_slice
   logic                              action_allocate;
   logic                              action_rearm;
   logic [TRACKER_INDEX_BITS-1:0]     action_entry;
-  logic [LINE_KEY_BITS-1:0]          action_line;
   logic [HOSTS-1:0]                  action_mask;
-  logic                              action_inv;
+  logic                              staged_load;
+  logic                              staged_allocate;
+  logic                              staged_rearm;
+  logic [TRACKER_INDEX_BITS-1:0]     staged_entry;
+  logic [LINE_KEY_BITS-1:0]          staged_line;
+  logic [HOSTS-1:0]                  staged_mask;
+  logic                              staged_inv;
   logic                              action_append;
   logic                              action_append_overflow;
   logic [TRACKER_INDEX_BITS-1:0]     action_append_entry;
@@ -195,9 +202,11 @@ module qsf_slice
     .rwd_credit        (rwd_credit),
     .req_head_valid    (req_head_valid),
     .req_head          (req_head),
+    .req_stamp         (req_stamp),
     .req_take          (req_take),
     .rwd_head_valid    (rwd_head_valid),
     .rwd_head          (rwd_head),
+    .rwd_stamp         (rwd_stamp),
     .rwd_take          (rwd_take),
     .req_credit_allowed(req_credit_allowed),
     .req_credit_sent   (req_credit_sent),
@@ -210,9 +219,11 @@ module qsf_slice
     .init_done             (init_done),
     .rwd_head_valid        (rwd_head_valid),
     .rwd_head              (rwd_head),
+    .rwd_stamp             (rwd_stamp),
     .rwd_take              (rwd_take),
     .req_head_valid        (req_head_valid),
     .req_head              (req_head),
+    .req_stamp             (req_stamp),
     .req_take              (req_take),
     .replay_valid          (replay_valid),
     .replay_hdr            (replay_hdr),
@@ -257,9 +268,14 @@ module qsf_slice
     .action_allocate       (action_allocate),
     .action_rearm          (action_rearm),
     .action_entry          (action_entry),
-    .action_line           (action_line),
     .action_mask           (action_mask),
-    .action_inv            (action_inv),
+    .staged_load           (staged_load),
+    .staged_allocate       (staged_allocate),
+    .staged_rearm          (staged_rearm),
+    .staged_entry          (staged_entry),
+    .staged_line           (staged_line),
+    .staged_mask           (staged_mask),
+    .staged_inv            (staged_inv),
     .action_append         (action_append),
     .action_append_overflow(action_append_overflow),
     .action_append_entry   (action_append_entry),
@@ -323,9 +339,14 @@ module qsf_slice
     .action_allocate (action_allocate),
     .action_rearm    (action_rearm),
     .action_entry    (action_entry),
-    .action_line     (action_line),
     .action_mask     (action_mask),
-    .action_inv      (action_inv),
+    .staged_load     (staged_load),
+    .staged_allocate (staged_allocate),
+    .staged_rearm    (staged_rearm),
+    .staged_entry    (staged_entry),
+    .staged_line     (staged_line),
+    .staged_mask     (staged_mask),
+    .staged_inv      (staged_inv),
     .held_reference  (held_reference),
     .held_entry      (held_entry),
     .birsp_valid     (birsp_valid),
@@ -340,8 +361,6 @@ module qsf_slice
     .unsent_valid    (unsent_valid),
     .unsent_entry    (unsent_entry),
     .unsent_host     (unsent_host),
-    .send            (snoop_send),
-    .send_entry      (granted_entry),
     .payload_inv     (payload_inv),
     .payload_line    (payload_line),
     .busy            (tracker_busy)

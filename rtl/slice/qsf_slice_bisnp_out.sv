@@ -1,6 +1,6 @@
-// BISnp output register of the slice and its snoop credit count. The message is assembled in
-// the cycle after the snoop is chosen, when the line address and opcode come out of the payload
-// memory. Credits are captured and counted on the ungated clock.
+// BISnp output register of the slice and its snoop credit count. The line address and opcode
+// of the snoop were read from the payload memory when its window was asked for, so the message
+// register loads as the snoop is sent. Credits are captured and counted on the ungated clock.
 module qsf_slice_bisnp_out
   import qsf_pkg::*;
 (
@@ -8,7 +8,7 @@ module qsf_slice_bisnp_out
   input  logic                          gated_clk,
   input  logic                          rst_n,
 
-  // chosen snoop, its payload one cycle later
+  // snoop sent and its payload
   input  logic                          send,
   input  logic [HOST_BITS-1:0]          send_host,
   input  logic [TRACKER_INDEX_BITS-1:0] send_entry,
@@ -28,9 +28,6 @@ module qsf_slice_bisnp_out
 
   logic                          credit_in;
   logic [COUNT_BITS-1:0]         credits;
-  logic                          message_due;
-  logic [HOST_BITS-1:0]          message_host;
-  logic [TRACKER_INDEX_BITS-1:0] message_entry;
 
   // credits, ungated
   always_ff @(posedge clk) begin
@@ -45,37 +42,28 @@ module qsf_slice_bisnp_out
 
   assign credit_available = credits != '0 || credit_in;
 
-  // message assembly
+  // message register
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      message_due <= 1'b0;
       bisnp_valid <= 1'b0;
     end else begin
-      message_due <= send;
-      bisnp_valid <= message_due;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (send) begin
-      message_host <= send_host;
-      message_entry <= send_entry;
+      bisnp_valid <= send;
     end
   end
 
   // Line bits 1:0 and the slice number in the BITag are left zero for the spine to fill in,
   // because only the spine knows the hash that maps this slice's lines.
   always_ff @(posedge gated_clk) begin
-    if (message_due) begin
+    if (send) begin
       bisnp_msg <= '0;
       bisnp_msg[MSG_OPCODE_LSB +: 4] <= payload_inv ? MSG_BISNP_INV : MSG_BISNP_DATA;
-      bisnp_msg[MSG_HOST_LSB +: HOST_BITS] <= message_host;
-      bisnp_msg[MSG_BITAG_LSB +: TRACKER_INDEX_BITS] <= message_entry;
+      bisnp_msg[MSG_HOST_LSB +: HOST_BITS] <= send_host;
+      bisnp_msg[MSG_BITAG_LSB +: TRACKER_INDEX_BITS] <= send_entry;
       bisnp_msg[MSG_ADDR_LSB + LINE_KEY_LSB +: LINE_KEY_BITS] <= payload_line;
     end
   end
 
-  assign busy = message_due || bisnp_valid || credit_in || credits != COUNT_BITS'(BISNP_CREDITS);
+  assign busy = bisnp_valid || credit_in || credits != COUNT_BITS'(BISNP_CREDITS);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -1,10 +1,13 @@
 // Input register and the Req and RwD queues with their credits.
-// Every header lands in the input register. It is offered to the issue logic from there when its
-// queue is empty, and otherwise it joins the tail of its queue. A credit is owed back for every
+// Every header lands in the input register with an arrival stamp. It is offered to the issue
+// logic from there when its queue is empty, and otherwise it joins the tail of its queue. The
+// stamps let the issue logic take the older of the two heads. A credit is owed back for every
 // header that leaves, and a Req credit goes out only while the retry queue can reserve a node.
 module qsf_slice_ingress
   import qsf_pkg::*;
-(
+#(
+  parameter int STAMP_BITS = 5
+) (
   input  logic                clk,
   input  logic                gated_clk,
   input  logic                rst_n,
@@ -18,12 +21,14 @@ module qsf_slice_ingress
   output logic                rwd_credit,
 
   // heads offered to the issue logic
-  output logic                req_head_valid,
-  output logic [HDR_BITS-1:0] req_head,
-  input  logic                req_take,
-  output logic                rwd_head_valid,
-  output logic [HDR_BITS-1:0] rwd_head,
-  input  logic                rwd_take,
+  output logic                  req_head_valid,
+  output logic [HDR_BITS-1:0]   req_head,
+  output logic [STAMP_BITS-1:0] req_stamp,
+  input  logic                  req_take,
+  output logic                  rwd_head_valid,
+  output logic [HDR_BITS-1:0]   rwd_head,
+  output logic [STAMP_BITS-1:0] rwd_stamp,
+  input  logic                  rwd_take,
 
   // node reservation for Req credits
   input  logic                req_credit_allowed,
@@ -37,10 +42,12 @@ module qsf_slice_ingress
   logic                 in_valid;
   logic                 in_rwd;
   logic [HDR_BITS-1:0]  in_hdr;
+  logic [STAMP_BITS-1:0] in_stamp;
+  logic [STAMP_BITS-1:0] arrivals;
   logic                 req_queued;
-  logic [HDR_BITS-1:0]  req_queue_head;
+  logic [STAMP_BITS+HDR_BITS-1:0] req_queue_head;
   logic                 rwd_queued;
-  logic [HDR_BITS-1:0]  rwd_queue_head;
+  logic [STAMP_BITS+HDR_BITS-1:0] rwd_queue_head;
   logic                 req_push;
   logic                 rwd_push;
   logic [OWED_BITS-1:0] req_owed;
@@ -51,8 +58,12 @@ module qsf_slice_ingress
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      arrivals <= '0;
     end else begin
       in_valid <= req_valid && init_done;
+      if (in_valid) begin
+        arrivals <= arrivals + 1'b1;
+      end
     end
   end
 
@@ -61,18 +72,20 @@ module qsf_slice_ingress
     in_hdr <= req_hdr;
   end
 
+  assign in_stamp = arrivals;
+
   // queues
   assign req_push = in_valid && !in_rwd && (req_queued || !req_take);
   assign rwd_push = in_valid && in_rwd && (rwd_queued || !rwd_take);
 
   qsf_slice_queue #(
     .DEPTH(SLICE_QUEUE_DEPTH),
-    .WIDTH(HDR_BITS)
+    .WIDTH(STAMP_BITS + HDR_BITS)
   ) u_req_queue (
     .clk       (gated_clk),
     .rst_n     (rst_n),
     .push      (req_push),
-    .push_data (in_hdr),
+    .push_data ({in_stamp, in_hdr}),
     .pop       (req_take && req_queued),
     .head_valid(req_queued),
     .head_data (req_queue_head)
@@ -80,12 +93,12 @@ module qsf_slice_ingress
 
   qsf_slice_queue #(
     .DEPTH(SLICE_QUEUE_DEPTH),
-    .WIDTH(HDR_BITS)
+    .WIDTH(STAMP_BITS + HDR_BITS)
   ) u_rwd_queue (
     .clk       (gated_clk),
     .rst_n     (rst_n),
     .push      (rwd_push),
-    .push_data (in_hdr),
+    .push_data ({in_stamp, in_hdr}),
     .pop       (rwd_take && rwd_queued),
     .head_valid(rwd_queued),
     .head_data (rwd_queue_head)
@@ -93,9 +106,9 @@ module qsf_slice_ingress
 
   // heads, the input register standing in for an empty queue
   assign req_head_valid = req_queued || (in_valid && !in_rwd);
-  assign req_head = req_queued ? req_queue_head : in_hdr;
+  assign {req_stamp, req_head} = req_queued ? req_queue_head : {in_stamp, in_hdr};
   assign rwd_head_valid = rwd_queued || (in_valid && in_rwd);
-  assign rwd_head = rwd_queued ? rwd_queue_head : in_hdr;
+  assign {rwd_stamp, rwd_head} = rwd_queued ? rwd_queue_head : {in_stamp, in_hdr};
 
   // credits, ungated; the initial credits are owed from reset
   assign req_credit_sent = init_done && req_owed != '0 && req_credit_allowed;

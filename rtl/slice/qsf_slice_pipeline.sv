@@ -1,10 +1,12 @@
 // Lookup pipeline of the slice, from issue to the decision register.
-// Each cycle one header issues from the RwD queue, the replay register or the Req queue, in that
-// order, unless an older request to its set is still between its read and its directory write,
+// Each cycle one header issues: the replay register first, then the older of the RwD and Req
+// heads, then the younger, an older request to its set is still between its read and its directory write,
 // or the directory writes its bank at the same edge. The header reads its set and searches the
 // tracker at issue, its set is captured and checked in the next two stages, and the decision is
-// registered. The stages hold while the decision register stores a waiting header (two retry
-// words) or has no memory credit for the header that it forwards; no macro is enabled meanwhile.
+// registered. The directory write and the allocation leave through a write stage, so a macro is
+// written five edges after its read and a stream of alternating banks never meets its own writes.
+// The stages hold while the decision register stores a waiting header (two retry words) or has
+// no memory credit for the header that it forwards; no macro is enabled meanwhile.
 module qsf_slice_pipeline
   import qsf_pkg::*;
 (
@@ -15,9 +17,11 @@ module qsf_slice_pipeline
   // candidates
   input  logic                              rwd_head_valid,
   input  logic [HDR_BITS-1:0]               rwd_head,
+  input  logic [4:0]                        rwd_stamp,
   output logic                              rwd_take,
   input  logic                              req_head_valid,
   input  logic [HDR_BITS-1:0]               req_head,
+  input  logic [4:0]                        req_stamp,
   output logic                              req_take,
   input  logic                              replay_valid,
   input  logic [HDR_BITS-1:0]               replay_hdr,
@@ -67,10 +71,15 @@ module qsf_slice_pipeline
   output logic                              action_forward,
   output logic                              action_allocate,
   output logic                              action_rearm,
+  output logic                              staged_load,
+  output logic                              staged_allocate,
+  output logic                              staged_rearm,
+  output logic [TRACKER_INDEX_BITS-1:0]     staged_entry,
+  output logic [LINE_KEY_BITS-1:0]          staged_line,
+  output logic [HOSTS-1:0]                  staged_mask,
+  output logic                              staged_inv,
   output logic [TRACKER_INDEX_BITS-1:0]     action_entry,
-  output logic [LINE_KEY_BITS-1:0]          action_line,
   output logic [HOSTS-1:0]                  action_mask,
-  output logic                              action_inv,
   output logic                              action_append,
   output logic                              action_append_overflow,
   output logic [TRACKER_INDEX_BITS-1:0]     action_append_entry,
@@ -137,6 +146,13 @@ module qsf_slice_pipeline
   logic                             decision_pop;
   logic                             decision_store;
 
+  // write stage
+  logic                             staged_write;
+  logic [SET_BITS-1:0]              staged_set;
+  logic [2:0]                       staged_way;
+  logic [ENTRY_DATA_BITS-1:0]       staged_dir_entry;
+  logic [ENTRY_BITS-1:0]            staged_partner;
+
   logic                             hold;
   logic                             advance;
   logic                             bank_written;
@@ -190,7 +206,7 @@ module qsf_slice_pipeline
   assign advance = !hold;
   assign execute = decision_valid && !hold;
   assign store_first = decision_valid && decision_store && !decision_phase;
-  assign bank_written = execute && decision_dir_write;
+  assign bank_written = staged_write;
 
   // issue
   assign rwd_class = classify(1'b1, rwd_head);
@@ -198,32 +214,34 @@ module qsf_slice_pipeline
   assign replay_class = classify(replay_rwd, replay_hdr);
 
   // set interlock and bank conflict of a candidate
-  logic [3:0]                  in_flight;
-  logic [3:0][SET_BITS-1:0]    in_flight_set;
+  logic [4:0]                  in_flight;
+  logic [4:0][SET_BITS-1:0]    in_flight_set;
 
   assign in_flight = {read_stage_valid && read_stage.lookup, capture_stage_valid && capture_stage.lookup,
-                      check_stage_valid && check_stage.lookup, decision_valid && decision_lookup};
+                      check_stage_valid && check_stage.lookup, decision_valid && decision_lookup,
+                      staged_write};
   assign in_flight_set = {read_stage.hdr[HDR_SET_LSB +: SET_BITS], capture_stage.hdr[HDR_SET_LSB +: SET_BITS],
-                          check_stage.hdr[HDR_SET_LSB +: SET_BITS], decision_hdr[HDR_SET_LSB +: SET_BITS]};
+                          check_stage.hdr[HDR_SET_LSB +: SET_BITS], decision_hdr[HDR_SET_LSB +: SET_BITS],
+                          staged_set};
 
   function automatic logic blocked(input logic lookup, input logic [SET_BITS-1:0] set,
-                                   input logic [3:0] busy_stage,
-                                   input logic [3:0][SET_BITS-1:0] busy_set,
+                                   input logic [4:0] busy_stage,
+                                   input logic [4:0][SET_BITS-1:0] busy_set,
                                    input logic written, input logic written_bank);
     logic same_set;
     same_set = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       same_set = same_set || (busy_stage[i] && busy_set[i] == set);
     end
     return lookup && (same_set || (written && written_bank == set[0]));
   endfunction
 
   assign rwd_blocked = blocked(rwd_class != CLASS_BI_CONFLICT, rwd_head[HDR_SET_LSB +: SET_BITS],
-                               in_flight, in_flight_set, bank_written, decision_hdr[HDR_SET_LSB]);
+                               in_flight, in_flight_set, bank_written, staged_set[0]);
   assign req_blocked = blocked(1'b1, req_head[HDR_SET_LSB +: SET_BITS], in_flight, in_flight_set,
-                               bank_written, decision_hdr[HDR_SET_LSB]);
+                               bank_written, staged_set[0]);
   assign replay_blocked = blocked(1'b1, replay_hdr[HDR_SET_LSB +: SET_BITS], in_flight, in_flight_set,
-                                  bank_written, decision_hdr[HDR_SET_LSB]);
+                                  bank_written, staged_set[0]);
 
   // During an overflow turn only the overflow head and the RwD classes that never wait go ahead.
   assign rwd_ready = rwd_head_valid && !rwd_blocked
@@ -232,9 +250,17 @@ module qsf_slice_pipeline
   // The replay register and the Req queue share a search port, so a waiting replay goes first.
   assign req_ready = req_head_valid && !req_blocked && !overflow_turn && !replay_valid;
 
-  assign rwd_take = init_done && advance && rwd_ready;
-  assign replay_take = init_done && advance && !rwd_ready && replay_ready;
-  assign req_take = init_done && advance && !rwd_ready && !replay_ready && req_ready;
+  // At most twelve headers wait in the slice, so the stamps of two heads differ by less than half
+  // their range.
+  logic rwd_older;
+
+  assign rwd_older = 5'(rwd_stamp - req_stamp) >= 5'd16;
+
+  assign replay_take = init_done && advance && replay_ready;
+  assign rwd_take = init_done && advance && !replay_ready && rwd_ready
+                    && (rwd_older || !req_ready);
+  assign req_take = init_done && advance && !replay_ready && req_ready
+                    && (!rwd_older || !rwd_ready);
 
   always_comb begin
     issued = '0;
@@ -450,12 +476,42 @@ module qsf_slice_pipeline
     end
   end
 
-  // actions of the decision register
-  assign write_valid = execute && decision_dir_write;
-  assign write_set = decision_hdr[HDR_SET_LSB +: SET_BITS];
-  assign write_way = decision_way;
-  assign write_entry = decision_entry;
-  assign partner_entry = decision_partner;
+  // Write stage: the directory write waits out a hold with the other macro accesses, while the
+  // allocation goes on to the tracker at the next edge, together with the payload of a re-arm.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_write <= 1'b0;
+      staged_allocate <= 1'b0;
+      staged_rearm <= 1'b0;
+    end else begin
+      if (advance) begin
+        staged_write <= execute && decision_dir_write;
+      end
+      staged_allocate <= execute && decision_allocate;
+      staged_rearm <= execute && decision_rearm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      staged_set <= decision_hdr[HDR_SET_LSB +: SET_BITS];
+      staged_way <= decision_way;
+      staged_dir_entry <= decision_entry;
+      staged_partner <= decision_partner;
+      staged_entry <= decision_tracker_entry;
+      staged_line <= decision_line;
+      staged_mask <= decision_mask;
+      staged_inv <= decision_inv;
+    end
+  end
+
+  assign staged_load = staged_allocate || staged_rearm;
+
+  assign write_valid = advance && staged_write;
+  assign write_set = staged_set;
+  assign write_way = staged_way;
+  assign write_entry = staged_dir_entry;
+  assign partner_entry = staged_partner;
 
   assign action_valid = decision_valid;
   assign action_hdr = decision_hdr;
@@ -466,9 +522,7 @@ module qsf_slice_pipeline
   assign action_allocate = decision_allocate;
   assign action_rearm = decision_rearm;
   assign action_entry = decision_tracker_entry;
-  assign action_line = decision_line;
   assign action_mask = decision_mask;
-  assign action_inv = decision_inv;
   assign action_append = decision_append;
   assign action_append_overflow = decision_append_overflow;
   assign action_append_entry = decision_append_entry;
@@ -482,6 +536,7 @@ module qsf_slice_pipeline
   assign held_reference = decision_valid && !execute && decision_append && !decision_append_overflow;
   assign held_entry = decision_append_entry;
 
-  assign busy = read_stage_valid || capture_stage_valid || check_stage_valid || decision_valid;
+  assign busy = read_stage_valid || capture_stage_valid || check_stage_valid || decision_valid
+                || staged_write || staged_allocate || staged_rearm;
 
 endmodule

@@ -2,7 +2,8 @@
 // A node is two words of the two-port macro (the 128-bit header); the links, the list heads and
 // tails and the free nodes are flops. A waiting header is stored over two cycles while the
 // pipeline holds. An entry whose BIRsps are all in replays its list head, one request at a time,
-// and after an entry frees the overflow list gets the turn until it is empty or no entry is free.
+// and while an entry is free the overflow list has the turn. The overflow head is read ahead
+// of its turn, so it can issue as soon as an entry frees.
 // Req credits go out only while every Req header that the spine may hold can still get a node.
 module qsf_slice_retry
   import qsf_pkg::*;
@@ -81,6 +82,7 @@ module qsf_slice_retry
   logic                                                pick_entry;
   logic                                                pick_overflow;
   logic [TRACKER_INDEX_BITS-1:0]                       picked_entry;
+  logic                                                abandon;
 
   logic [TRACKER_DEPTH-1:0]                            pop_list;
   logic [TRACKER_DEPTH-1:0]                            append_list;
@@ -193,18 +195,15 @@ module qsf_slice_retry
       if (append_overflow) begin
         overflow_nonempty <= 1'b1;
       end
-      if (pick_overflow) begin
+      if (replay_take && replay_source_overflow) begin
         overflow_in_flight <= 1'b1;
       end else if (execute && action_replay && action_source_overflow) begin
         overflow_in_flight <= 1'b0;
       end
-      if (free_now != '0 && overflow_nonempty) begin
-        overflow_turn <= 1'b1;
-      end else if (execute && action_replay && action_source_overflow) begin
-        overflow_turn <= (append_overflow || !(pop_overflow && overflow_single)) && free_available;
-      end else if (!overflow_nonempty) begin
-        overflow_turn <= 1'b0;
-      end
+      // The turn follows the state rather than the freeing event, because a header can join the
+      // overflow list in the cycle its entry frees.
+      overflow_turn <= (append_overflow || (overflow_nonempty && !(pop_overflow && overflow_single)))
+                       && (free_available || free_now != '0);
     end
   end
 
@@ -260,9 +259,13 @@ module qsf_slice_retry
     end
   end
 
-  assign pick_overflow = replay_state == REPLAY_IDLE && overflow_turn && overflow_nonempty
-                         && !overflow_in_flight;
   assign pick_entry = replay_state == REPLAY_IDLE && !overflow_turn && replayable != '0;
+  assign pick_overflow = replay_state == REPLAY_IDLE && !pick_entry && overflow_nonempty
+                         && !overflow_in_flight;
+
+  // An overflow head read ahead gives way to a list that becomes ready before its turn.
+  assign abandon = replay_state == REPLAY_READY && replay_source_overflow && !overflow_turn
+                   && replayable != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,7 +284,7 @@ module qsf_slice_retry
           replay_state <= REPLAY_READY;
         end
         default: begin
-          if (replay_take) begin
+          if (replay_take || abandon) begin
             replay_state <= REPLAY_IDLE;
           end
         end
@@ -306,7 +309,7 @@ module qsf_slice_retry
   assign read = replay_state == REPLAY_LOW || replay_state == REPLAY_HIGH;
   assign read_address = {replay_node, replay_state == REPLAY_HIGH};
 
-  assign replay_valid = replay_state == REPLAY_READY;
+  assign replay_valid = replay_state == REPLAY_READY && (!replay_source_overflow || overflow_turn);
   assign replay_hdr = {read_data, replay_low};
   assign replay_rwd = node_rwd[replay_node];
 

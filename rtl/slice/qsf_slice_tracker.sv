@@ -2,8 +2,9 @@
 // the hosts that still owe a BIRsp (acknowledge mask) and the hosts still to be snooped. The CAM
 // is searched by the Req or replay candidate and by the RwD candidate at issue, comparing the
 // allocation register as well, and by the victim of the request being decided. A new entry is
-// written from the allocation register one cycle after its decision; a re-arm sets the masks at
-// once. An entry is freed once it owes nothing and its retry list is empty, but never while a
+// written from the allocation register, which loads from the write stage, so a request that the
+// set interlock releases finds the entry there; a re-arm sets the masks with its decision's
+// actions. An entry is freed once it owes nothing and its retry list is empty, but never while a
 // request between its decision and its action names it.
 module qsf_slice_tracker
   import qsf_pkg::*;
@@ -35,9 +36,14 @@ module qsf_slice_tracker
   input  logic                          action_allocate,
   input  logic                          action_rearm,
   input  logic [TRACKER_INDEX_BITS-1:0] action_entry,
-  input  logic [LINE_KEY_BITS-1:0]      action_line,
   input  logic [HOSTS-1:0]              action_mask,
-  input  logic                          action_inv,
+  input  logic                          staged_load,
+  input  logic                          staged_allocate,
+  input  logic                          staged_rearm,
+  input  logic [TRACKER_INDEX_BITS-1:0] staged_entry,
+  input  logic [LINE_KEY_BITS-1:0]      staged_line,
+  input  logic [HOSTS-1:0]              staged_mask,
+  input  logic                          staged_inv,
   input  logic                          held_reference,
   input  logic [TRACKER_INDEX_BITS-1:0] held_entry,
 
@@ -58,8 +64,6 @@ module qsf_slice_tracker
   input  logic                          unsent_valid,
   input  logic [TRACKER_INDEX_BITS-1:0] unsent_entry,
   input  logic [HOST_BITS-1:0]          unsent_host,
-  input  logic                          send,
-  input  logic [TRACKER_INDEX_BITS-1:0] send_entry,
   output logic                          payload_inv,
   output logic [LINE_KEY_BITS-1:0]      payload_line,
 
@@ -112,17 +116,17 @@ module qsf_slice_tracker
     if (!rst_n) begin
       alloc_valid <= 1'b0;
     end else begin
-      alloc_valid <= execute && (action_allocate || action_rearm);
+      alloc_valid <= staged_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (execute) begin
-      alloc_rearm <= action_rearm;
-      alloc_entry <= action_entry;
-      alloc_line <= action_line;
-      alloc_mask <= action_mask;
-      alloc_inv <= action_inv;
+    if (staged_load) begin
+      alloc_rearm <= staged_rearm;
+      alloc_entry <= staged_entry;
+      alloc_line <= staged_line;
+      alloc_mask <= staged_mask;
+      alloc_inv <= staged_inv;
     end
   end
 
@@ -131,6 +135,7 @@ module qsf_slice_tracker
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       candidate[e] = !valid[e]
                      && !(alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e))
+                     && !(staged_allocate && staged_entry == TRACKER_INDEX_BITS'(e))
                      && !(action_valid && action_allocate && action_entry == TRACKER_INDEX_BITS'(e));
     end
   end
@@ -202,10 +207,13 @@ module qsf_slice_tracker
 
   assign entry_valid = valid;
 
-  // snoop choice: lowest entry with a host to snoop, lowest host first
+  // Snoop choice: lowest entry with a host to snoop, lowest host first. The payload is read as
+  // the window is asked for, so an entry waits while its re-armed opcode is still on the way.
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      snooping[e] = valid[e] && to_snoop[e] != '0;
+      snooping[e] = valid[e] && to_snoop[e] != '0
+                    && !(staged_rearm && staged_entry == TRACKER_INDEX_BITS'(e))
+                    && !(alloc_valid && alloc_entry == TRACKER_INDEX_BITS'(e));
     end
   end
 
@@ -274,8 +282,8 @@ module qsf_slice_tracker
     .write        (alloc_valid),
     .write_address(alloc_entry),
     .write_data   (payload_word),
-    .read         (send),
-    .read_address (send_entry),
+    .read         (want_taken),
+    .read_address (want_entry),
     .read_data    (payload_read)
   );
 
@@ -290,10 +298,12 @@ module qsf_slice_tracker
         assert (!(valid[e] && (to_snoop[e] & ~ack[e]) != '0))
           else $error("qsf_slice_tracker: entry %0d snoops a host it does not wait for", e);
       end
-      assert (!(alloc_valid && !alloc_rearm && valid[alloc_entry]))
+      assert (!(alloc_valid && !alloc_rearm && (valid & (TRACKER_DEPTH'(1) << alloc_entry)) != '0))
         else $error("qsf_slice_tracker: allocation of an entry in use");
-      assert (!(execute && action_rearm && !valid[action_entry]))
+      assert (!(execute && action_rearm && (valid & (TRACKER_DEPTH'(1) << action_entry)) == '0))
         else $error("qsf_slice_tracker: re-arm of a free entry");
+      assert (!(want_taken && alloc_valid && alloc_entry == want_entry))
+        else $error("qsf_slice_tracker: BISnp payload read while it is written");
     end
   end
 

@@ -1,7 +1,8 @@
 // Window request, grant capture and release registers.
 // One snoop at a time asks for its host's window. The request is held until the grant has been
-// captured, and the granted snoop waits in a register for a snoop credit. A new request is raised
-// only while that register is free, so a grant always finds room.
+// captured, and the granted snoop leaves in the capture cycle when a snoop credit is free, else it
+// waits in a register for one. A new request is raised only once that snoop has left, so a grant
+// always finds room.
 module qsf_slice_window
   import qsf_pkg::*;
 (
@@ -14,7 +15,7 @@ module qsf_slice_window
   input  logic [TRACKER_INDEX_BITS-1:0] want_entry,
   output logic                          want_taken,
 
-  // granted snoop, waiting for a snoop credit
+  // granted snoop, from the capture register or waiting for a snoop credit
   output logic                          granted_valid,
   output logic [HOST_BITS-1:0]          granted_host,
   output logic [TRACKER_INDEX_BITS-1:0] granted_entry,
@@ -41,6 +42,13 @@ module qsf_slice_window
 
   logic                          grant_in;
   logic [TRACKER_INDEX_BITS-1:0] request_entry;
+  logic                          waiting;
+  logic [HOST_BITS-1:0]          waiting_host;
+  logic [TRACKER_INDEX_BITS-1:0] waiting_entry;
+
+  assign granted_valid = grant_in || waiting;
+  assign granted_host = grant_in ? win_req_host : waiting_host;
+  assign granted_entry = grant_in ? request_entry : waiting_entry;
 
   assign want_taken = want_valid && !win_req_valid && (!granted_valid || granted_taken);
 
@@ -48,7 +56,7 @@ module qsf_slice_window
     if (!rst_n) begin
       grant_in <= 1'b0;
       win_req_valid <= 1'b0;
-      granted_valid <= 1'b0;
+      waiting <= 1'b0;
       win_rel_valid <= 1'b0;
     end else begin
       grant_in <= win_grant;
@@ -57,11 +65,7 @@ module qsf_slice_window
       end else if (want_taken) begin
         win_req_valid <= 1'b1;
       end
-      if (grant_in) begin
-        granted_valid <= 1'b1;
-      end else if (granted_taken) begin
-        granted_valid <= 1'b0;
-      end
+      waiting <= granted_valid && !granted_taken;
       win_rel_valid <= release_valid;
     end
   end
@@ -72,25 +76,25 @@ module qsf_slice_window
       request_entry <= want_entry;
     end
     if (grant_in) begin
-      granted_host <= win_req_host;
-      granted_entry <= request_entry;
+      waiting_host <= win_req_host;
+      waiting_entry <= request_entry;
     end
     if (release_valid) begin
       win_rel_host <= release_host;
     end
   end
 
-  assign unsent_valid = win_req_valid || granted_valid;
-  assign unsent_entry = win_req_valid ? request_entry : granted_entry;
-  assign unsent_host = win_req_valid ? win_req_host : granted_host;
+  assign unsent_valid = win_req_valid || waiting;
+  assign unsent_entry = win_req_valid ? request_entry : waiting_entry;
+  assign unsent_host = win_req_valid ? win_req_host : waiting_host;
 
-  assign busy = win_req_valid || grant_in || granted_valid || win_rel_valid;
+  assign busy = win_req_valid || grant_in || waiting || win_rel_valid;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(grant_in && !win_req_valid))
         else $error("qsf_slice_window: grant without a request");
-      assert (!(grant_in && granted_valid && !granted_taken))
+      assert (!(grant_in && waiting))
         else $error("qsf_slice_window: grant while a granted snoop waits");
     end
   end
