@@ -67,7 +67,42 @@ over the core less macros and their 2 um halos.
      - 25,753 at synthesis
      - 15.8% of the spine and strips
 
+   * - `slice-second-placement`_
+     - qsf_slice
+     - ef3ae0e
+     - detailed placement
+     - +11.5
+     - 0
+     - not run
+     - 0.099 (placement density)
+     - not routed
+     - 67,175 at synthesis, 85,625 placed
+     - 77.6%
+   * - `slice-second-placement`_ (wide trial)
+     - qsf_slice and qsf_top, trial outline of 184.3 x 176.0 um
+     - ef3ae0e
+     - detailed placement
+     - slice +37.0, top +64.8
+     - 0
+     - not run
+     - not read
+     - not routed
+     - not read
+     - slice 63.0%
+   * - `slice-second-placement`_ (top)
+     - qsf_top
+     - ef3ae0e
+     - detailed placement
+     - +69.1
+     - 0
+     - not run
+     - not read
+     - not routed
+     - 25,388 at synthesis
+     - 15.9% of the spine and strips
+
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
 .. _top-first-placement: top_first_placement.rst
+.. _slice-second-placement: slice_second_placement.rst
