@@ -220,6 +220,26 @@ class Checker:
         if plain:
             self.miss(f"{len(plain)} flops have no scan twin, first {plain[0]}")
 
+    def taps(self):
+        """Each cell's centre lies within the kit's distance of a tap in its own row."""
+        limit = 30.0
+        tap = self.settings.text("tap_master")
+        rows = {}
+        for component in self.placed:
+            if not component["block"] and component["master"] == tap:
+                rows.setdefault(round(component["y"], 3), []).append(
+                    (component["box"][0] + component["box"][2]) / 2)
+        far = []
+        for component in self.placed:
+            if component["block"] or component["master"] == tap:
+                continue
+            centre = (component["box"][0] + component["box"][2]) / 2
+            near = rows.get(round(component["y"], 3), [])
+            if not near or min(abs(centre - x) for x in near) > limit:
+                far.append(component["name"])
+        if far:
+            self.miss(f"{len(far)} cells lie more than {limit} um from a tap in their row, first {far[0]}")
+
     def halos(self, macros, halo):
         cells = [component for component in self.placed if not component["block"]]
         for macro in macros:
@@ -316,6 +336,7 @@ class Checker:
             if by_place and macro["box"][0] < max(m["box"][2] for m in by_place.values()) + halo:
                 self.miss(f"{macro['name']} is not in the logic region east of the directory")
         self.halos(macros, halo)
+        self.taps()
 
         # utilization over the core less macros and halos
         core = self.die
@@ -355,6 +376,8 @@ class Checker:
             self.miss(f"no clock pin {clock}")
         elif abs(pins[clock]["y"] - self.settings.number("clock_pin_y")) > 0.05:
             self.miss(f"clock pin at y {pins[clock]['y']:.3f}, the plan has {self.settings.number('clock_pin_y')}")
+        elif abs(pins[clock]["y"] - middle) > 0.1:
+            self.miss(f"clock pin at y {pins[clock]['y']:.3f}, not at mid-height {middle:.3f}")
         for name, pin in pins.items():
             if name not in grouped:
                 self.miss(f"pin {name} belongs to no group")
@@ -415,6 +438,7 @@ class Checker:
                    and not (c["box"][1] >= strip_north - 1e-3 or c["box"][3] <= strip_south + 1e-3)]
         if outside:
             self.miss(f"{len(outside)} cells lie outside the spine and edge strips, first {outside[0]}")
+        self.taps()
         for part in slices.values():
             inside = [c["name"] for c in self.placed if not c["block"] and overlap_area(c["box"], part["box"]) > 0]
             if inside:
