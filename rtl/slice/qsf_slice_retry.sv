@@ -90,6 +90,9 @@ module qsf_slice_retry
   logic                                                pop_overflow;
   logic                                                append_overflow;
   logic                                                overflow_single;
+  logic [RETRY_NODE_BITS-1:0]                          popped_link;
+  logic [RETRY_NODE_BITS-1:0]                          append_tail;
+  logic                                                append_empty;
 
   logic                                                write;
   logic [ADDRESS_BITS-1:0]                             write_address;
@@ -113,6 +116,16 @@ module qsf_slice_retry
   assign pop_overflow = execute && action_replay && action_pop && action_source_overflow;
   assign append_overflow = execute && action_append && action_append_overflow;
   assign overflow_single = overflow_head == overflow_tail;
+
+  // A decision pops at most one list, whose head is its own node, and appends to at most one.
+  assign popped_link = link[action_node];
+  assign append_tail = action_append_overflow ? overflow_tail : list_tail[action_append_entry];
+  assign append_empty = action_append_overflow
+                        ? !overflow_nonempty || (pop_overflow && overflow_single)
+                        : !list_nonempty[action_append_entry]
+                          || (action_replay && action_pop && !action_source_overflow
+                              && action_source_entry == action_append_entry
+                              && list_head[action_append_entry] == list_tail[action_append_entry]);
 
   // an entry stays allocated while its list holds a node or its head is being replayed
   always_comb begin
@@ -150,20 +163,20 @@ module qsf_slice_retry
   always_ff @(posedge clk) begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       if (pop_list[e]) begin
-        list_head[e] <= link[list_head[e]];
+        list_head[e] <= popped_link;
       end
       if (append_list[e]) begin
-        if (!list_nonempty[e] || (pop_list[e] && list_head[e] == list_tail[e])) begin
+        if (append_empty) begin
           list_head[e] <= action_node;
         end
         list_tail[e] <= action_node;
       end
     end
     if (pop_overflow) begin
-      overflow_head <= link[overflow_head];
+      overflow_head <= popped_link;
     end
     if (append_overflow) begin
-      if (!overflow_nonempty || (pop_overflow && overflow_single)) begin
+      if (append_empty) begin
         overflow_head <= action_node;
       end
       overflow_tail <= action_node;
@@ -172,13 +185,8 @@ module qsf_slice_retry
 
   // The tail of the list that gains a node links to it; a list emptied by this pop has no tail.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      if (append_list[e] && list_nonempty[e] && !(pop_list[e] && list_head[e] == list_tail[e])) begin
-        link[list_tail[e]] <= action_node;
-      end
-    end
-    if (append_overflow && overflow_nonempty && !(pop_overflow && overflow_single)) begin
-      link[overflow_tail] <= action_node;
+    if (execute && action_append && !append_empty) begin
+      link[append_tail] <= action_node;
     end
   end
 
@@ -345,6 +353,8 @@ module qsf_slice_retry
         else $error("qsf_slice_retry: node freed twice");
       assert (!(pop_overflow && !overflow_nonempty))
         else $error("qsf_slice_retry: pop from the empty overflow list");
+      assert (!(pop_overflow && overflow_head != action_node))
+        else $error("qsf_slice_retry: overflow pop of a node that is not the head");
     end
   end
 
