@@ -71,13 +71,13 @@ over the core less macros and their 2 um halos.
      - qsf_slice
      - ef3ae0e
      - detailed placement
-     - +11.5
+     - +11.5, and +31.8 with pins on both layers
      - 0
      - not run
      - 0.099 (placement density)
      - not routed
      - 67,175 at synthesis, 85,625 placed
-     - 77.6%
+     - 77.6%, and 77.1%
    * - `slice-second-placement`_ (wide trial)
      - qsf_slice and qsf_top, trial outline of 184.3 x 176.0 um
      - ef3ae0e
@@ -93,7 +93,7 @@ over the core less macros and their 2 um halos.
      - qsf_top
      - ef3ae0e
      - detailed placement
-     - +69.1
+     - +69.1, and +33.6 with pins on both layers
      - 0
      - not run
      - not read

@@ -30,6 +30,13 @@ behind it (``make slice-place slice-views top-place``).
      - +61.5
      - +69.1
 
+Spreading each pin group over both of its layers in turn (M4 and M6 on the
+slice, M5 and M7 on the top), in place of the first layer alone, then gave
++31.8 ps and 77.1% on the slice and +33.6 ps on the top, where the worst path
+is now the management unit's error counter inside the spine. The slack of a
+netlist moves by some tens of picoseconds between such runs, since synthesis
+of the top reads the slice's new view each time.
+
 The worst slice paths are still the victim choice, from
 ``u_directory.set_data`` to ``u_pipeline.u_lookup.victim_tag``, now with
 11.5 ps to spare. Timing-driven placement added 757 um2 (+7.8%).

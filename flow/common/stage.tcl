@@ -118,26 +118,31 @@ proc report_timing_summary {file} {
 }
 
 # Pins of one group, in the order given, spread evenly over a span of one
-# edge and put on tracks of one layer at least two tracks apart.
-proc place_pin_group {names edge layer low high} {
+# edge, taking the layers in turn, each pin on a track of its layer at least
+# two tracks from the last pin on that layer.
+proc place_pin_group {names edge layers low high} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-  if {$edge eq "right" || $edge eq "left"} {
-    lassign [$grid getGridPatternY 0] origin count step
-  } else {
-    lassign [$grid getGridPatternX 0] origin count step
+  foreach layer $layers {
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$edge eq "right" || $edge eq "left"} {
+      set pattern($layer) [$grid getGridPatternY 0]
+    } else {
+      set pattern($layer) [$grid getGridPatternX 0]
+    }
+    set last($layer) -2
   }
   set pitch [expr {($high - $low) / [llength $names]}]
-  set last -1
   set index 0
   foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign $pattern($layer) origin count step
     set along [expr {round(($low + ($index + 0.5) * $pitch) * $dbu)}]
-    set track [expr {max(round(double($along - $origin) / $step), $last + 2)}]
+    set track [expr {max(round(double($along - $origin) / $step), $last($layer) + 2)}]
     set along [expr {($origin + $track * $step) / double($dbu)}]
     if {$along > $high} {
-      error "pins of [lindex $names 0] do not fit between $low and $high um on $layer"
+      error "pins of [lindex $names 0] do not fit between $low and $high um on $layers"
     }
     switch $edge {
       right { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
@@ -146,7 +151,7 @@ proc place_pin_group {names edge layer low high} {
       bottom { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    set last $track
+    set last($layer) $track
     incr index
   }
 }

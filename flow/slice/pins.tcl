@@ -9,7 +9,7 @@ set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
 # are placed one by one, so that the top can plan against fixed positions.
 foreach group [concat $host_pin_groups $memory_pin_groups] {
   set names [lsort -dictionary [lmap port [get_ports [set pins_$group]] {get_property $port name}]]
-  place_pin_group $names $pin_edge [lindex $pin_layers 0] {*}[set span_$group]
+  place_pin_group $names $pin_edge $pin_layers {*}[set span_$group]
 }
 
 # clock pin where the top's clock branch ends

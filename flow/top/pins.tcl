@@ -14,7 +14,7 @@ foreach {edge groups} [list top $north_pin_groups bottom $south_pin_groups] {
   foreach group $groups {
     set names [lsort -dictionary [lmap port [get_ports [set pins_$group]] {get_property $port name}]]
     lassign [set span_$group] low high
-    place_pin_group $names $edge [lindex $pin_layers 0] [expr {$spine_west + $low}] [expr {$spine_west + $high}]
+    place_pin_group $names $edge $pin_layers [expr {$spine_west + $low}] [expr {$spine_west + $high}]
   }
 }
 
