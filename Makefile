@@ -189,3 +189,26 @@ clean-slice:
 	rm -rf $(S)
 clean-top:
 	rm -rf $(T)
+
+# ---------------------------------------------------------------------------
+# Protocol models and testbench
+
+include formal/model.mk
+include tools/sim.mk
+
+# ---------------------------------------------------------------------------
+# Landing check, the README's test command
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-early
+ci: ci-function check-floorplan-fails check-floorplan ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/qsf_slice
+	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/qsf_top
+
+ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb
+	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
+	$(SIGNOFF) run signoff/qsf_top.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early
