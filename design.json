@@ -56,7 +56,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "Makefile",
     "sdc": [
       "constraints/qsf_top_func.sdc"
     ]
