@@ -168,9 +168,10 @@ bumps: flow/top/bumps.csv
 # Floorplan check
 
 .PHONY: check-floorplan check-floorplan-fails
+# Misses listed in signoff/pending (check_floorplan/LEVEL/RULE) stay open.
 check-floorplan: $(S)/3_3_detail.odb $(T)/3_3_detail.odb
-	$(PYTHON) scripts/check_floorplan.py --level qsf_slice --def $(S)/3_3_detail.def
-	SLICE_LEF=$(S)/qsf_slice.lef $(PYTHON) scripts/check_floorplan.py --level qsf_top --def $(T)/3_3_detail.def
+	$(PYTHON) scripts/check_floorplan.py --level qsf_slice --def $(S)/3_3_detail.def --pending signoff/pending
+	SLICE_LEF=$(S)/qsf_slice.lef $(PYTHON) scripts/check_floorplan.py --level qsf_top --def $(T)/3_3_detail.def --pending signoff/pending
 
 # Each bad case must be caught: a miss, not a crash or a pass.
 BAD_CASES := qsf_slice:tests/cases/bad_slice.def qsf_top:tests/cases/bad_top.def

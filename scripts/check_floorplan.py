@@ -182,14 +182,14 @@ class Checker:
         self.die = self.design["die"]
         unplaced = [component["name"] for component in self.design["components"] if not component["placed"]]
         if unplaced:
-            self.miss(f"{len(unplaced)} components are not placed, first {unplaced[0]}")
+            self.miss("placement", f"{len(unplaced)} components are not placed, first {unplaced[0]}")
         self.placed = [component for component in self.design["components"] if component["placed"]]
         for component in self.placed:
             component["box"] = box_of(component, self.masters)
             component["block"] = self.masters[component["master"]]["class"].startswith("BLOCK")
 
-    def miss(self, text):
-        self.misses.append(text)
+    def miss(self, rule, text):
+        self.misses.append((rule, text))
 
     def rules_agree(self):
         for name, value in RULES[self.level].items():
@@ -198,27 +198,27 @@ class Checker:
             setting = self.settings.text(name)
             if isinstance(value, float):
                 if not math.isclose(float(setting), value):
-                    self.miss(f"setting {name} is {setting}, the floorplan needs {value}")
+                    self.miss("settings", f"setting {name} is {setting}, the floorplan needs {value}")
             elif str(value) != setting:
-                self.miss(f"setting {name} is {setting}, the floorplan needs {value}")
+                self.miss("settings", f"setting {name} is {setting}, the floorplan needs {value}")
 
     def routing_layers(self):
         limit = layer_index(RULES[self.level]["max_routing_layer"])
         setting = self.settings.text("max_routing_layer")
         if layer_index(setting) > limit:
-            self.miss(f"routing goes up to {setting}, above {LAYER_ORDER[limit]}")
+            self.miss("layers", f"routing goes up to {setting}, above {LAYER_ORDER[limit]}")
         for pin in self.design["pins"]:
             if pin["use"] in ("POWER", "GROUND") or not pin["placed"]:
                 continue
             for layer in pin["layers"]:
                 if layer_index(layer) > limit:
-                    self.miss(f"pin {pin['name']} is on {layer}, above {LAYER_ORDER[limit]}")
+                    self.miss("layers", f"pin {pin['name']} is on {layer}, above {LAYER_ORDER[limit]}")
 
     def scan_flops(self):
         pattern = re.compile(self.settings.text("flop_pattern"))
         plain = [component["name"] for component in self.placed if pattern.match(component["master"])]
         if plain:
-            self.miss(f"{len(plain)} flops have no scan twin, first {plain[0]}")
+            self.miss("scan", f"{len(plain)} flops have no scan twin, first {plain[0]}")
 
     def taps(self):
         """Each cell's centre lies within the kit's distance of a tap in its own row."""
@@ -238,7 +238,7 @@ class Checker:
             if not near or min(abs(centre - x) for x in near) > limit:
                 far.append(component["name"])
         if far:
-            self.miss(f"{len(far)} cells lie more than {limit} um from a tap in their row, first {far[0]}")
+            self.miss("taps", f"{len(far)} cells lie more than {limit} um from a tap in their row, first {far[0]}")
 
     def halos(self, macros, halo):
         cells = [component for component in self.placed if not component["block"]]
@@ -247,13 +247,13 @@ class Checker:
             keep_out = (x0 - halo + 1e-3, y0 - halo + 1e-3, x1 + halo - 1e-3, y1 + halo - 1e-3)
             inside = [cell["name"] for cell in cells if overlap_area(cell["box"], keep_out) > 0]
             if inside:
-                self.miss(f"{len(inside)} cells inside the {halo} um halo of {macro['name']}, first {inside[0]}")
+                self.miss("halos", f"{len(inside)} cells inside the {halo} um halo of {macro['name']}, first {inside[0]}")
 
     def signal_pins(self):
         pins = {pin["name"]: pin for pin in self.design["pins"] if pin["use"] not in ("POWER", "GROUND")}
         for pin in pins.values():
             if not pin["placed"]:
-                self.miss(f"pin {pin['name']} is not placed")
+                self.miss("pins", f"pin {pin['name']} is not placed")
         return {name: pin for name, pin in pins.items() if pin["placed"]}
 
     def group_members(self, pins, group):
@@ -262,7 +262,7 @@ class Checker:
                    if any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name.split("[")[0])
                           or re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)]
         if not members:
-            self.miss(f"pin group {group} matches no pin")
+            self.miss("pins", f"pin group {group} matches no pin")
         return members
 
     # slice
@@ -283,20 +283,20 @@ class Checker:
         directory = [macro for macro in macros if macro["master"] == master]
         columns = rules["directory_columns"]
         if len(directory) != 2 * columns:
-            self.miss(f"{len(directory)} {master} macros, the floorplan has {2 * columns}")
+            self.miss("macros", f"{len(directory)} {master} macros, the floorplan has {2 * columns}")
         by_place = {}
         for macro in directory:
             found = pattern.search(macro["name"])
             if not found:
-                self.miss(f"cannot read bank and column of {macro['name']}")
+                self.miss("macros", f"cannot read bank and column of {macro['name']}")
                 continue
             bank, column = int(found.group(1)), int(found.group(2))
             by_place[(bank, column)] = macro
             if macro["orient"] != orient:
-                self.miss(f"{macro['name']} is {macro['orient']}, the floorplan has {orient}")
+                self.miss("macros", f"{macro['name']} is {macro['orient']}, the floorplan has {orient}")
             side = pin_side(self.masters[master], macro["orient"])
             if side != "east":
-                self.miss(f"pins of {macro['name']} face {side}, not east")
+                self.miss("macros", f"pins of {macro['name']} face {side}, not east")
         width = self.masters[master]["size"][0]
         pitch = width + 2 * halo + self.settings.number("directory_channel")
         x_first = self.settings.number("directory_x0")
@@ -305,36 +305,36 @@ class Checker:
             for bank in range(2):
                 macro = by_place.get((bank, column))
                 if macro is None:
-                    self.miss(f"no directory macro for bank {bank}, column {column}")
+                    self.miss("macros", f"no directory macro for bank {bank}, column {column}")
                     continue
                 if abs(macro["x"] - (x_first + column * pitch)) > 0.06:
-                    self.miss(f"{macro['name']} at x {macro['x']:.3f}, column {column} is at {x_first + column * pitch:.3f}")
+                    self.miss("macros", f"{macro['name']} at x {macro['x']:.3f}, column {column} is at {x_first + column * pitch:.3f}")
                 if abs(macro["y"] - bank_y[bank]) > 0.06:
-                    self.miss(f"{macro['name']} at y {macro['y']:.3f}, bank {bank} is at {bank_y[bank]:.3f}")
+                    self.miss("macros", f"{macro['name']} at y {macro['y']:.3f}, bank {bank} is at {bank_y[bank]:.3f}")
             upper, lower = by_place.get((0, column)), by_place.get((1, column))
             if upper and lower and upper["box"][1] < lower["box"][3]:
-                self.miss(f"bank 0 is not above bank 1 in column {column}")
+                self.miss("macros", f"bank 0 is not above bank 1 in column {column}")
         for column in range(columns - 1):
             west, east = by_place.get((0, column)), by_place.get((0, column + 1))
             if west and east:
                 channel = east["box"][0] - west["box"][2] - 2 * halo
                 if channel < self.settings.number("directory_channel") - 0.06:
-                    self.miss(f"channel east of column {column} is {channel:.2f} um")
+                    self.miss("macros", f"channel east of column {column} is {channel:.2f} um")
 
         # register files
         for kind, end in (("payload", "north"), ("retry", "south")):
             found = [macro for macro in macros if macro["master"] == self.settings.text(f"{kind}_master")]
             if len(found) != 1:
-                self.miss(f"{len(found)} {kind} macros, the floorplan has one")
+                self.miss("macros", f"{len(found)} {kind} macros, the floorplan has one")
                 continue
             macro = found[0]
             if macro["orient"] != self.settings.text(f"{kind}_orient"):
-                self.miss(f"{macro['name']} is {macro['orient']}, the floorplan has {self.settings.text(kind + '_orient')}")
+                self.miss("macros", f"{macro['name']} is {macro['orient']}, the floorplan has {self.settings.text(kind + '_orient')}")
             gap = y1 - macro["box"][3] if end == "north" else macro["box"][1] - y0
             if gap > halo + 0.1:
-                self.miss(f"{macro['name']} stands {gap:.2f} um off the {end} edge")
+                self.miss("macros", f"{macro['name']} stands {gap:.2f} um off the {end} edge")
             if by_place and macro["box"][0] < max(m["box"][2] for m in by_place.values()) + halo:
-                self.miss(f"{macro['name']} is not in the logic region east of the directory")
+                self.miss("macros", f"{macro['name']} is not in the logic region east of the directory")
         self.halos(macros, halo)
         self.taps()
 
@@ -355,7 +355,7 @@ class Checker:
         tolerance = self.settings.number("utilization_tolerance")
         self.notes.append(f"utilization {utilization:.2f}% ({cell_area:.0f} of {free:.0f} um2 free)")
         if abs(utilization - target) > tolerance:
-            self.miss(f"utilization {utilization:.2f}% is not within {tolerance} of {target}%")
+            self.miss("utilization", f"utilization {utilization:.2f}% is not within {tolerance} of {target}%")
 
         # pins
         pins = self.signal_pins()
@@ -367,26 +367,26 @@ class Checker:
                 grouped.add(name)
                 pin = pins[name]
                 if north and pin["y"] < middle:
-                    self.miss(f"host-side pin {name} ({group}) at y {pin['y']:.2f}, south of {middle:.2f}")
+                    self.miss("pins", f"host-side pin {name} ({group}) at y {pin['y']:.2f}, south of {middle:.2f}")
                 if not north and pin["y"] > middle:
-                    self.miss(f"memory pin {name} at y {pin['y']:.2f}, north of {middle:.2f}")
+                    self.miss("pins", f"memory pin {name} at y {pin['y']:.2f}, north of {middle:.2f}")
         clock = self.settings.text("clock_port")
         grouped.add(clock)
         if clock not in pins:
-            self.miss(f"no clock pin {clock}")
+            self.miss("pins", f"no clock pin {clock}")
         elif abs(pins[clock]["y"] - self.settings.number("clock_pin_y")) > 0.05:
-            self.miss(f"clock pin at y {pins[clock]['y']:.3f}, the plan has {self.settings.number('clock_pin_y')}")
+            self.miss("pins", f"clock pin at y {pins[clock]['y']:.3f}, the plan has {self.settings.number('clock_pin_y')}")
         elif abs(pins[clock]["y"] - middle) > 0.1:
-            self.miss(f"clock pin at y {pins[clock]['y']:.3f}, not at mid-height {middle:.3f}")
+            self.miss("pins", f"clock pin at y {pins[clock]['y']:.3f}, not at mid-height {middle:.3f}")
         for name, pin in pins.items():
             if name not in grouped:
-                self.miss(f"pin {name} belongs to no group")
+                self.miss("pins", f"pin {name} belongs to no group")
             if abs(pin["x"] - x1) > 0.1:
-                self.miss(f"pin {name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not on the east edge")
+                self.miss("pins", f"pin {name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not on the east edge")
             allowed = sorted(set(self.settings.words("pin_layers") + [self.settings.text("clock_pin_layer")]))
             for layer in pin["layers"]:
                 if layer not in allowed:
-                    self.miss(f"pin {name} is on {layer}, not on {' or '.join(allowed)}")
+                    self.miss("pins", f"pin {name} is on {layer}, not on {' or '.join(allowed)}")
 
     # top
 
@@ -402,26 +402,26 @@ class Checker:
             name, column, row, orient = split_words(entry.strip("{}"))
             expected[name] = (int(column), int(row), orient)
         if sorted(slices) != sorted(expected):
-            self.miss(f"slices placed: {sorted(slices)}, the floorplan has {sorted(expected)}")
+            self.miss("slices", f"slices placed: {sorted(slices)}, the floorplan has {sorted(expected)}")
         for name, (column, row, orient) in expected.items():
             part = slices.get(name)
             if part is None:
                 continue
             if part["orient"] != orient:
-                self.miss(f"{name} is {part['orient']}, the floorplan has {orient}")
+                self.miss("slices", f"{name} is {part['orient']}, the floorplan has {orient}")
             centre_x = (part["box"][0] + part["box"][2]) / 2
             centre_y = (part["box"][1] + part["box"][3]) / 2
             if (centre_x > (x0 + x1) / 2) != (column == 1) or (centre_y > (y0 + y1) / 2) != (row == 0):
-                self.miss(f"{name} is not in its quarter of the die")
+                self.miss("slices", f"{name} is not in its quarter of the die")
 
         # plain channels between slices of one side
         for north, south in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
             if north in slices and south in slices:
                 gap = slices[north]["box"][1] - slices[south]["box"][3]
                 if gap > rules["max_slice_channel"] + 1e-3:
-                    self.miss(f"channel between {north} and {south} is {gap:.2f} um")
+                    self.miss("channels", f"channel between {north} and {south} is {gap:.2f} um")
                 if gap < 0:
-                    self.miss(f"{north} and {south} overlap")
+                    self.miss("channels", f"{north} and {south} overlap")
 
         # spine and edge strips hold all other cells
         west = [part["box"] for part in slices.values() if part["box"][0] <= x0 + 1e-3]
@@ -437,12 +437,12 @@ class Checker:
                    and not (c["box"][0] >= spine[0] - 1e-3 and c["box"][2] <= spine[1] + 1e-3)
                    and not (c["box"][1] >= strip_north - 1e-3 or c["box"][3] <= strip_south + 1e-3)]
         if outside:
-            self.miss(f"{len(outside)} cells lie outside the spine and edge strips, first {outside[0]}")
+            self.miss("keep-out", f"{len(outside)} cells lie outside the spine and edge strips, first {outside[0]}")
         self.taps()
         for part in slices.values():
             inside = [c["name"] for c in self.placed if not c["block"] and overlap_area(c["box"], part["box"]) > 0]
             if inside:
-                self.miss(f"{len(inside)} cells lie over {part['name']}, first {inside[0]}")
+                self.miss("keep-out", f"{len(inside)} cells lie over {part['name']}, first {inside[0]}")
 
         # pins by edge
         pins = self.signal_pins()
@@ -453,26 +453,42 @@ class Checker:
                 pin = pins.pop(name)
                 on_edge = abs(pin["y"] - (y1 if edge == "north" else y0)) < 0.1
                 if not on_edge or not span[0] <= pin["x"] <= span[1]:
-                    self.miss(f"pin {name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not on the {edge} edge"
+                    self.miss("pins", f"pin {name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not on the {edge} edge"
                               f" between x {span[0]:.1f} and {span[1]:.1f}")
                 allowed = self.settings.words(f"pin_layers_{group}")
                 for layer in pin["layers"]:
                     if layer not in allowed:
-                        self.miss(f"pin {name} is on {layer}, not on {' or '.join(allowed)}")
+                        self.miss("pins", f"pin {name} is on {layer}, not on {' or '.join(allowed)}")
         for name in pins:
-            self.miss(f"pin {name} belongs to no group")
+            self.miss("pins", f"pin {name} belongs to no group")
         clock = self.settings.text("clock_port")
         found = [pin for pin in self.design["pins"] if pin["name"] == clock and pin["placed"]]
         if found and abs(found[0]["x"] - (x0 + x1) / 2) > self.settings.number("clock_pin_tolerance"):
-            self.miss(f"clock pin at x {found[0]['x']:.2f}, not at the centre {(x0 + x1) / 2:.2f}")
+            self.miss("pins", f"clock pin at x {found[0]['x']:.2f}, not at the centre {(x0 + x1) / 2:.2f}")
+
+
+def pending_rules(path, level):
+    """Rules of this level that the open-items list holds as not met yet."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    rules = {}
+    for line in lines:
+        words = line.split(None, 1)
+        if words and words[0].startswith(f"check_floorplan/{level}/"):
+            rules[words[0].split("/", 2)[2]] = words[1].strip() if len(words) > 1 else ""
+    return rules
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(RULES), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--pending", help="open-items list whose check_floorplan/LEVEL/RULE rows are not met yet")
     args = parser.parse_args()
     try:
+        pending = pending_rules(args.pending, args.level) if args.pending else {}
         checker = Checker(args.level, args.def_path)
         if args.level == "qsf_slice":
             checker.slice()
@@ -483,11 +499,23 @@ def main():
         return 2
     for note in checker.notes:
         print(f"check_floorplan: {args.level}: {note}")
-    for text in checker.misses:
-        print(f"check_floorplan: {args.level}: MISS {text}")
-    if checker.misses:
-        print(f"check_floorplan: {args.level}: {len(checker.misses)} misses in {args.def_path}")
+    failed = 0
+    for rule, text in checker.misses:
+        if rule in pending:
+            print(f"check_floorplan: {args.level}: OPEN {rule}: {text} (listed: {pending[rule]})")
+        else:
+            print(f"check_floorplan: {args.level}: MISS {rule}: {text}")
+            failed += 1
+    # A listed rule that holds must leave the list.
+    for rule in sorted(set(pending) - {rule for rule, _ in checker.misses}):
+        print(f"check_floorplan: {args.level}: MISS listed rule {rule} holds; remove its row")
+        failed += 1
+    if failed:
+        print(f"check_floorplan: {args.level}: {failed} misses in {args.def_path}")
         return 1
+    if checker.misses:
+        print(f"check_floorplan: {args.level}: OPEN, every miss is listed, in {args.def_path}")
+        return 0
     print(f"check_floorplan: {args.level}: floorplan holds in {args.def_path}")
     return 0
 
