@@ -10,6 +10,9 @@ BENCH_TB = tb/qsf_top_tb.sv
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_DEPS = $(BENCH_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
 
+# a run passes with exit status 0, BENCH PASS as its last line and none of these lines
+BENCH_FAIL_LINES = BENCH FAIL|^ERROR|%Error|Assertion failed
+
 # run names: test, or test:seed. Verilator's own report lines ("- ") do not count as the last line
 BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict
 BENCH_RESET_STARTS ?= 1 2 3
@@ -24,8 +27,8 @@ bench: $(BENCH_BUILD)/verilator/Vqsf_top_tb
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
 	  log=$(BENCH_BUILD)/$$(echo $$run | tr ':' '_').log; \
-	  $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; \
+	  $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass $$run"; \
 	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; test -z "$$failed"
 
@@ -37,8 +40,8 @@ bench-4state: $(BENCH_BUILD)/files.f
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
 	  log=$(BENCH_BUILD)/poppy_$$(echo $$run | tr ':' '_').log; \
-	  poppy sim -f $< --top qsf_top_tb --seed 1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; \
+	  poppy sim -f $< --top qsf_top_tb --seed 1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass $$run"; \
 	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; test -z "$$failed"
 
@@ -47,7 +50,7 @@ bench-reset-random: $(BENCH_BUILD)/files.f
 	@for n in $(BENCH_RESET_STARTS); do \
 	  log=$(BENCH_BUILD)/poppy_reset_random_$$n.log; \
 	  poppy sim -f $< --top qsf_top_tb --seed $$n --two-state=random:$$n --two-state-module qsf_top \
-	    +test=reset +seed=$$n +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass reset from start $$n"; \
+	    +test=reset +seed=$$n +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass reset from start $$n"; \
 	  else echo "FAIL reset from start $$n (see $$log)"; failed=1; fi; \
 	done; test -z "$$failed"
