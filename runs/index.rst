@@ -101,8 +101,32 @@ over the core less macros and their 2 um halos.
      - 25,388 at synthesis
      - 15.9% of the spine and strips
 
+   * - `slice-third-placement`_
+     - qsf_slice
+     - f6a7ac2
+     - detailed placement
+     - +25.9
+     - 0
+     - not run
+     - 0.100 (placement density)
+     - not routed
+     - 51,825 at synthesis, 65,346 placed
+     - 61.5%
+   * - `slice-third-placement`_ (top)
+     - qsf_top
+     - f6a7ac2
+     - detailed placement
+     - +40.7
+     - 0
+     - not run
+     - not read
+     - not routed
+     - 25,530 at synthesis
+     - 15.9% of the spine and strips
+
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
 .. _top-first-placement: top_first_placement.rst
 .. _slice-second-placement: slice_second_placement.rst
+.. _slice-third-placement: slice_third_placement.rst
