@@ -195,6 +195,7 @@ clean-top:
 # Protocol models and testbench
 
 include formal/model.mk
+include model/cases.mk
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
@@ -210,6 +211,6 @@ ci-function:
 	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/qsf_slice
 	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/qsf_top
 
-ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb
+ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
 	$(SIGNOFF) run signoff/qsf_top.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early

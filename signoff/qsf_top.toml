@@ -1,4 +1,4 @@
-include = "signoff/qsf_top.limits.toml"
+include = ["signoff/qsf_top.limits.toml", "flow/top/bumps.toml"]
 design = "design.json"
 patience = 3
 
