@@ -214,3 +214,8 @@ ci-function:
 ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
 	$(SIGNOFF) run signoff/qsf_top.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early
+
+# The README's picture, scaled down from the placed top
+.PHONY: readme-picture
+readme-picture: $(T)/3_3_detail.png
+	convert $< -resize 480x480 -strip doc/images/qsf_top_placed.png
