@@ -1,0 +1,154 @@
+# Check scripts for what sign-off does not judge (doc/checks.rst). Included by the Makefile after S and T.
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_PY := $(PYTHON) scripts/checks
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_MODELS := macros/fakeram_256x128.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
+CHECK_RTL = rtl/qsf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+            $(sort $(wildcard rtl/spine/*.sv)) rtl/qsf_top.sv
+
+# final results of the back end
+SLICE_FINAL_NETLIST ?= $(S)/final.v
+TOP_FINAL_NETLIST ?= $(T)/final.v
+SLICE_SPEF ?= $(S)/final.spef
+TOP_SPEF ?= $(T)/final.spef
+TOP_FINAL_DEF ?= $(T)/final.def
+SLICE_PLACED_DEF ?= $(S)/3_3_detail.def
+SLICE_CHAINS ?= $(S)/scan_chains.json
+TOP_CHAINS ?= $(T)/scan_chains.json
+SLICE_SIGNOFF ?= $(BUILD)/signoff/qsf_slice/report.json
+TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top/report.json
+HOLD_PREFIX ?= hold
+
+.PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock \
+        check-hold-buffers check-slvt check-ir check-window check-floorplan-targets checks-fail
+
+checks: check-scan check-reset check-flat-timing check-clock check-hold-buffers check-slvt check-ir \
+        check-window check-floorplan-targets
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain of the final netlists
+
+SCAN_ARGS = --cell-models $(CELL_MODELS) $(addprefix --model ,$(MACRO_MODELS)) --simulator "$(SCAN_SIM)"
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	$(CHECK_PY)/scan_shift.py --top qsf_slice --netlist $(SLICE_FINAL_NETLIST) --chains $(SLICE_CHAINS) \
+	  --work $(CHECKS)/scan_slice $(SCAN_ARGS)
+
+check-scan-top:
+	$(CHECK_PY)/scan_shift.py --top qsf_top --netlist $(TOP_FINAL_NETLIST) --netlist $(SLICE_FINAL_NETLIST) \
+	  --chains $(TOP_CHAINS) --slice-chains $(SLICE_CHAINS) --work $(CHECKS)/scan_top $(SCAN_ARGS)
+
+# ---------------------------------------------------------------------------
+# Control outputs of the RTL after reset, in four states
+
+$(CHECKS)/reset/files.f: $(CHECK_RTL) $(MACRO_MODELS) scripts/checks/reset_outputs_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_RTL) \
+	  scripts/checks/reset_outputs_tb.sv > $@
+
+check-reset: $(CHECKS)/reset/files.f
+	$(CHECK_PY)/reset_outputs.py --files $< --simulator "$(RESET_SIM)" --log $(CHECKS)/reset/simulation.log
+
+# ---------------------------------------------------------------------------
+# Flat timing across both levels, each corner in a session of its own
+
+FLAT_INPUTS = $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(SLICE_SPEF) $(TOP_SPEF) $(TOP_SDC) \
+              scripts/checks/flat_timing.tcl
+FLAT_REPORTS := $(CHECKS)/flat/setup_slow.txt $(CHECKS)/flat/hold_slow.txt $(CHECKS)/flat/hold_fast.txt
+
+# $(call flat_session,paths,corner,slice netlist,top netlist,slice spef,top spef,sdc,report,clock report)
+define flat_session
+	@mkdir -p $(dir $(8))
+	PATHS=$(1) CORNER=$(2) SLICE_NETLIST=$(3) TOP_NETLIST=$(4) SLICE_SPEF=$(5) TOP_SPEF=$(6) SDC=$(7) \
+	  REPORT=$(8) CLOCK_REPORT=$(9) \
+	  timeout 3600 sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl > $(basename $(8)).log 2>&1 \
+	  || { grep -v '^Warning' $(basename $(8)).log | tail -20; exit 2; }
+	@grep -h '^flat_timing' $(basename $(8)).log
+endef
+
+$(CHECKS)/flat/setup_slow.txt: $(FLAT_INPUTS)
+	$(call flat_session,setup,slow,$(SLICE_FINAL_NETLIST),$(TOP_FINAL_NETLIST),$(SLICE_SPEF),$(TOP_SPEF),$(TOP_SDC),$@,$(CHECKS)/flat/clock_arrivals.txt)
+
+$(CHECKS)/flat/hold_slow.txt: $(FLAT_INPUTS)
+	$(call flat_session,hold,slow,$(SLICE_FINAL_NETLIST),$(TOP_FINAL_NETLIST),$(SLICE_SPEF),$(TOP_SPEF),$(TOP_SDC),$@,)
+
+$(CHECKS)/flat/hold_fast.txt: $(FLAT_INPUTS)
+	$(call flat_session,hold,fast,$(SLICE_FINAL_NETLIST),$(TOP_FINAL_NETLIST),$(SLICE_SPEF),$(TOP_SPEF),$(TOP_SDC),$@,)
+
+check-flat-timing: $(FLAT_REPORTS)
+	$(CHECK_PY)/flat_timing.py $(addprefix --report ,$^)
+
+# ---------------------------------------------------------------------------
+# Targets
+
+check-clock: $(CHECKS)/flat/setup_slow.txt
+	$(CHECK_PY)/clock_tree.py --arrivals $(CHECKS)/flat/clock_arrivals.txt
+
+check-hold-buffers:
+	$(CHECK_PY)/hold_buffers.py --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
+	  $(addprefix --lef ,$(CELL_LEFS)) --prefix $(HOLD_PREFIX)
+
+check-slvt:
+	$(CHECK_PY)/slvt_cells.py --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST)
+
+check-ir:
+	$(CHECK_PY)/ir_drop.py --slice-report $(SLICE_SIGNOFF) --top-report $(TOP_SIGNOFF)
+
+check-floorplan-targets:
+	$(CHECK_PY)/floorplan_targets.py --slice-def $(SLICE_PLACED_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --slice-lef $(S)/qsf_slice.lef
+
+# The bench, built with the window monitor bound into the spine's window unit
+WINDOW_RUNS ?= workload latency random:2 conflict
+WINDOW_SOURCES = $(MACRO_MODELS) tb/qsf_tb_cells.sv $(CHECK_RTL) tb/qsf_top_tb.sv scripts/checks/window_monitor.sv
+
+$(CHECKS)/window/verilator/Vqsf_top_tb: $(WINDOW_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
+	@mkdir -p $(CHECKS)/window/verilator
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I. \
+	  --top-module qsf_top_tb --Mdir $(CHECKS)/window/verilator $(WINDOW_SOURCES) > $(CHECKS)/window/verilator.log 2>&1 \
+	  || { tail -20 $(CHECKS)/window/verilator.log; exit 2; }
+
+check-window: $(CHECKS)/window/verilator/Vqsf_top_tb
+	@for run in $(WINDOW_RUNS); do \
+	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
+	  $< $$args +period_ns=0.833 > $(CHECKS)/window/$$(echo $$run | tr ':' '_').log 2>&1; \
+	done
+	$(CHECK_PY)/window_grant.py $(foreach run,$(WINDOW_RUNS),--log $(CHECKS)/window/$(subst :,_,$(run)).log)
+
+# ---------------------------------------------------------------------------
+# Every check on its bad case from tests/cases: each must end with 1 and print its miss.
+
+define must_miss
+	@{ $(1); } > $(CHECKS)/cases/$(2).log 2>&1; status=$$?; cat $(CHECKS)/cases/$(2).log; \
+	if [ $$status -eq 1 ] && grep -q -E 'MISS|^FAIL' $(CHECKS)/cases/$(2).log; then echo "$(2): bad case caught"; \
+	else echo "$(2): ended with $$status on its bad case, not 1 with a miss"; exit 1; fi
+endef
+
+checks-fail:
+	@mkdir -p $(CHECKS)/cases
+	$(call must_miss,$(CHECK_PY)/scan_shift.py --top check_scan_block --netlist tests/cases/check_scan_chains.v \
+	  --chains tests/cases/check_scan_chains.json --cell-models $(CELL_MODELS) --work $(CHECKS)/cases/scan \
+	  --simulator "$(SCAN_SIM)",scan_shift)
+	@printf '%s\n' rtl/qsf_pkg.sv tests/cases/check_reset_top.sv scripts/checks/reset_outputs_tb.sv > $(CHECKS)/cases/reset_files.f
+	$(call must_miss,$(CHECK_PY)/reset_outputs.py --files $(CHECKS)/cases/reset_files.f --simulator "$(RESET_SIM)" \
+	  --log $(CHECKS)/cases/reset_simulation.log,reset_outputs)
+	$(call flat_session,setup,slow,tests/cases/check_flat_slice.v,tests/cases/check_flat_top.v,tests/cases/check_flat_slice.spef,tests/cases/check_flat_top.spef,tests/cases/check_flat_timing.sdc,$(CHECKS)/cases/flat_setup_slow.txt,)
+	$(call flat_session,hold,fast,tests/cases/check_flat_slice.v,tests/cases/check_flat_top.v,tests/cases/check_flat_slice.spef,tests/cases/check_flat_top.spef,tests/cases/check_flat_timing.sdc,$(CHECKS)/cases/flat_hold_fast.txt,)
+	$(call must_miss,$(CHECK_PY)/flat_timing.py --report $(CHECKS)/cases/flat_setup_slow.txt \
+	  --report $(CHECKS)/cases/flat_hold_fast.txt,flat_timing)
+	$(call must_miss,$(CHECK_PY)/clock_tree.py --arrivals tests/cases/check_clock_arrivals.txt,clock_tree)
+	$(call must_miss,$(CHECK_PY)/hold_buffers.py --slice-netlist tests/cases/check_cells_slice.v \
+	  --top-netlist tests/cases/check_cells_top.v $(addprefix --lef ,$(CELL_LEFS)),hold_buffers)
+	$(call must_miss,$(CHECK_PY)/slvt_cells.py --slice-netlist tests/cases/check_cells_slice.v \
+	  --top-netlist tests/cases/check_cells_top.v,slvt_cells)
+	$(call must_miss,$(CHECK_PY)/ir_drop.py --slice-report tests/cases/check_ir_slice.json \
+	  --top-report tests/cases/check_ir_top.json,ir_drop)
+	$(call must_miss,$(CHECK_PY)/window_grant.py --log tests/cases/check_window_bench.log,window_grant)
+	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
+	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef,floorplan_targets)
