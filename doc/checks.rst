@@ -1,0 +1,99 @@
+Check scripts
+=============
+
+Sign-off judges each level on its own. A few things it cannot see need the two levels together, a simulation of our own or a target of the specification that it has no check for, and the scripts in ``scripts/checks/`` cover those. Their make targets are in ``scripts/checks.mk``, and the simulator's command lines are in ``tools/checks.mk``. Every target script prints ``FIGURE name value`` and then ``PASS`` or ``FAIL`` against a limit from ``scripts/checks/targets.toml``, which names the section of the specification or plan that sets it.
+
+Each script ends with 0 when everything holds, 1 on a miss, which it prints as a ``MISS`` line or a ``FAIL`` verdict, and 2 when it cannot judge (a missing file, an unread line, a report section that is not there, a simulation that stops early or runs past its time limit). Exit 2 is never a pass. ``make checks-fail`` runs every script on its bad case from ``tests/cases/`` and fails unless each one ends with 1 and prints its miss.
+
+Scripts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script and target
+     - What it checks
+     - Inputs
+     - Limit of the method
+     - Bad case
+   * - ``scan_shift.py``, ``check-scan-slice`` and ``check-scan-top``
+     - A random pattern is shifted through every chain with ``scan_en`` high. Each scan output must give back its input, delayed by the chain's length and inverted by its parity, for 96 cycles after the chain fills. The slice has 8 chains and the top 36. A top chain that passes through a slice adds that slice chain's length and parity.
+     - Final netlists, the chain descriptions that scan stitching writes (``scan_chains.json`` of each level), the macro models in ``macros/`` and the kit's cell models where they lie. Low and super-low threshold cells are modelled by their regular twins, because the kit ships models of the regular cells only.
+     - Four-state simulation without the cells' timing, so only the order and polarity of each chain are checked. Capture is not exercised.
+     - ``check_scan_chains.v``: chain 1 takes its output after the first of its two flops
+   * - ``reset_outputs.py`` with ``reset_outputs_tb.sv``, ``check-reset``
+     - The RTL of ``qsf_top`` runs in four states with ``rst_n`` low for the minimum 16 cycles and every input idle and known. For 600 cycles after that (past the 256 cycles of initialization), no valid or credit output may be unknown, and ``memN_rwd`` may not be unknown while its valid is high.
+     - RTL, macro models, the kit's model of the clock-gate cell
+     - The bound assertion of the window unit is compiled out, because in four states it fires in the first cycles before ``rst_n`` reaches the spine. ``check-window`` judges it.
+     - ``check_reset_top.sv``: ``host_rwd_credit`` comes from a register that reset never reaches
+   * - ``flat_timing.tcl`` and ``flat_timing.py``, ``check-flat-timing``
+     - Both final netlists are linked flat. Each slice instance takes the slice's SPEF by its path, and the top its own SPEF. The top's function-mode SDC is read with the tree taken as built, and clocks are propagated. Setup at SS, hold at SS and hold at FF each run in a session of their own. The report gives the worst and total negative slack, and the worst path from the spine into each slice, from each slice into the spine and between every pair of slices.
+     - Final netlists and SPEF of both levels, ``constraints/qsf_top_func.sdc``, the flow's library lists
+     - The port budgets take the mean clock arrival of every register of the block, slices included, where the top's own run sees only its own registers. The memories keep the 10% derate of the slice constraints.
+     - ``check_flat_*``: four slices in a row on a 120 ps clock
+   * - ``clock_tree.py``, ``check-clock``
+     - Insertion delay (latest late arrival at any flop), skew across the block and skew within each slice. Skew is the spread of each flop's arrival midway between early and late, so the derates are not counted as skew.
+     - Clock arrivals that the SS setup session writes for every flop's clock pin
+     - The spread over all flops is stricter than skew between related flops. Macro clock pins are counted but not judged.
+     - ``check_clock_arrivals.txt``: 660 ps insertion and 73 ps within one slice
+   * - ``hold_buffers.py``, ``check-hold-buffers``
+     - Area of the buffers that hold repair inserted against the standard-cell area of the block (four slices and the top, macros, taps, fill and decap left out).
+     - Final netlists and the cell LEFs. Hold buffers are found by their instance name prefix (``HOLD_PREFIX``, ``hold`` by default), or as the buffers that are new against the netlists from ahead of hold repair (``--slice-before``, ``--top-before``).
+     - When no cell has the prefix, the script cannot judge and says so, rather than report zero.
+     - ``check_cells_*.v``: a hold buffer of 38% of the cell area
+   * - ``slvt_cells.py``, ``check-slvt``
+     - Share of cells whose master ends in ``_SL``, over the standard cells of the block.
+     - Final netlists
+     -
+     - ``check_cells_*.v``: 57% super-low threshold cells
+   * - ``ir_drop.py``, ``check-ir``
+     - The static drop of each level as sign-off reports it, and the sum of the two on each rail, against 1% for the slice, 2% for the top and 3% together.
+     - ``report.json`` of each level's whole sign-off run
+     - Where a report names no rail, its worst net stands for both rails, which overstates the sum.
+     - ``check_ir_*.json``: 2.4% on the top's VSS
+   * - ``window_monitor.sv`` and ``window_grant.py``, ``check-window``
+     - A monitor bound into the window unit measures the cycles from each new window request to its grant at the slice ports of the spine, for requests with no competing slice and a host below its limit. Two registers inside the slice (request and capture) are added. The RTL bound assertion must not fire either.
+     - The testbench in Verilator, runs ``workload``, ``latency``, ``random:2`` and ``conflict``
+     - Measured on the RTL only. Requests that compete with another slice are counted but not judged.
+     - ``check_window_bench.log``: five cycles
+   * - ``floorplan_targets.py``, ``check-floorplan-targets``
+     - Runs the floorplan check on the placed slice and on the top's final layout, and states slice utilization at placement and the widest channel between two slices.
+     - Placed slice DEF, final top DEF, slice LEF
+     - Utilization is judged at placement, where the specification sets the start value. It is 62% within the floorplan check's tolerance of 1%.
+     - ``bad_slice.def`` and ``bad_top.def``: the floorplan check's own cases
+
+Idle power
+----------
+
+No script judges the idle power target yet. It needs activity of the final netlist in two windows of the workload run (``load_start_ns`` to ``load_end_ns`` and ``idle_start_ns`` to ``idle_end_ns``, which the testbench prints), and sign-off's power check reads the load window only.
+
+Inputs
+------
+
+The final results of the back end are named by make variables, so that a run can point the checks at other files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``SLICE_FINAL_NETLIST``, ``TOP_FINAL_NETLIST``
+     - ``build/qsf_slice/final.v``, ``build/qsf_top/final.v``
+   * - ``SLICE_SPEF``, ``TOP_SPEF``
+     - ``build/qsf_slice/final.spef``, ``build/qsf_top/final.spef``
+   * - ``TOP_FINAL_DEF``, ``SLICE_PLACED_DEF``
+     - ``build/qsf_top/final.def``, ``build/qsf_slice/3_3_detail.def``
+   * - ``SLICE_CHAINS``, ``TOP_CHAINS``
+     - ``build/qsf_slice/scan_chains.json``, ``build/qsf_top/scan_chains.json``
+   * - ``SLICE_SIGNOFF``, ``TOP_SIGNOFF``
+     - ``build/signoff/qsf_slice/report.json``, ``build/signoff/qsf_top/report.json``
+
+A chain description lists each chain with its ``scan_in`` and ``scan_out`` bits, its ``length`` in flops and its inversion parity (``inverted``, ``parity`` or ``inversions``). A top chain through a slice also has ``through``, with the slice ``instance`` and the slice chain's ``scan_in``, and its own length and parity then count the top's flops and inversions alone:
+
+.. code-block:: json
+
+   {"chains": [
+     {"scan_in": "scan_in[0]", "scan_out": "scan_out[0]", "length": 0, "inverted": 0,
+      "through": {"instance": "u_slice0", "scan_in": "scan_in[0]"}},
+     {"scan_in": "scan_in[32]", "scan_out": "scan_out[32]", "length": 512, "inverted": 0}
+   ]}
