@@ -146,6 +146,7 @@ module qsf_slice
   logic [RETRY_NODE_BITS-1:0]        replay_node;
   logic                              replay_take;
   logic                              overflow_turn;
+  logic                              overflow_waiting;
   logic                              retry_busy;
 
   // snoops and responses
@@ -233,6 +234,7 @@ module qsf_slice
     .replay_node           (replay_node),
     .replay_take           (replay_take),
     .overflow_turn         (overflow_turn),
+    .overflow_waiting      (overflow_waiting),
     .store_node            (store_node),
     .req_search_line       (req_search_line),
     .req_search_match      (req_search_match),
@@ -397,6 +399,7 @@ module qsf_slice
     .replay_node           (replay_node),
     .replay_take           (replay_take),
     .overflow_turn         (overflow_turn),
+    .overflow_waiting      (overflow_waiting),
     .req_credit_sent       (req_credit_sent),
     .req_credit_allowed    (req_credit_allowed),
     .busy                  (retry_busy)

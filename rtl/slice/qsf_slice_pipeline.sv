@@ -31,6 +31,7 @@ module qsf_slice_pipeline
   input  logic [RETRY_NODE_BITS-1:0]        replay_node,
   output logic                              replay_take,
   input  logic                              overflow_turn,
+  input  logic                              overflow_waiting,
   input  logic [RETRY_NODE_BITS-1:0]        store_node,
 
   // tracker searches
@@ -394,7 +395,8 @@ module qsf_slice_pipeline
     .match_entry    (match_entry),
     .victim_pending (victim_pending),
     .victim_entry   (victim_entry),
-    .free_available (free_available),
+    .free_available (free_available && (!overflow_waiting
+                                        || (check_stage.replay && check_stage.source_overflow))),
     .free_entry     (free_entry),
     .hit            (check_stage.lookup && hit),
     .hit_way        (hit_way),

@@ -44,6 +44,7 @@ module qsf_slice_retry
   output logic [RETRY_NODE_BITS-1:0]    replay_node,
   input  logic                          replay_take,
   output logic                          overflow_turn,
+  output logic                          overflow_waiting,
 
   // node reservation behind the Req credits
   input  logic                          req_credit_sent,
@@ -83,6 +84,7 @@ module qsf_slice_retry
   logic                                                pick_overflow;
   logic [TRACKER_INDEX_BITS-1:0]                       picked_entry;
   logic                                                abandon;
+  logic [RETRY_NODE_BITS-1:0]                          overflow_next;
 
   logic [TRACKER_DEPTH-1:0]                            pop_list;
   logic [TRACKER_DEPTH-1:0]                            append_list;
@@ -114,6 +116,9 @@ module qsf_slice_retry
   end
 
   assign pop_overflow = execute && action_replay && action_pop && action_source_overflow;
+
+  // Free entries belong to the overflow list while it holds a request, the one joining it too.
+  assign overflow_waiting = overflow_nonempty || (execute && action_append && action_append_overflow);
   assign append_overflow = execute && action_append && action_append_overflow;
   assign overflow_single = overflow_head == overflow_tail;
 
@@ -268,8 +273,11 @@ module qsf_slice_retry
   end
 
   assign pick_entry = replay_state == REPLAY_IDLE && !overflow_turn && replayable != '0;
+  // While the overflow head is in the pipeline the node behind it is read, because it is the
+  // head once that decision has popped the list; it is offered only after that decision.
   assign pick_overflow = replay_state == REPLAY_IDLE && !pick_entry && overflow_nonempty
-                         && !overflow_in_flight;
+                         && (!overflow_in_flight || !overflow_single);
+  assign overflow_next = overflow_in_flight ? link[overflow_head] : overflow_head;
 
   // An overflow head read ahead gives way to a list that becomes ready before its turn.
   assign abandon = replay_state == REPLAY_READY && replay_source_overflow && !overflow_turn
@@ -303,7 +311,7 @@ module qsf_slice_retry
   always_ff @(posedge clk) begin
     if (pick_overflow) begin
       replay_source_overflow <= 1'b1;
-      replay_node <= overflow_head;
+      replay_node <= overflow_next;
     end else if (pick_entry) begin
       replay_source_overflow <= 1'b0;
       replay_source_entry <= picked_entry;
@@ -317,7 +325,8 @@ module qsf_slice_retry
   assign read = replay_state == REPLAY_LOW || replay_state == REPLAY_HIGH;
   assign read_address = {replay_node, replay_state == REPLAY_HIGH};
 
-  assign replay_valid = replay_state == REPLAY_READY && (!replay_source_overflow || overflow_turn);
+  assign replay_valid = replay_state == REPLAY_READY
+                        && (!replay_source_overflow || (overflow_turn && !overflow_in_flight));
   assign replay_hdr = {read_data, replay_low};
   assign replay_rwd = node_rwd[replay_node];
 
