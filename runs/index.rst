@@ -123,6 +123,17 @@ over the core less macros and their 2 um halos.
      - not routed
      - 25,530 at synthesis
      - 15.9% of the spine and strips
+   * - `checks-first-run`_
+     - qsf_slice and qsf_top
+     - f6a7ac2
+     - detailed placement, check scripts
+     - not judged (no tree, no parasitics)
+     - not judged
+     - not judged
+     - n/a
+     - not routed
+     - 59,217 slice and 28,892 top cells placed
+     - 61.53% at placement
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -130,3 +141,4 @@ over the core less macros and their 2 um halos.
 .. _top-first-placement: top_first_placement.rst
 .. _slice-second-placement: slice_second_placement.rst
 .. _slice-third-placement: slice_third_placement.rst
+.. _checks-first-run: checks_first_run.rst

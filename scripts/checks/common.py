@@ -43,8 +43,9 @@ def verdict(script, name, value, entry, unit=""):
     else:
         met = value > limit if entry.get("strict") else value >= limit
         word = "over" if entry.get("strict") else "at least"
-    print(f"FIGURE {name} {value:.4g}")
-    print(f"{script}: {name} {value:.4g}{unit}, {word} {limit}{unit} ({entry['source']})")
+    shown = f"{value:.2f}".rstrip("0").rstrip(".")
+    print(f"FIGURE {name} {shown}")
+    print(f"{script}: {name} {shown}{unit}, {word} {limit}{unit} ({entry['source']})")
     print("PASS" if met else "FAIL")
     return 0 if met else 1
 
