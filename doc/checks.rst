@@ -78,11 +78,11 @@ The final results of the back end are named by make variables, so that a run can
    * - Variable
      - Default
    * - ``SLICE_FINAL_NETLIST``, ``TOP_FINAL_NETLIST``
-     - ``build/qsf_slice/final.v``, ``build/qsf_top/final.v``
+     - ``build/qsf_slice/6_final.v``, ``build/qsf_top/6_final.v``
    * - ``SLICE_SPEF``, ``TOP_SPEF``
-     - ``build/qsf_slice/final.spef``, ``build/qsf_top/final.spef``
+     - ``build/qsf_slice/6_final_slow.spef``, ``build/qsf_top/6_final_slow.spef`` (the flow extracts both corners with the same rules)
    * - ``TOP_FINAL_DEF``, ``SLICE_PLACED_DEF``
-     - ``build/qsf_top/final.def``, ``build/qsf_slice/3_3_detail.def``
+     - ``build/qsf_top/6_final.def``, ``build/qsf_slice/3_3_detail.def``
    * - ``SLICE_CHAINS``, ``TOP_CHAINS``
      - ``build/qsf_slice/scan_chains.json``, ``build/qsf_top/scan_chains.json``
    * - ``SLICE_SIGNOFF``, ``TOP_SIGNOFF``

@@ -72,4 +72,4 @@ This session only tried the script on the whole hierarchy. It linked all four sl
 What is open
 ------------
 
-Flat timing, the clock targets, hold buffers, IR drop and the scan shift of the real chains wait for the routed databases (``final.v``, ``final.spef`` and ``final.def`` of each level), the chain descriptions from scan stitching, and a whole sign-off run of each level. No script judges idle power yet.
+Flat timing, the clock targets, hold buffers, IR drop and the scan shift of the real chains wait for the routed databases (``6_final.v``, ``6_final_slow.spef`` and ``6_final.def`` of each level), the chain descriptions from scan stitching, and a whole sign-off run of each level. No script judges idle power yet.

@@ -11,11 +11,12 @@ CHECK_RTL = rtl/qsf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rt
             $(sort $(wildcard rtl/spine/*.sv)) rtl/qsf_top.sv
 
 # final results of the back end
-SLICE_FINAL_NETLIST ?= $(S)/final.v
-TOP_FINAL_NETLIST ?= $(T)/final.v
-SLICE_SPEF ?= $(S)/final.spef
-TOP_SPEF ?= $(T)/final.spef
-TOP_FINAL_DEF ?= $(T)/final.def
+# The back end writes one SPEF a corner from the same extraction rules, so one serves every session.
+SLICE_FINAL_NETLIST ?= $(S)/6_final.v
+TOP_FINAL_NETLIST ?= $(T)/6_final.v
+SLICE_SPEF ?= $(S)/6_final_slow.spef
+TOP_SPEF ?= $(T)/6_final_slow.spef
+TOP_FINAL_DEF ?= $(T)/6_final.def
 SLICE_PLACED_DEF ?= $(S)/3_3_detail.def
 SLICE_CHAINS ?= $(S)/scan_chains.json
 TOP_CHAINS ?= $(T)/scan_chains.json
