@@ -197,6 +197,7 @@ clean-top:
 include formal/model.mk
 include model/cases.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
 # Landing check, the README's test command
