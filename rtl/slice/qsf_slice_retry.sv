@@ -127,7 +127,7 @@ module qsf_slice_retry
   assign append_tail = action_append_overflow ? overflow_tail : list_tail[action_append_entry];
   assign append_empty = action_append_overflow
                         ? !overflow_nonempty || (pop_overflow && overflow_single)
-                        : !list_nonempty[action_append_entry]
+                        : (list_nonempty & (TRACKER_DEPTH'(1) << action_append_entry)) == '0
                           || (action_replay && action_pop && !action_source_overflow
                               && action_source_entry == action_append_entry
                               && list_head[action_append_entry] == list_tail[action_append_entry]);
