@@ -85,6 +85,13 @@ module qsf_slice_retry
   logic [TRACKER_INDEX_BITS-1:0]                       picked_entry;
   logic                                                abandon;
   logic [RETRY_NODE_BITS-1:0]                          overflow_next;
+  logic [RETRY_NODE_BITS-1:0]                          lowest_node;
+  logic                                                replay_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                                node_available;
+  logic [RETRY_NODES-1:0]                              node_first;
+  logic [TRACKER_DEPTH-1:0]                            replay_first;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [TRACKER_DEPTH-1:0]                            pop_list;
   logic [TRACKER_DEPTH-1:0]                            append_list;
@@ -237,13 +244,19 @@ module qsf_slice_retry
       store_node <= '0;
     end else begin
       node_free <= node_free_next;
-      for (int n = RETRY_NODES - 1; n >= 0; n--) begin
-        if (node_free_next[n]) begin
-          store_node <= RETRY_NODE_BITS'(n);
-        end
-      end
+      store_node <= lowest_node;
     end
   end
+
+  qsf_slice_first #(
+    .WIDTH     (RETRY_NODES),
+    .INDEX_BITS(RETRY_NODE_BITS)
+  ) u_free_node (
+    .bits (node_free_next),
+    .any  (node_available),
+    .first(node_first),
+    .index(lowest_node)
+  );
 
   always_ff @(posedge clk) begin
     if (store_first) begin
@@ -263,16 +276,17 @@ module qsf_slice_retry
     end
   end
 
-  always_comb begin
-    picked_entry = '0;
-    for (int e = TRACKER_DEPTH - 1; e >= 0; e--) begin
-      if (replayable[e]) begin
-        picked_entry = TRACKER_INDEX_BITS'(e);
-      end
-    end
-  end
+  qsf_slice_first #(
+    .WIDTH     (TRACKER_DEPTH),
+    .INDEX_BITS(TRACKER_INDEX_BITS)
+  ) u_pick (
+    .bits (replayable),
+    .any  (replay_ready),
+    .first(replay_first),
+    .index(picked_entry)
+  );
 
-  assign pick_entry = replay_state == REPLAY_IDLE && !overflow_turn && replayable != '0;
+  assign pick_entry = replay_state == REPLAY_IDLE && !overflow_turn && replay_ready;
   // While the overflow head is in the pipeline the node behind it is read, because it is the
   // head once that decision has popped the list; it is offered only after that decision.
   assign pick_overflow = replay_state == REPLAY_IDLE && !pick_entry && overflow_nonempty

@@ -90,7 +90,16 @@ module qsf_slice_tracker
   logic [TRACKER_DEPTH-1:0]      snooping;
   logic [TRACKER_DEPTH-1:0]      referenced;
   logic [TRACKER_DEPTH-1:0]      rearm_now;
-  logic [HOSTS-1:0]              want_mask;
+  logic                          snooping_any;
+  logic [TRACKER_DEPTH-1:0]      snooping_first;
+  logic [TRACKER_INDEX_BITS-1:0] snooping_entry;
+  logic [HOSTS-1:0]              snooping_mask;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TRACKER_DEPTH-1:0]      candidate_first;
+  logic                          snooping_host_any;
+  logic [HOSTS-1:0]              snooping_host_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [HOST_BITS-1:0]          snooping_host;
   logic [63:0]                   payload_word;
   logic [HOSTS-1:0]              confirm_clear;
   logic [TRACKER_DEPTH-1:0]      responding;
@@ -140,16 +149,15 @@ module qsf_slice_tracker
     end
   end
 
-  always_comb begin
-    free_entry = '0;
-    for (int e = TRACKER_DEPTH - 1; e >= 0; e--) begin
-      if (candidate[e]) begin
-        free_entry = TRACKER_INDEX_BITS'(e);
-      end
-    end
-  end
-
-  assign free_available = candidate != '0;
+  qsf_slice_first #(
+    .WIDTH     (TRACKER_DEPTH),
+    .INDEX_BITS(TRACKER_INDEX_BITS)
+  ) u_free (
+    .bits (candidate),
+    .any  (free_available),
+    .first(candidate_first),
+    .index(free_entry)
+  );
 
   // BIRsp capture and confirmation
   always_ff @(posedge clk) begin
@@ -217,24 +225,48 @@ module qsf_slice_tracker
     end
   end
 
+  qsf_slice_first #(
+    .WIDTH     (TRACKER_DEPTH),
+    .INDEX_BITS(TRACKER_INDEX_BITS)
+  ) u_snooping (
+    .bits (snooping),
+    .any  (snooping_any),
+    .first(snooping_first),
+    .index(snooping_entry)
+  );
+
   always_comb begin
-    want_entry = '0;
-    want_mask = '0;
-    for (int e = TRACKER_DEPTH - 1; e >= 0; e--) begin
-      if (snooping[e]) begin
-        want_entry = TRACKER_INDEX_BITS'(e);
-        want_mask = to_snoop[e];
-      end
-    end
-    want_host = '0;
-    for (int h = HOSTS - 1; h >= 0; h--) begin
-      if (want_mask[h]) begin
-        want_host = HOST_BITS'(h);
+    snooping_mask = '0;
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      if (snooping_first[e]) begin
+        snooping_mask = snooping_mask | to_snoop[e];
       end
     end
   end
 
-  assign want_valid = snooping != '0;
+  qsf_slice_first #(
+    .WIDTH     (HOSTS),
+    .INDEX_BITS(HOST_BITS)
+  ) u_host (
+    .bits (snooping_mask),
+    .any  (snooping_host_any),
+    .first(snooping_host_first),
+    .index(snooping_host)
+  );
+
+  // The choice is registered; it skips the cycle after a request, when its bit is clearing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      want_valid <= 1'b0;
+    end else begin
+      want_valid <= snooping_any && !want_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    want_entry <= snooping_entry;
+    want_host <= snooping_host;
+  end
 
   // entry state
   always_ff @(posedge clk) begin
