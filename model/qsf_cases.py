@@ -406,7 +406,9 @@ def case5(suite, lines):
             hdr ^= suite.rng.getrandbits(53) << 75
             c.send(0, hdr)
             k += 1
-    c.wait(30)
+    # The channels are not ordered against each other, so the writes wait
+    # until every Req header has reached its slice and joined its list.
+    c.wait(200)
     c.uncached_write(0, a)
     c.uncached_write(15, b)
     c.wait(80)
