@@ -4,8 +4,8 @@
 set top qsf_slice
 set synth_effort medium
 
-# floorplan: 3093 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
-set core_sites 3093
+# floorplan: 3127 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
+set core_sites 3127
 set core_rows 652
 set target_utilization 62.0
 set utilization_tolerance 1.0

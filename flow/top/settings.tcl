@@ -5,11 +5,11 @@ set top qsf_top
 set synth_effort medium
 set slice_master qsf_slice
 
-# floorplan: 7298 sites by 1415 rows; slices of 3093 sites by 652 rows at the
+# floorplan: 7366 sites by 1415 rows; slices of 3127 sites by 652 rows at the
 # corners, a spine of 1112 sites between them and 37-row strips at the edges
-set core_sites 7298
+set core_sites 7366
 set core_rows 1415
-set slice_sites 3093
+set slice_sites 3127
 set slice_rows 652
 set spine_sites 1112
 set strip_rows 37
