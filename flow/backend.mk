@@ -1,0 +1,61 @@
+# Back end of both levels: scan stitch, clock tree, routing, final views and
+# GDS. Included by the Makefile after the placement rules.
+
+include tools/backend.mk
+
+BACKEND_COMMON := flow/common/corners.tcl flow/common/cts.tcl
+
+# ---------------------------------------------------------------------------
+# Slice
+
+SLICE_SHIFT_SDC ?= constraints/qsf_slice_shift.sdc
+
+$(S)/3_4_stitch.odb: $(S)/3_3_detail.odb flow/slice/stitch.tcl flow/common/scan_stitch.tcl $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,slice/stitch,3_4_stitch,$(SLICE_VARS))
+
+$(S)/4_1_cts.odb: $(S)/3_4_stitch.odb flow/slice/cts.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,slice/cts,4_1_cts,$(SLICE_VARS))
+	@grep -h "CTS-0901" $(S)/4_1_cts.log || true
+
+$(S)/4_2_shift.odb: $(S)/4_1_cts.odb flow/common/shift_hold.tcl $(SLICE_SHIFT_SDC) $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/shift_hold,4_2_shift,$(SLICE_VARS) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
+
+$(S)/5_1_groute.odb: $(S)/4_2_shift.odb flow/common/global_route.tcl flow/common/strap_clearance.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/global_route,5_1_groute,$(SLICE_VARS))
+	@grep -h -E "^(overflow|grid):" $(S)/5_1_groute.log || true
+
+$(S)/5_2_route.odb: $(S)/5_1_groute.odb flow/common/detail_route.tcl flow/common/route_checks.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/detail_route,5_2_route,$(SLICE_VARS))
+	@grep -h -E "^route" $(S)/5_2_route.log || true
+
+$(S)/6_final.odb: $(S)/5_2_route.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/final,6_final,$(SLICE_VARS))
+	@grep -h -E "^(route|scan:)" $(S)/6_final.log || true
+
+$(S)/scan_chains.json $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_fast.spef: $(S)/6_final.odb
+
+$(S)/final.gds: $(S)/6_final.odb scripts/merge_gds.py
+	$(call merge_gds,$(S)/6_final.def,$@,$(SLICE_GDS_LEFS),$(CELL_GDS))
+
+# Hand-off views from the routed slice, each corner in a session of its own
+$(S)/qsf_slice.lef: $(S)/6_final.odb flow/common/final_abstract.tcl
+	$(call place_and_route,slice,qsf_slice,common/final_abstract,final_abstract,$(SLICE_VARS))
+
+SLICE_VIEW_DEPS = $(S)/6_final.odb $(S)/view_func.sdc flow/common/final_view.tcl
+SLICE_VIEW_VARS = SDC_FILE=$(S)/view_func.sdc EXTRA_LEFS= EXTRA_LIBS=
+$(S)/qsf_slice_slow.lib: $(SLICE_VIEW_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/final_view,final_view_slow,$(SLICE_VIEW_VARS) CORNER=slow)
+$(S)/qsf_slice_typical.lib: $(SLICE_VIEW_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/final_view,final_view_typical,$(SLICE_VIEW_VARS) CORNER=typical)
+$(S)/qsf_slice_fast.lib: $(SLICE_VIEW_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/final_view,final_view_fast,$(SLICE_VIEW_VARS) CORNER=fast)
+
+.PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-final slice-gds slice-handoff
+slice-stitch: $(S)/3_4_stitch.odb
+slice-cts: $(S)/4_1_cts.odb
+slice-shift: $(S)/4_2_shift.odb
+slice-groute: $(S)/5_1_groute.odb
+slice-route: $(S)/5_2_route.odb
+slice-final: $(S)/6_final.odb
+slice-gds: $(S)/final.gds
+slice-handoff: slice-gds slice-views slice-abstract $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_fast.spef $(S)/scan_chains.json
