@@ -59,3 +59,51 @@ slice-route: $(S)/5_2_route.odb
 slice-final: $(S)/6_final.odb
 slice-gds: $(S)/final.gds
 slice-handoff: slice-gds slice-views slice-abstract $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_fast.spef $(S)/scan_chains.json
+
+# ---------------------------------------------------------------------------
+# Top, on the routed slice's views
+
+TOP_SHIFT_SDC ?= constraints/qsf_top_shift.sdc
+TOP_CORNER_VARS = EXTRA_LIBS_SLOW=$(S)/qsf_slice_slow.lib EXTRA_LIBS_FAST=$(S)/qsf_slice_fast.lib
+TOP_BACKEND_DEPS = $(TOP_DEPS) $(S)/qsf_slice_fast.lib
+
+$(T)/3_4_stitch.odb: $(T)/3_3_detail.odb flow/top/stitch.tcl flow/common/scan_stitch.tcl $(TOP_DEPS)
+	$(call place_and_route,top,qsf_top,top/stitch,3_4_stitch,$(TOP_VARS))
+
+$(T)/4_1_cts.odb: $(T)/3_4_stitch.odb flow/top/cts.tcl flow/top/htree.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+	$(call place_and_route,top,qsf_top,top/cts,4_1_cts,$(TOP_VARS) $(TOP_CORNER_VARS))
+	@grep -h "^htree" $(T)/4_1_cts.log || true
+
+$(T)/4_2_shift.odb: $(T)/4_1_cts.odb flow/common/shift_hold.tcl $(TOP_SHIFT_SDC) $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+	$(call place_and_route,top,qsf_top,common/shift_hold,4_2_shift,$(TOP_VARS) $(TOP_CORNER_VARS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))
+
+$(T)/5_1_groute.odb: $(T)/4_2_shift.odb flow/common/global_route.tcl flow/common/strap_clearance.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+	$(call place_and_route,top,qsf_top,common/global_route,5_1_groute,$(TOP_VARS) $(TOP_CORNER_VARS))
+	@grep -h -E "^(overflow|grid):" $(T)/5_1_groute.log || true
+
+$(T)/5_2_route.odb: $(T)/5_1_groute.odb flow/common/detail_route.tcl flow/common/route_checks.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+	$(call place_and_route,top,qsf_top,common/detail_route,5_2_route,$(TOP_VARS) $(TOP_CORNER_VARS))
+	@grep -h -E "^route" $(T)/5_2_route.log || true
+
+$(T)/6_final.odb: $(T)/5_2_route.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+	$(call place_and_route,top,qsf_top,common/final,6_final,$(TOP_VARS) $(TOP_CORNER_VARS))
+	@grep -h -E "^(route|scan:)" $(T)/6_final.log || true
+
+$(T)/scan_chains.json $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef: $(T)/6_final.odb
+
+# The slices' own layout fills their cells; R0 and MY come from the DEF.
+$(T)/final.gds: $(T)/6_final.odb $(S)/final.gds scripts/merge_gds.py
+	$(call merge_gds,$(T)/6_final.def,$@,$(PLATFORM_LEFS) $(S)/qsf_slice.lef,$(CELL_GDS) $(S)/final.gds)
+
+.PHONY: top-stitch top-cts top-shift top-groute top-route top-final top-gds top-handoff handoff
+top-stitch: $(T)/3_4_stitch.odb
+top-cts: $(T)/4_1_cts.odb
+top-shift: $(T)/4_2_shift.odb
+top-groute: $(T)/5_1_groute.odb
+top-route: $(T)/5_2_route.odb
+top-final: $(T)/6_final.odb
+top-gds: $(T)/final.gds
+top-handoff: top-gds $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
+
+# hand-off views of both levels
+handoff: slice-handoff top-handoff

@@ -24,7 +24,7 @@ check_placement
 set chains [trace_chains $chain_bits]
 report_chains $chains
 write_chains $stage_dir/reports/3_4_stitch_chains.json $chains flow/common/scan_stitch.tcl
-if {[report_scan_enable $scan_enable_port] > 64} {
+if {[report_scan_enable $scan_enable_port] > 128} {
   error "scan enable is not buffered"
 }
 

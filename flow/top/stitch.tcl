@@ -1,0 +1,33 @@
+source [file dirname [info script]]/../common/stage.tcl
+open_stage 3_3_detail
+source $flow_dir/common/scan_stitch.tcl
+
+# four spine chains from the north edge; the slices' chains pass through
+set chain_bits {32 33 34 35}
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+stitch_chains [order_chains $flops [llength $chain_bits] top 3.0] $chain_bits top
+puts "scan: [remove_loose_ties] tie cells removed"
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup
+detailed_placement
+check_placement
+
+set chains [trace_chains $chain_bits]
+report_chains $chains
+write_chains $stage_dir/reports/3_4_stitch_chains.json $chains flow/common/scan_stitch.tcl
+if {[report_scan_enable $scan_enable_port] > 128} {
+  error "scan enable is not buffered"
+}
+
+estimate_parasitics -placement
+report_timing_summary $stage_dir/reports/3_4_stitch_timing.txt
+save_stage 3_4_stitch
