@@ -418,6 +418,24 @@ def case5(suite, lines):
     c.step()
 
 
+def entry_lists(suite, lines):
+    """Every tracker entry of every slice holds a waiting request on its list."""
+    for s in range(m.SLICES):
+        owned = [lines.fresh(s) for _ in range(m.TRACKER_DEPTH)]
+        c = Case(suite, "entry_lists")
+        for l in owned:
+            c.read(1, l, "exclusive")
+        c.step()
+        c = Case(suite, "entry_lists")
+        c.hold(1)
+        for l in owned:
+            c.read(2, l, "exclusive")
+        c.wait(300)
+        c.hold(1, False, 20, 20)
+        c.release(1, every=True)
+        c.step()
+
+
 def model_cases(suite, lines):
     """Counterexamples of the protocol models."""
     # write-back with meta shared after a snoop
@@ -514,6 +532,7 @@ def directed(path):
     case3(suite, lines)
     case4(suite, lines)
     case5(suite, lines)
+    entry_lists(suite, lines)
     model_cases(suite, lines)
     suite.write(GENERATOR)
     return suite
