@@ -88,7 +88,7 @@ The top budgets are fixed by the specification. Each is the delay outside the bl
 
 As an example, a host header bit that leaves the transaction layer 300 ps after the mean clock edge has 833 - 25 - 300 = 508 ps, less the 5% derate, to reach its ingress register. The ingress registers sit in the 10 um strip along the north edge, next to the pins.
 
-The scan ports carry nothing in function, but the first and last flops of each chain are still timed. The 100 ps outside share is what is left of the slice's 450 ps scan budget (below) after the longest top wire to a slice's scan pins. On a 394 x 382 um die, with the slice pins facing the spine, that wire is under about 320 um.
+The scan ports carry nothing in function, but the first and last flops of each chain are still timed. The 100 ps outside share is what is left of the slice's 450 ps scan budget (below) after the longest top wire to a slice's scan pins. On a 398 x 382 um die, with the slice pins facing the spine, that wire is under about 320 um.
 
 Slice ports
 -----------

@@ -6,7 +6,7 @@ Quilcene-SF is delivered as one hardened block, ``qsf_top``, with its four direc
 Outline and pins
 ----------------
 
-The block is a rectangle of about 400 x 382 um, with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and uses M8 and M9 for its power grid, so no layer over the block is free for the device's signals.
+The block is a rectangle of about 398 x 382 um, with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and uses M8 and M9 for its power grid, so no layer over the block is free for the device's signals.
 
 .. list-table::
    :header-rows: 1

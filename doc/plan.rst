@@ -213,7 +213,7 @@ The width follows from the utilization. The specification asks for slices to sta
    core area          14,520 + 11,751 + 3,647                  = 29,918 um2
    width              29,918 / 176.04                          = 169.95 um
 
-The slice is therefore 170 um wide (3,148 sites of 0.054 um, 169.99 um) and 176.04 um tall. At 60,000 cells this gives 9,000 / 14,527 = 61.95%. The 0.15 um2 a cell is an estimate that includes scan flops, the clock tree and repair buffers, so the outline is fixed again from the first placed area before the RTL is frozen.
+At 60,000 cells of 0.15 um2 the slice would be 170 um wide. The 0.15 um2 a cell is an estimate that includes scan flops, the clock tree and repair buffers, so the outline was fixed from the placed area instead. The placed slice holds 8,853 um2 of standard cells (the run record of the tracker depth and the landing check's placement), which needs 8,853 / 0.62 = 14,279 um2 of free area, so the slice is 168.86 um wide (3,127 sites of 0.054 um) and 176.04 um tall. It is set again from the placed area before the RTL is frozen.
 
 Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8) = 100.9 um of the width. The remaining 69 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker. Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
@@ -222,7 +222,7 @@ Die outline and spine
 
 .. code-block:: text
 
-   width    170.0 + 60 + 170.0                = 400 um
+   width    168.86 + 60.05 + 168.86           = 397.8 um
    height   10 + 176.04 + 10 + 176.04 + 10    = 382.1 um
 
 The north and south slices on each side are 10 um apart, which is within the 10 um that the specification allows for a plain channel. Strips of 10 um along the north and south edges hold the port registers.
