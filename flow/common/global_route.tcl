@@ -2,6 +2,7 @@ source [file dirname [info script]]/stage.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/cts.tcl
 source $flow_dir/common/strap_clearance.tcl
+source $flow_dir/common/route_checks.tcl
 open_stage_by_corner 4_2_shift
 cut_back_straps $max_routing_layer 0.25
 
@@ -23,11 +24,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $congestion -congestion_iterations 100
+if {[count_overflow $congestion]} {
+  global_route -congestion_report_file $congestion -congestion_iterations 200 -early_end 0
+}
 
 # An overflow ends the stage: detailed routing starts only from a clean route.
-set stream [open $congestion]
-set overflow [regexp -all -line {^violation type} [read $stream]]
-close $stream
+set overflow [count_overflow $congestion]
 puts "overflow: $overflow gcell edges, in $congestion"
 if {$overflow} {
   save_stage 5_1_groute_failed

@@ -10,6 +10,10 @@ proc count_violations {file} {
   return $count
 }
 
+proc count_overflow {file} {
+  return [count_violations $file]
+}
+
 # Signal nets with two or more pins and no wire
 proc unrouted_nets {} {
   set found {}
