@@ -208,9 +208,12 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-function ci-early
 ci: ci-function check-floorplan-fails check-floorplan ci-early
 
+# Mutant runs repeat the bench for every mutant, so they take more cores.
+MUTANT_JOBS ?= 10
+
 ci-function:
-	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/qsf_slice
-	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/qsf_top
+	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_slice
+	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_top
 
 ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
