@@ -135,6 +135,30 @@ over the core less macros and their 2 um halos.
      - 59,217 slice and 28,892 top cells placed
      - 61.53% at placement
 
+   * - `tracker-depth`_
+     - qsf_slice and qsf_top
+     - 5f8be52
+     - synthesis at depths 16, 32 and 48, placement at 48
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - not routed
+     - 265,760 placed without taps at depth 48
+     - 61.53%
+   * - `landing-outline`_
+     - qsf_slice and qsf_top, slice 168.86 x 176.04 um
+     - 830e166
+     - detailed placement
+     - 0 (slice and top, after repair)
+     - 0
+     - not run
+     - not read
+     - not routed
+     - not read
+     - 61.62%
+
+
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -142,3 +166,5 @@ over the core less macros and their 2 um halos.
 .. _slice-second-placement: slice_second_placement.rst
 .. _slice-third-placement: slice_third_placement.rst
 .. _checks-first-run: checks_first_run.rst
+.. _tracker-depth: tracker_depth.rst
+.. _landing-outline: landing_outline.rst
