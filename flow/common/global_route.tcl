@@ -16,14 +16,11 @@ set_global_routing_layer_adjustment $max_routing_layer 0.0
 set congestion $stage_dir/reports/5_1_groute_congestion.rpt
 global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
 
-# Repair on the routes, then all routed again. The tree's repair kept a
-# hold margin already, so hold is mended here only to a smaller one, which
-# keeps some two hundred buffers out of crowded channels.
-set route_hold_margin 5
+# repair on the routes, then all routed again
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $congestion -congestion_iterations 100
