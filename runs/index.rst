@@ -158,6 +158,29 @@ over the core less macros and their 2 um halos.
      - not read
      - 61.62%
 
+   * - `first-route`_ (slice)
+     - qsf_slice
+     - f6a7ac2, and 76cbe3d for the clean run
+     - detailed route (7 violations), final stage by hand
+     - +26.4 extracted (by hand, on the unclean route)
+     - 0
+     - +9.6 at fast
+     - 1 edge, 2 in the clean run
+     - 7
+     - not read
+     - not read
+   * - `first-route`_ (top)
+     - qsf_top
+     - placement of 10:30, slice views of the development run
+     - detailed route (18 violations)
+     - +27.1 at global route
+     - 0
+     - +10.2 at fast
+     - 0
+     - 18
+     - not read
+     - not read
+
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -168,3 +191,4 @@ over the core less macros and their 2 um halos.
 .. _checks-first-run: checks_first_run.rst
 .. _tracker-depth: tracker_depth.rst
 .. _landing-outline: landing_outline.rst
+.. _first-route: first_route.rst
