@@ -60,15 +60,10 @@ $(S)/3_2_repair.odb: $(S)/3_1_global.odb flow/common/repair.tcl $(SLICE_DEPS)
 $(S)/3_3_detail.odb: $(S)/3_2_repair.odb flow/common/detail_place.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/detail_place,3_3_detail,$(SLICE_VARS))
 
-$(S)/qsf_slice.lef: $(S)/3_3_detail.odb flow/slice/abstract.tcl $(SLICE_DEPS)
-	$(call place_and_route,slice,qsf_slice,slice/abstract,abstract,$(SLICE_VARS))
-
-# Timing views for the top, each corner in a session of its own
+# The timing views are written from an SDC without driving cells, whose
+# clock-port cell would otherwise enter every arc of the view.
 $(S)/view_func.sdc: $(SLICE_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
-
-$(S)/qsf_slice_%.lib: $(S)/3_3_detail.odb $(S)/view_func.sdc flow/slice/timing_view.tcl $(FLOW_COMMON) flow/slice/settings.tcl
-	$(call place_and_route,slice,qsf_slice,slice/timing_view,timing_view_$*,SDC_FILE=$(S)/view_func.sdc EXTRA_LEFS= EXTRA_LIBS= CORNER=$*)
 
 $(S)/cells_by_unit.txt: $(S)/1_synth.v scripts/count_cells.py
 	$(PYTHON) scripts/count_cells.py --level qsf_slice --depth 2 $< > $@
@@ -78,7 +73,7 @@ $(S)/3_3_detail.png: $(S)/3_3_detail.odb flow/common/picture.tcl
 
 .PHONY: slice slice-synth slice-floorplan slice-pins slice-macros slice-taps slice-grid slice-scan \
         slice-global slice-repair slice-place slice-abstract slice-views slice-count slice-picture
-slice: slice-place slice-abstract
+slice: slice-handoff
 slice-synth: $(S)/1_synth.v
 slice-floorplan: $(S)/2_1_floorplan.odb
 slice-pins: $(S)/2_2_pins.odb
@@ -149,7 +144,7 @@ flow/top/bumps.csv flow/top/bumps.toml: scripts/make_bumps.py scripts/flow_setti
 
 .PHONY: top top-synth top-floorplan top-pins top-macros top-taps top-grid top-scan \
         top-global top-repair top-place top-count top-picture bumps
-top: top-place
+top: top-handoff
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_1_floorplan.odb
 top-pins: $(T)/2_2_pins.odb
@@ -163,6 +158,11 @@ top-place: $(T)/3_3_detail.odb
 top-picture: $(T)/3_3_detail.png
 top-count: $(T)/cells_by_unit.txt
 bumps: flow/top/bumps.csv
+
+# ---------------------------------------------------------------------------
+# Back end of both levels; the top is built on the routed slice's views
+
+include flow/backend.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan check
