@@ -12,7 +12,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from common import Unreadable, netlist_ports, read_chains
+from common import PHYSICAL, Unreadable, netlist_ports, read_chains
 
 
 class Miss(Exception):
@@ -45,11 +45,16 @@ def model_ports(model_files):
 
 
 def threshold_wrappers(masters, ports):
-    """The kit's models cover the regular-threshold cells only. A low or super-low
-    threshold cell has the same function, so it is modelled by its regular twin."""
+    """Models of the cells that the kit's models lack. These cover the regular-threshold
+    cells only, and a low or super-low threshold cell has the same function, so it is
+    modelled by its regular twin."""
     lines = []
     for master in sorted(masters):
         if master in ports:
+            continue
+        # Taps, fill and decap carry only the rails, and the kit's models leave them out.
+        if PHYSICAL.match(master):
+            lines += [f"module {master};", "endmodule", ""]
             continue
         regular = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
         if regular not in ports:
