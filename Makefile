@@ -51,7 +51,7 @@ $(S)/2_5_grid.odb: $(S)/2_4_taps.odb flow/slice/grid.tcl $(SLICE_DEPS)
 $(S)/2_6_scan.odb: $(S)/2_5_grid.odb flow/common/scan.tcl flow/common/scan_swap.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/scan,2_6_scan,$(SLICE_VARS))
 
-$(S)/3_1_global.odb: $(S)/2_6_scan.odb flow/common/global_place.tcl $(SLICE_DEPS)
+$(S)/3_1_global.odb: $(S)/2_6_scan.odb flow/common/global_place.tcl flow/slice/sparse_regions.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/global_place,3_1_global,$(SLICE_VARS))
 
 $(S)/3_2_repair.odb: $(S)/3_1_global.odb flow/common/repair.tcl $(SLICE_DEPS)

@@ -14,6 +14,25 @@ proc count_overflow {file} {
   return [count_violations $file]
 }
 
+# Overflowing gcell edges and the largest excess of usage over capacity
+proc count_overflow_tracks {file} {
+  if {![file exists $file]} {
+    return {0 0}
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set edges [regexp -all -line {^\s*violation type} $text]
+  set worst 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set worst [expr {max($worst, $usage - $capacity)}]
+  }
+  if {$edges != [llength [regexp -all -inline {capacity:\d+ usage:\d+} $text]]} {
+    error "cannot read usage and capacity of every edge in $file"
+  }
+  return [list $edges $worst]
+}
+
 # Signal nets with two or more pins and no wire
 proc unrouted_nets {} {
   set found {}

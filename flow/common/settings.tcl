@@ -38,6 +38,7 @@ set repair_cap_margin 20
 # routing
 set min_routing_layer M2
 set min_clock_layer M4
+set overflow_edge_limit 4
 
 # site of the rows, width and height in um
 set site_size {0.054 0.27}

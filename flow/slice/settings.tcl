@@ -44,6 +44,10 @@ set directory_orient MY
 set directory_columns 4
 set directory_x0 2.0
 set directory_channel 8.0
+set mouth_reach 12.0
+set mouth_density 40.0
+set register_pin_reach 6.0
+set register_pin_density 40.0
 set directory_bank_y {90.048 2.016}
 set payload_master fakeregfile_64x64
 set payload_location {133.0 146.016}
