@@ -193,13 +193,15 @@ proc remove_loose_ties {} {
 }
 
 # The last flop drives the scan output in function too, so it is the one
-# of the chain's last few with the least load, nearest the port. No chain
-# ends on a synchronizer's first stage.
+# of the chain's last few nearest the port, where each load beyond the scan
+# output counts as 20 um more of wire. No chain ends on a synchronizer's
+# first stage.
 proc choose_last {chain port} {
   global sync_first_stage_pattern
   set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
   set best ""
   set best_cost 1e18
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set start [expr {max(0, [llength $chain] - 40)}]
   foreach inst [lrange $chain $start end] {
     if {[regexp $sync_first_stage_pattern [plain_name [$inst getName]]]} {
@@ -208,7 +210,7 @@ proc choose_last {chain port} {
     set net [[$inst findITerm QN] getNet]
     set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
     lassign [inst_centre $inst] x y
-    set cost [expr {$loads * 1e6 + abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    set cost [expr {$loads * 20 * $dbu + abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $inst
