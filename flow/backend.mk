@@ -32,7 +32,7 @@ $(S)/6_final.odb: $(S)/5_2_route.odb flow/common/final.tcl flow/common/route_che
 	$(call place_and_route,slice,qsf_slice,common/final,6_final,$(SLICE_VARS))
 	@grep -h -E "^(route|scan:)" $(S)/6_final.log || true
 
-$(S)/scan_chains.json $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_fast.spef: $(S)/6_final.odb
+$(S)/scan_chains.json $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_typical.spef $(S)/6_final_fast.spef: $(S)/6_final.odb
 
 $(S)/final.gds: $(S)/6_final.odb scripts/merge_gds.py
 	$(call merge_gds,$(S)/6_final.def,$@,$(SLICE_GDS_LEFS),$(CELL_GDS))
@@ -70,9 +70,9 @@ TOP_BACKEND_DEPS = $(TOP_DEPS) $(S)/qsf_slice_fast.lib
 $(T)/3_4_stitch.odb: $(T)/3_3_detail.odb flow/top/stitch.tcl flow/common/scan_stitch.tcl $(TOP_DEPS)
 	$(call place_and_route,top,qsf_top,top/stitch,3_4_stitch,$(TOP_VARS))
 
-$(T)/4_1_cts.odb: $(T)/3_4_stitch.odb flow/top/cts.tcl flow/top/htree.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+$(T)/4_1_cts.odb: $(T)/3_4_stitch.odb flow/top/cts.tcl flow/top/htree.tcl flow/top/block_clock.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
 	$(call place_and_route,top,qsf_top,top/cts,4_1_cts,$(TOP_VARS) $(TOP_CORNER_VARS))
-	@grep -h "^htree" $(T)/4_1_cts.log || true
+	@grep -h -E "^(htree|clock_)" $(T)/4_1_cts.log || true
 
 $(T)/4_2_shift.odb: $(T)/4_1_cts.odb flow/common/shift_hold.tcl $(TOP_SHIFT_SDC) $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
 	$(call place_and_route,top,qsf_top,common/shift_hold,4_2_shift,$(TOP_VARS) $(TOP_CORNER_VARS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))

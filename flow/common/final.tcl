@@ -15,11 +15,11 @@ save_stage 6_final
 write_verilog $stage_dir/6_final.v
 write_sdc $stage_dir/6_final.sdc
 
-# The platform has one set of extraction rules, so both corners' files
-# hold the same parasitics.
+# The platform has one set of extraction rules, so every corner's file
+# holds the same parasitics.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   write_spef $stage_dir/6_final_$corner.spef
 }
 foreach corner {slow fast} {
