@@ -3,7 +3,7 @@ design = "designs/qsf_slice.json"
 
 [files]
 synth = "build/qsf_slice/1_synth.v"
-def = "build/qsf_slice/3_3_detail.def"
+def = "build/qsf_slice/6_final.def"
 gds = "build/qsf_slice/final.gds"
 
 [[mode]]
