@@ -205,8 +205,8 @@ include scripts/checks.mk
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early
-ci: ci-function check-floorplan-fails check-floorplan ci-early
+.PHONY: ci ci-function ci-early flow-gate flow-gate-fails
+ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
 MUTANT_JOBS ?= 10
@@ -223,3 +223,18 @@ ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 .PHONY: readme-picture
 readme-picture: $(T)/3_3_detail.png
 	convert $< -resize 480x480 -strip doc/images/qsf_top_placed.png
+
+# Both levels routed and finished. The stages stop on an unrouted net or a
+# wiring fault; the gate reads slack and router violations against the open list.
+FLOW_GATE = $(PYTHON) scripts/flow_gate.py --pending signoff/pending
+
+flow-gate: $(S)/6_final.odb $(T)/6_final.odb
+	$(FLOW_GATE) --level qsf_slice --slack $(S)/reports/6_final_slack.txt --drc $(S)/reports/5_2_route_drc.rpt
+	$(FLOW_GATE) --level qsf_top --slack $(T)/reports/6_final_slack.txt --drc $(T)/reports/5_2_route_drc.rpt
+
+flow-gate-fails:
+	@mkdir -p $(CI_OUT)
+	@: > $(CI_OUT)/no_violations.rpt
+	@$(FLOW_GATE) --level qsf_slice --slack tests/cases/bad_flow_slack.txt --drc $(CI_OUT)/no_violations.rpt; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "flow gate rejects a negative slack, as it must"; \
+	else echo "flow_gate.py ended with $$status on tests/cases/bad_flow_slack.txt, not 1"; exit 1; fi
