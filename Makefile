@@ -219,10 +219,13 @@ ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
 	$(SIGNOFF) run signoff/qsf_top.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early
 
-# The README's picture, scaled down from the placed top
-.PHONY: readme-picture
+# The README's picture, scaled down from the placed top, and the routed slice's
+.PHONY: readme-picture slice-routed-picture
 readme-picture: $(T)/3_3_detail.png
 	convert $< -resize 480x480 -strip doc/images/qsf_top_placed.png
+
+slice-routed-picture: $(S)/6_final.png
+	convert $< -resize 480x480 -strip doc/images/qsf_slice_routed.png
 
 # Both levels routed and finished. The stages stop on an unrouted net or a
 # wiring fault; the gate reads slack and router violations against the open list.

@@ -50,6 +50,9 @@ $(S)/qsf_slice_typical.lib: $(SLICE_VIEW_DEPS)
 $(S)/qsf_slice_fast.lib: $(SLICE_VIEW_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/final_view,final_view_fast,$(SLICE_VIEW_VARS) CORNER=fast)
 
+$(S)/6_final.png: $(S)/6_final.odb flow/common/picture.tcl
+	$(call picture,slice,qsf_slice,$(S)/6_final.def,$@,EXTRA_LEFS=)
+
 .PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-final slice-gds slice-handoff
 slice-stitch: $(S)/3_4_stitch.odb
 slice-cts: $(S)/4_1_cts.odb
