@@ -8,11 +8,13 @@ VIEW_EXE ?= openroad
 # The constraints source the sign-off helper from here.
 SDC_DIR ?= /opt/signoff
 
+# The inner stages in 1_stages guide the equivalence check (tools/equivalence.mk).
 # $(call synthesize,flow folder,level,rtl files,sdc,black boxes,extra libs)
 define synthesize
 	@mkdir -p $(BUILD)/$(2)
+	@rm -rf $(BUILD)/$(2)/1_stages
 	FLOW_LEVEL=$(1) TOP=$(2) RTL_FILES="$(3)" SDC_FILE=$(4) BLACKBOXES="$(5)" EXTRA_LIBS="$(6)" \
-	  SDC_DIR=$(SDC_DIR) OUT_DIR=$(BUILD)/$(2) THREADS=$(THREADS) \
+	  SDC_DIR=$(SDC_DIR) OUT_DIR=$(BUILD)/$(2) STAGES_DIR=$(BUILD)/$(2)/1_stages THREADS=$(THREADS) \
 	  $(SYNTH_EXE) tools/synth.tcl > $(BUILD)/$(2)/1_synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(2)/1_synth.log; exit 1; }
 	@grep -h -E "FLOW-04[0-2]" $(BUILD)/$(2)/1_synth.log | tail -3

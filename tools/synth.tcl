@@ -1,6 +1,6 @@
 # gatesyn script for one level: gatesyn tools/synth.tcl
 # Inputs come from the make include (FLOW_LEVEL, TOP, RTL_FILES, BLACKBOXES, SDC_FILE,
-# EXTRA_LIBS, OUT_DIR, THREADS).
+# EXTRA_LIBS, OUT_DIR, THREADS, and STAGES_DIR if the inner stages are wanted).
 
 set out_dir $::env(OUT_DIR)
 source flow/common/settings.tcl
@@ -36,7 +36,12 @@ foreach box $::env(BLACKBOXES) {
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
-synthesize -effort $synth_effort
+# inner stages guide the equivalence check and leave the netlist as it is
+set stage_args {}
+if {[info exists ::env(STAGES_DIR)] && $::env(STAGES_DIR) ne ""} {
+  lappend stage_args -stages $::env(STAGES_DIR)
+}
+synthesize -effort $synth_effort {*}$stage_args
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells_by_unit.txt
