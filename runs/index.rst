@@ -181,6 +181,19 @@ over the core less macros and their 2 um halos.
      - not read
      - not read
 
+   * - `equivalence-first-run`_
+     - qsf_slice and qsf_top
+     - f6a7ac2 and 2cc99f7
+     - equivalence of routed netlists to the RTL: development slice and top
+       equal, rebuilt slice different at one memory clock pin
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 60,410 and 62,894 slice, 33,195 top, without fill and taps
+     - not read
+
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -192,3 +205,4 @@ over the core less macros and their 2 um halos.
 .. _tracker-depth: tracker_depth.rst
 .. _landing-outline: landing_outline.rst
 .. _first-route: first_route.rst
+.. _equivalence-first-run: equivalence_first_run.rst
