@@ -25,10 +25,10 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top/report.json
 HOLD_PREFIX ?= hold
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock \
-        check-hold-buffers check-slvt check-ir check-window check-floorplan-targets checks-fail
+        check-hold-buffers check-slvt check-ir check-window check-floorplan-targets check-idle-power checks-fail
 
 checks: check-scan check-reset check-flat-timing check-clock check-hold-buffers check-slvt check-ir \
-        check-window check-floorplan-targets
+        check-window check-floorplan-targets check-idle-power
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain of the final netlists
@@ -123,6 +123,24 @@ check-window: $(CHECKS)/window/verilator/Vqsf_top_tb
 	$(CHECK_PY)/window_grant.py $(foreach run,$(WINDOW_RUNS),--log $(CHECKS)/window/$(subst :,_,$(run)).log)
 
 # ---------------------------------------------------------------------------
+# Idle power against full load, with the RTL's activity in each window of the workload run
+
+POWER_SOURCES = $(MACRO_MODELS) tb/qsf_tb_cells.sv $(CHECK_RTL) tb/qsf_top_tb.sv scripts/checks/power_activity_tb.sv
+
+$(CHECKS)/power/verilator/Vpower_activity_tb: $(POWER_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
+	@mkdir -p $(CHECKS)/power/verilator
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I. \
+	  --trace-saif --trace-underscore --trace-max-width 0 --trace-max-array 32 \
+	  --top-module power_activity_tb --Mdir $(CHECKS)/power/verilator $(POWER_SOURCES) > $(CHECKS)/power/verilator.log 2>&1 \
+	  || { tail -20 $(CHECKS)/power/verilator.log; exit 2; }
+
+check-idle-power: $(CHECKS)/power/verilator/Vpower_activity_tb
+	$(CHECK_PY)/idle_power.py --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
+	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) --sdc $(TOP_SDC) \
+	  --bench $< --period-ns 0.833 --log $(CHECKS)/power/workload.log --load-saif $(CHECKS)/power/load.saif \
+	  --idle-saif $(CHECKS)/power/idle.saif --work $(CHECKS)/power
+
+# ---------------------------------------------------------------------------
 # Every check on its bad case from tests/cases: each must end with 1 and print its miss.
 
 define must_miss
@@ -153,3 +171,7 @@ checks-fail:
 	$(call must_miss,$(CHECK_PY)/window_grant.py --log tests/cases/check_window_bench.log,window_grant)
 	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
 	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef,floorplan_targets)
+	$(call must_miss,$(CHECK_PY)/idle_power.py --slice-netlist tests/cases/check_idle_slice.v \
+	  --top-netlist tests/cases/check_idle_top.v --sdc tests/cases/check_idle.sdc --log tests/cases/check_idle_bench.log \
+	  --load-saif tests/cases/check_idle_load.saif --idle-saif tests/cases/check_idle_idle.saif \
+	  --work $(CHECKS)/cases/idle_power,idle_power)
