@@ -7,9 +7,8 @@ reference written from the RTL with a copy of the netlist, where the
 memories and, in the top, the four slices are black boxes compared at their
 pins. Synthesis keeps its inner stages beside the netlist, and the checker
 takes them as hints. Nothing in them is trusted, but without them the slice
-gave no answer in 14 minutes. The commands are ``make eqcheck-slice``,
-``make eqcheck-top`` and ``make eqcheck-fails`` (tools/README.rst tells how
-they run), each at 4 threads.
+gave no answer in 14 minutes. The make targets and their settings are
+described in tools/README.rst, and every run here used 4 threads.
 
 Netlists
 --------
