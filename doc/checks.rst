@@ -56,6 +56,11 @@ Scripts
      - The testbench in Verilator, runs ``workload``, ``latency``, ``random:2`` and ``conflict``
      - Measured on the RTL only. Requests that compete with another slice are counted but not judged.
      - ``check_window_bench.log``: five cycles
+   * - ``idle_power.py`` with ``idle_power.tcl`` and ``power_activity_tb.sv``, ``check-idle-power``
+     - Standard-cell power in the idle window of the workload run against the load window (see Idle power below)
+     - Final netlists and SPEF of both levels, ``constraints/qsf_top_func.sdc``, the testbench built for SAIF
+     - RTL activity on registers, clock gates, memory outputs and input ports, propagated through the rest. No glitches.
+     - ``check_idle_*``: a clock gate that never closes, 100% of full load
    * - ``floorplan_targets.py``, ``check-floorplan-targets``
      - Runs the floorplan check on the placed slice and on the top's final layout, and states slice utilization at placement and the widest channel between two slices.
      - Placed slice DEF, final top DEF, slice LEF
@@ -65,7 +70,36 @@ Scripts
 Idle power
 ----------
 
-No script judges the idle power target yet. It needs activity of the final netlist in two windows of the workload run (``load_start_ns`` to ``load_end_ns`` and ``idle_start_ns`` to ``idle_end_ns``, which the testbench prints), and sign-off's power check reads the load window only.
+The specification allows the standard cells at most 15% of their full-load power while the block is idle. Sign-off's power check reads only the load window of the workload run, so ``idle_power.py`` with ``idle_power.tcl`` (``check-idle-power``) measures both windows that the run prints (``load_start_ns`` to ``load_end_ns`` and ``idle_start_ns`` to ``idle_end_ns``).
+
+The activity comes from the RTL. ``power_activity_tb.sv`` wraps the testbench and writes SAIF over one window, and the make rule builds it in Verilator with tracing switched on, so the testbench itself never writes a file. The script first runs the workload without a window for its figures and its verdict, then once for each window. Synthesis keeps every register by its RTL name, so the RTL's activity lands directly on the netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Annotated pin
+     - Netlist name (example)
+     - RTL signal
+   * - Register output
+     - ``u_slice0/u_tracker.line[5]$_DFFE_PP_/QN``
+     - ``u_slice0.u_tracker.line[5]``, with the complement's duty on a ``QN``
+   * - Clock gate
+     - ``u_slice0/u_control.u_root_gate.u_icg/GCLK`` and ``/ENA``
+     - the same pins of the gate's model
+   * - Memory output
+     - ``u_slice0/u_directory.g_bank[0].g_macro[0].u_sram.u_macro/rd_out[5]``
+     - the memory model's output
+   * - Input port
+     - ``host_req_valid``
+     - the port of ``qsf_top``
+
+Everything else takes the activity that sta propagates through the logic. Power is then found at the typical corner, as sign-off finds it, with the TT libraries of the three threshold flavours, the top's function-mode SDC with propagated clocks, and the extracted parasitics of both levels (each slice instance reads the slice's SPEF by its path). Standard-cell power is the design's total less the 40 memory instances, whose power ``report_power -instances`` gives. Taps and fill have no Liberty and count nothing.
+
+The script cannot judge, and ends with 2, when the workload run fails or lacks a window figure, when a SAIF file does not end at its window's end or holds a clock count more than 1% off the window's length, when more than 1% of the register outputs or any clock gate finds no activity, or when a netlist cell other than taps and fill has no Liberty. It prints the annotation of every group for each window.
+
+Two limits of the method are worth knowing. Glitches are not counted, as in sign-off. The simulator's SAIF counts a net that is high when its window opens as one transition, which overstates such a net by at most one transition in the window (2,000 cycles for the idle window).
+
+The bad case ``check_idle_*`` is a slice whose clock gate never closes, so its counter runs on when the block is idle (its SAIF files are written by ``check_idle_saif.py``). Idle power there equals full load.
 
 Inputs
 ------
