@@ -194,6 +194,18 @@ over the core less macros and their 2 um halos.
      - 60,410 and 62,894 slice, 33,195 top, without fill and taps
      - not read
 
+   * - `idle-power-first-run`_
+     - qsf_slice and qsf_top
+     - 2cc99f7
+     - idle power and scan shift on the development route: standard-cell idle power 2.22% of full load
+       (top without parasitics), every chain of both levels shifts through
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 45,279 registers annotated of 45,279
+     - n/a
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -206,3 +218,4 @@ over the core less macros and their 2 um halos.
 .. _landing-outline: landing_outline.rst
 .. _first-route: first_route.rst
 .. _equivalence-first-run: equivalence_first_run.rst
+.. _idle-power-first-run: idle_power_first_run.rst
