@@ -43,7 +43,8 @@
       "+test=deadlock",
       "+test=latency",
       "+test=workload",
-      "+test=conflict"
+      "+test=conflict",
+      "+test=tracker"
     ]
   },
   "spec": "doc/interface.rst",

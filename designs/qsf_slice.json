@@ -41,7 +41,8 @@
       "+test=deadlock",
       "+test=latency",
       "+test=workload",
-      "+test=conflict"
+      "+test=conflict",
+      "+test=tracker"
     ],
     "data": [
       "tests/cases"

@@ -2,20 +2,24 @@
 """Writes the testbench's case files under tests/cases from the reference model."""
 
 import os
+import random
 import sys
 
 import qsf_model as m
 from qsf_case import Case, Suite, line, SEND_DROP, SEND_MAY_DROP
 
 GENERATOR = "model/qsf_cases.py"
+TAG_BITS = 35
 
 
 class Lines:
-    """Hands out fresh sets and tags, so that cases do not disturb each other."""
+    """Hands out fresh sets and tags, so that cases do not disturb each other. The upper tag bits
+    are random, so that every address bit reaches the BISnp and memory ports."""
 
-    def __init__(self):
+    def __init__(self, seed=0):
         self.next_set = [20, 20, 20, 20]
         self.next_tag = 1
+        self.rng = random.Random(seed)
 
     def set(self, s):
         n = self.next_set[s]
@@ -24,7 +28,7 @@ class Lines:
 
     def tag(self):
         self.next_tag += 1
-        return self.next_tag
+        return self.next_tag | self.rng.getrandbits(TAG_BITS - 16) << 16
 
     def fresh(self, s, set_number=None):
         return line(s, self.set(s) if set_number is None else set_number, self.tag())
@@ -48,10 +52,12 @@ def fill(c, lines, s, set_number, hosts, kind="shared"):
     return out
 
 
-def hold_tracker(suite, lines, s, count, hosts):
-    """Leaves count victim entries pending in slice s, their sharers held.
+def hold_tracker(suite, lines, s, count, hosts, victims=None):
+    """Leaves count victim entries pending in slice s, their sharers held, and adds their lines to
+    victims in entry order.
 
-    Each set is filled and then evicted at once, so that no victim choice sees a way 16 allocations old."""
+    Each set is filled and then evicted at once, so that no victim choice sees a way 16 allocations
+    old, and the ways go in the order in which they were filled."""
     sets = []
     made = 0
     k = 0
@@ -61,12 +67,16 @@ def hold_tracker(suite, lines, s, count, hosts):
         c = Case(suite, "tracker_fill")
         for h in hosts:
             c.hold(h)
+        filled = []
         for way in range(m.WAYS):
-            c.read(hosts[(k * m.WAYS + way) % len(hosts)], line(s, set_number, lines.tag()))
+            filled.append(line(s, set_number, lines.tag()))
+            c.read(hosts[(k * m.WAYS + way) % len(hosts)], filled[-1])
         c.step()
         c = Case(suite, "tracker_fill")
         for way in range(min(m.WAYS, count - made)):
             c.read(15, line(s, set_number, lines.tag()))
+            if victims is not None:
+                victims.append(filled[way])
             made += 1
         c.step()
         k += 1
@@ -161,15 +171,20 @@ def victims(suite, lines):
     c.step()
 
 
-def r1(suite, lines):
-    """R1: the victim entry that a request matched frees around its search and is taken by the request ahead."""
-    enable_limits = Case(suite, "r1_limits")
-    for h in range(16):
-        enable_limits.mgmt(1, m.REG_WINDOW_LIMIT + h, 64)
-    enable_limits.step()
-    s = 0
+def window_limits(suite, name, limit=64):
+    c = Case(suite, name)
+    for h in range(m.HOSTS):
+        c.mgmt(1, m.REG_WINDOW_LIMIT + h, limit)
+    c.step()
+
+
+def r1(suite, lines, s=0, entry=m.TRACKER_DEPTH - 1):
+    """R1: the victim entry that a request matched frees around its search and is taken by the request ahead.
+
+    The victim gets tracker entry `entry`, because every entry below it is held. Only with the last
+    entry is the tracker full, so that the request ahead takes the freed entry from the overflow list."""
     held = [1, 2]
-    hold_tracker(suite, lines, s, m.TRACKER_DEPTH - 1, held)
+    hold_tracker(suite, lines, s, entry, held)
     for offset in range(-2, 11):
         name = "r1_offset_%d" % offset if offset >= 0 else "r1_before_%d" % -offset
         set_number = lines.set(s)
@@ -518,10 +533,11 @@ def model_cases(suite, lines):
 
 def directed(path):
     suite = Suite(path, 11)
-    lines = Lines()
+    lines = Lines(11)
     enable(suite)
     classes(suite, lines)
     victims(suite, lines)
+    window_limits(suite, "r1_limits")
     r1(suite, lines)
     r2(suite, lines)
     r12(suite, lines)
@@ -542,7 +558,7 @@ def directed(path):
 
 def management(path):
     suite = Suite(path, 21)
-    lines = Lines()
+    lines = Lines(21)
     c = Case(suite, "reset_values")
     for index in [m.REG_ID, m.REG_CONTROL, m.REG_STATUS, m.REG_HASH0_LO, m.REG_HASH0_HI, m.REG_HASH1_LO,
                   m.REG_HASH1_HI, m.REG_ECC_INJECT, m.REG_DROPPED, m.REG_STRAY_BIRSP, m.REG_ECC_CORRECTED,
@@ -669,7 +685,7 @@ def management(path):
 
 def errors(path):
     suite = Suite(path, 31)
-    lines = Lines()
+    lines = Lines(31)
     enable(suite)
     c = Case(suite, "stray")
     c.raw_birsp(3, 0 << 6 | 5)
@@ -731,6 +747,7 @@ def errors(path):
     c.step()
     stray_unsent(suite, lines)
     ecc(suite, lines)
+    ecc_burst(suite, lines)
     suite.write(GENERATOR)
     return suite
 
@@ -843,11 +860,30 @@ def ecc(suite, lines):
     counters(suite, "ecc_other_slice")
 
 
+def ecc_burst(suite, lines):
+    """Of several ways that an armed slice writes back to back, only the first one is marked."""
+    s = 3
+    c = Case(suite, "ecc_burst")
+    c.mgmt(1, m.REG_ECC_INJECT, 0x81)
+    c.step()
+    burst = [lines.fresh(s) for _ in range(4)]
+    c = Case(suite, "ecc_burst")
+    for k, l in enumerate(burst):
+        c.read(1 + k, l)
+    c.step()
+    counters(suite, "ecc_burst")
+    c = Case(suite, "ecc_burst")
+    for k, l in enumerate(burst):
+        c.read(6 + k, l, "uncached")
+    c.step()
+    counters(suite, "ecc_burst")
+
+
 # ---------------------------------------------------------------- deadlock
 
 def deadlock(path):
     suite = Suite(path, 41)
-    lines = Lines()
+    lines = Lines(41)
     enable(suite, {1: 1, 2: 64, 3: 64})
     case4(suite, lines)
     r2_stream(suite, lines)
@@ -910,11 +946,190 @@ def r2_stream(suite, lines):
     c.step(timeout=60000, modelled=False)
 
 
+# ---------------------------------------------------------------- tracker
+
+def entry_search(suite, lines, s):
+    """Every tracker entry of a slice is found by its line. An uncached read of each pending victim
+    line joins that entry's list, where a search that missed would forward it at once."""
+    held = [1, 2]
+    victims = []
+    hold_tracker(suite, lines, s, m.TRACKER_DEPTH, held, victims)
+    c = Case(suite, "entry_search")
+    for v in victims:
+        c.read(3, v, "uncached")
+    c.wait(200)
+    c.waiting()
+    for h in held:
+        c.hold(h, False, 20, 20)
+        c.release(h, every=True)
+    c.step()
+
+
+def victim_lists(suite, lines, s, first, count):
+    """Tracker entries first to first + count - 1 of a slice are each the pending victim of a request
+    for a new line of its set, which joins the entry's list.
+
+    A way of each set is evicted clean behind that request, so that its replay takes the free way,
+    and no age stamp that has grown stale since the set was filled decides it. The entries below
+    first are held as victim entries, which need no retry node."""
+    held = [1, 2]
+    hold_tracker(suite, lines, s, first, held)
+    c = Case(suite, "victim_lists")
+    c.hold(4)
+    victims = []
+    for _ in range(count):
+        set_number = lines.set(s)
+        ways = [line(s, set_number, lines.tag()) for _ in range(m.WAYS)]
+        c.read(4, ways[0])
+        for w in range(1, m.WAYS):
+            c.read(4 + w, ways[w])
+        c.read(12, ways[0], "exclusive")
+        c.read(13, line(s, set_number, lines.tag()))
+        c.clean_evict(5, ways[1])
+        victims.append(ways[0])
+    c.wait(2000)
+    c.waiting()
+    for v in victims:
+        c.release(4, v)
+        c.wait(30)
+    c.hold(4, False, 20, 20)
+    c.step(timeout=20000)
+    release_all(suite, held, "victim_lists")
+
+
+def victim_rearm(suite, lines, s, entry):
+    """A request that waits on the entry of its victim line evicts that line at its replay and
+    re-arms the entry, whose list it leaves empty."""
+    held = [1, 2]
+    hold_tracker(suite, lines, s, entry, held)
+    set_number = lines.set(s)
+    ways = [line(s, set_number, lines.tag()) for _ in range(m.WAYS)]
+    c = Case(suite, "victim_rearm")
+    c.hold(4)
+    c.read(4, ways[0])
+    for w in range(1, m.WAYS):
+        c.read(4 + w, ways[w])
+    c.read(12, ways[0], "exclusive")
+    c.read(13, line(s, set_number, lines.tag()))
+    c.wait(100)
+    c.waiting()
+    c.release(4, ways[0])
+    c.hold(4, False, 20, 20)
+    c.step()
+    release_all(suite, held, "victim_rearm")
+
+
+def overflow_pop(suite, lines, s, entry):
+    """An overflow replay pops the overflow list alone, while the list of tracker entry `entry`,
+    replayed just before it, still holds a request that re-armed that entry. The entries below it
+    are held as victim entries, and those above it by requests of other lines."""
+    held = [1, 2]
+    hold_tracker(suite, lines, s, entry, held)
+    a = lines.fresh(s)
+    z = lines.fresh(s)
+    above = [lines.fresh(s) for _ in range(m.TRACKER_DEPTH - 1 - entry)]
+    c = Case(suite, "overflow_pop")
+    c.read(3, a, "exclusive")
+    c.read(6, z, "exclusive")
+    for l in above:
+        c.read(8, l, "exclusive")
+    c.step()
+    c = Case(suite, "overflow_pop")
+    for h in (3, 4, 6, 8):
+        c.hold(h)
+    c.read(4, a, "shared")
+    c.read(5, a, "exclusive")
+    for l in above:
+        c.read(9, l, "exclusive")
+    c.read(7, z, "exclusive")
+    c.wait(100)
+    c.waiting()
+    c.release(3, a)
+    c.wait(60)
+    c.waiting()
+    c.release(1, every=True)
+    c.wait(120)
+    c.waiting()
+    for h in (3, 4, 6, 8):
+        c.hold(h, False, 20, 20)
+    c.step()
+    release_all(suite, held, "overflow_pop")
+
+
+def victim_age(suite, lines, s, way, distance):
+    """Way `way` is the oldest of a full set, `distance` allocations back from the counter, and the
+    way above it is one allocation younger."""
+    set_number = lines.set(s)
+    spare = lines.set(s)
+    ways = [line(s, set_number, lines.tag()) for _ in range(m.WAYS)]
+    c = Case(suite, "victim_age")
+    for w, l in enumerate(ways):
+        c.read(1 + w, l)
+    c.step()
+    c = Case(suite, "victim_age")
+    for w in range(way):
+        c.clean_evict(1 + w, ways[w])
+    c.step()
+    c = Case(suite, "victim_age")
+    for w in range(way):
+        c.read(9 + w, line(s, set_number, lines.tag()))
+    for _ in range(distance - m.WAYS):
+        c.read(15, line(s, spare, lines.tag()))
+    c.step()
+    c = Case(suite, "victim_age")
+    c.read(15, line(s, set_number, lines.tag()))
+    c.step()
+
+
+def snoop_credits(suite, lines):
+    """BISnps that wait for a snoop credit keep their BITags. The host first grants no S2M credit,
+    and the egress may hold 15 granted ones, so 32 snoops of one slice run the slice's credits out.
+    Then the host grants a credit in one cycle of five, so that snoops wait again for varying times."""
+    s = 2
+    owned = [lines.fresh(s) for _ in range(32)]
+    c = Case(suite, "snoop_credits")
+    for k, l in enumerate(owned):
+        c.read(1 + k % 8, l, "exclusive")
+    c.step()
+    c = Case(suite, "snoop_credits")
+    c.s2m(100, hold=True)
+    for k, l in enumerate(owned):
+        c.read(9 + k % 7, l, "exclusive")
+    c.wait(300)
+    c.s2m(20)
+    c.step()
+    c = Case(suite, "snoop_credits")
+    c.s2m(100)
+    c.step()
+
+
+def tracker(path):
+    suite = Suite(path, 61)
+    lines = Lines(61)
+    enable(suite, {h: 64 for h in range(m.HOSTS)})
+    for s in range(m.SLICES):
+        entry_search(suite, lines, s)
+    for s in range(m.SLICES):
+        victim_lists(suite, lines, s, 0, 24)
+        victim_lists(suite, lines, s, 24, m.TRACKER_DEPTH - 24)
+    victim_rearm(suite, lines, 0, 41)
+    victim_rearm(suite, lines, 3, 6)
+    r1(suite, lines, 2, 10)
+    r1(suite, lines, 1, 40)
+    overflow_pop(suite, lines, 1, 38)
+    overflow_pop(suite, lines, 3, m.TRACKER_DEPTH - 1)
+    for way, distance in ((0, 10), (1, 15), (2, 11), (3, 14), (4, 13), (5, 10), (6, 15)):
+        victim_age(suite, lines, way % m.SLICES, way, distance)
+    snoop_credits(suite, lines)
+    suite.write(GENERATOR)
+    return suite
+
+
 # ---------------------------------------------------------------- conflict
 
 def conflict(path):
     suite = Suite(path, 51)
-    lines = Lines()
+    lines = Lines(51)
     enable(suite)
     c = Case(suite, "c2_data_late")
     c.memcfg(0, 100, 300, 300)
@@ -968,7 +1183,7 @@ def main():
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     os.makedirs(out, exist_ok=True)
     for name, build in (("directed", directed), ("management", management), ("errors", errors),
-                        ("deadlock", deadlock), ("conflict", conflict)):
+                        ("deadlock", deadlock), ("conflict", conflict), ("tracker", tracker)):
         suite = build(os.path.join(out, name + ".hex"))
         print("%s.hex: %d cases, %d records, %d steps with alternatives" %
               (name, len(suite.cases), len(suite.records), suite.alternative_steps))
