@@ -14,7 +14,7 @@ BENCH_DEPS = $(BENCH_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
 BENCH_FAIL_LINES = BENCH FAIL|^ERROR|%Error|Assertion failed
 
 # run names: test, or test:seed. Verilator's own report lines ("- ") do not count as the last line
-BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict
+BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict tracker
 BENCH_RESET_STARTS ?= 1 2 3
 
 $(BENCH_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS)
