@@ -16,7 +16,9 @@ set strip_rows 37
 
 # macros: name, column (0 west, 1 east), row (0 north, 1 south), orientation
 set slice_places {{u_slice0 0 0 R0} {u_slice1 0 1 R0} {u_slice2 1 0 MY} {u_slice3 1 1 MY}}
-set slice_halo 1.0
+# The slices' halo keeps rows, rails and the spine's M5 and M6 straps 2.5 um
+# off them, where the nets of the edge pins turn into the spine.
+set slice_halo 2.5
 set macro_halo 1.0
 
 # pins: host, scan and reset over the spine on the north edge, memory ports on
@@ -60,10 +62,12 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 4.32
 set m6_offset 1.504
+# M7 straps stand 2.3 um or more from the slices' pin edges (x 168.858 and
+# 228.906), so that their via arrays down to M6 leave the edge pins room.
 set m7_width 0.544
 set m7_spacing 4.856
 set m7_pitch 10.8
-set m7_offset 2.0
+set m7_offset 4.48
 set m8_width 1.6
 set m8_spacing 3.4
 set m8_pitch 10.0
@@ -83,5 +87,8 @@ set bump_file flow/top/bumps.csv
 # placement
 set place_density 0.60
 
-# routing
+# routing: M7 over the slices, clear of a strip over their pin edges, and
+# no M2 just outside those edges
 set max_routing_layer M7
+set slice_pin_keepout 0.3
+set slice_edge_clearance 0.1

@@ -25,10 +25,13 @@ set strip_south [tcl::mathfunc::min {*}$south_edge]
 set strip_north [tcl::mathfunc::max {*}$north_edge]
 
 # Keep-out: rows beside the slices are cut back to the spine, so that spine
-# cells can stand only in the spine and in the edge strips.
+# cells can stand only in the spine and in the edge strips. The rows also
+# stop a halo short of the slices' pin edges, where a cell pin beside the
+# slice obstruction leaves its wires no room.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set first_site [expr {($spine_x0 + $site_width - 1) / $site_width}]
-set spine_sites [expr {$spine_x1 / $site_width - $first_site}]
+set halo [expr {round($slice_halo * $dbu)}]
+set first_site [expr {($spine_x0 + $halo + $site_width - 1) / $site_width}]
+set spine_sites [expr {($spine_x1 - $halo) / $site_width - $first_site}]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -43,7 +46,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [expr {$first_site * $site_width}] $y $orient HORIZONTAL $spine_sites $site_width
   incr cut
 }
-puts "keep-out: $cut rows cut back to the spine, [expr {$spine_x0 / double($dbu)}] to [expr {$spine_x1 / double($dbu)}] um"
+puts "keep-out: $cut rows cut back to the spine, [expr {$first_site * $site_width / double($dbu)}] to [expr {($first_site + $spine_sites) * $site_width / double($dbu)}] um"
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
