@@ -89,6 +89,9 @@ foreach inst [macros_of $slice_master] {
 
 estimate_parasitics -placement
 report_clock_tree $stage_dir/reports/4_1_cts_tree.txt
+set slice_names [lmap inst [macros_of $slice_master] {$inst getName}]
+set slice_libs [dict create slow $::env(EXTRA_LIBS_SLOW) fast $::env(EXTRA_LIBS_FAST)]
+report_block_clock $stage_dir/reports/4_1_cts_block_clock.txt $slice_names $slice_libs
 report_slacks $stage_dir/reports/4_1_cts_slack.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/reports/4_1_cts_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/reports/4_1_cts_hold_paths.txt

@@ -7,7 +7,12 @@ set htree_branch_cell BUFx12f_ASAP7_75t_SL
 set htree_trunk_layer M7
 set htree_branch_layers M6-M7
 set htree_balance_cell BUFx4_ASAP7_75t_SL
-set htree_balance_step 15.0
+set htree_balance_step 20.0
+set htree_balance_rounds 6
+set htree_balance_round_up 0.3
+set htree_sample_size 60
+
+source [file dirname [info script]]/block_clock.tcl
 
 proc htree_place {inst x y} {
   set block [ord::get_db_block]
@@ -73,11 +78,19 @@ foreach pair [list $south_pair $north_pair] {
 }
 puts [format "htree: trunk at x %.3f um, root at y %.3f, branches to y %.3f and %.3f" $trunk_x $root_y $north_y $south_y]
 
-# Sinks that stay with the spine: everything on the clock net but the slices
-set spine_sinks {}
+# Sinks that stay with the spine: the clock gates' inputs, and the free
+# registers, which get a tap of their own behind the spine's tap so that
+# every spine group can be delayed on its own.
+set gate_clocks {}
+set free_sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne $slice_master} {
-    lappend spine_sinks $iterm
+  if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $slice_master} {
+    continue
+  }
+  if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_clocks $iterm
+  } else {
+    lappend free_sinks $iterm
   }
 }
 
@@ -86,7 +99,7 @@ foreach iterm [$clock_net getITerms] {
 foreach item $slice_pins {
   [lindex $item 0] disconnect
 }
-foreach iterm $spine_sinks {
+foreach iterm [concat $gate_clocks $free_sinks] {
   $iterm disconnect
 }
 set branch_net [odb::dbNet_create $block htree_branch]
@@ -95,17 +108,22 @@ set root [htree_buffer htree_root $htree_root_cell $trunk_x $root_y $clock_net $
 set north_net [odb::dbNet_create $block htree_north]
 set south_net [odb::dbNet_create $block htree_south]
 set tap_net [odb::dbNet_create $block htree_spine]
+set free_net [odb::dbNet_create $block htree_free]
 set north [htree_buffer htree_north_buffer $htree_branch_cell $trunk_x $north_y $branch_net $north_net]
 set south [htree_buffer htree_south_buffer $htree_branch_cell $trunk_x $south_y $branch_net $south_net]
 set tap [htree_buffer htree_spine_buffer $htree_branch_cell $trunk_x [expr {$root_y - 2.0}] $branch_net $tap_net]
+set free [htree_buffer htree_free_buffer $htree_branch_cell $trunk_x [expr {$root_y - 4.0}] $tap_net $free_net]
 foreach item $north_pair {
   [lindex $item 0] connect $north_net
 }
 foreach item $south_pair {
   [lindex $item 0] connect $south_net
 }
-foreach iterm $spine_sinks {
+foreach iterm $gate_clocks {
   $iterm connect $tap_net
+}
+foreach iterm $free_sinks {
+  $iterm connect $free_net
 }
 
 # Layers: the trunk and the branches along the spine on M7, the runs to the
@@ -114,96 +132,146 @@ set_net_routing -layers $htree_trunk_layer [list [$clock_net getName] htree_bran
 set_net_routing -layers $htree_branch_layers {htree_north htree_south}
 set_net_routing -match_length 1.0 {htree_north htree_south}
 detailed_placement
-puts "htree: [llength $spine_sinks] spine sinks on the tap, four slices on two branches"
+puts "htree: [llength $gate_clocks] clock gates and a free tap of [llength $free_sinks] registers on the spine's tap, four slices on two branches"
 
-# The spine's tree: the tap and every net behind the spine's clock gates
-set tree_nets [list htree_spine]
-foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
-    }
+# The spine's tree: the tap, the free tap and every net behind a clock gate.
+# Each group is known by the pin where its delay goes in.
+set tree_nets [list htree_spine htree_free]
+set groups [list [list free htree_free_buffer/A htree_free]]
+foreach iterm $gate_clocks {
+  set gate [$iterm getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [$gated getName]
+    lappend groups [list [$gate getName] [$gate getName]/CLK [$gated getName]]
   }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival of a pin's rising clock at one corner, between early and late
-proc clock_arrival {pin corner} {
-  set text [capture_report [list report_arrival -scene $corner -digits 3 $pin]]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin: $text"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# The slice's own insertion, from its view: midway between its earliest
-# and latest register, at the sharpest clock edge of the table.
-proc slice_insertion {lib} {
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*(?:index_1\([^)]*\);\s*)?values\("([-0-9.]+)}
-  foreach kind {min max} {
-    if {![regexp [string map [list KIND $kind] $pattern] $text -> value($kind)]} {
-      error "no ${kind}_clock_tree_path in $lib"
-    }
-  }
-  return [expr {($value(min) + $value(max)) / 2.0}]
-}
-
-# Every tenth register of the spine is enough for the mean.
-proc spine_mean_arrival {corner} {
-  set total 0.0
-  set count 0
-  set index 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro] || [incr index] % 10} {
-      continue
-    }
-    set total [expr {$total + [clock_arrival [get_full_name $pin] $corner]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-# Balance: a buffer on the branches (both alike) while the slices are
-# early, then buffers on the tap while the spine is early. A branch buffer
-# is worth some three tap buffers, so the tap closes the last gap.
-set insertion [slice_insertion $slice_lib_slow]
-set step 0
-set tap_delays 0
-set htree_cells [list htree_root htree_north_buffer htree_south_buffer htree_spine_buffer]
-while 1 {
-  estimate_parasitics -placement
-  set slice_arrival [expr {[clock_arrival "[[[lindex $north_pair 0 0] getInst] getName]/$clock_port" slow] + $insertion}]
-  set spine_arrival [spine_mean_arrival slow]
-  set gap [expr {$slice_arrival - $spine_arrival}]
-  puts [format "htree: slices at %.1f ps (pin and %.1f inside), spine registers at %.1f ps on average, gap %.1f" \
-    $slice_arrival $insertion $spine_arrival $gap]
-  if {abs($gap) < $htree_balance_step || $step >= 24 || ($gap < 0 && $tap_delays)} {
-    break
-  }
-  incr step
-  if {$gap > 0} {
-    incr tap_delays
-    set loads {}
-    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Register clock pins under a tree net, through the tree's buffers; at most
+# a sample of them, evenly drawn, is timed for the group's mean.
+proc registers_below {net_name} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {![string match "ICG*" $master]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
-    set added [insert_buffer -buffer_cell $htree_balance_cell -load_pins $loads -buffer_name htree_spine_delay -net_name htree_spine_delay]
-  } else {
-    set added [insert_buffer -buffer_cell $htree_balance_cell -load_pins [list htree_north_buffer/A htree_south_buffer/A] \
-      -buffer_name htree_branch_delay -net_name htree_branch_delay]
   }
-  lappend htree_cells [get_name $added]
-  detailed_placement
+  return $found
 }
 
-# The H-tree stays as built through the repairs to come.
+proc sample_of {pins size} {
+  set step [expr {max(1, [llength $pins] / $size)}]
+  set picked {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend picked [lindex $pins $index]
+  }
+  return $picked
+}
+
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set samples {}
+foreach group $groups {
+  lassign $group name entry net
+  set pins [registers_below $net]
+  if {![llength $pins]} {
+    error "no register under $net"
+  }
+  dict set samples $name [sample_of $pins $htree_sample_size]
+}
+
+# Balance: every spine group and the slices are brought to the latest of
+# them as first timed, by buffers ahead of each branch buffer (both
+# branches alike) or ahead of a group, as many as the gap holds whole
+# steps. A step is what one buffer there gave in the round before. A gap
+# is rounded up only from 0.7 of a step, so that a group ends at most a
+# third of a step late. Nothing is ever taken out.
+set insertion [slice_insertion $slice_lib_slow]
+set htree_cells [list htree_root htree_north_buffer htree_south_buffer htree_spine_buffer htree_free_buffer]
+set htree_delay_nets {}
+
+# Each delay buffer stands beside the cell that it feeds.
+proc add_delays {count entry name} {
+  global htree_balance_cell htree_cells htree_delay_nets
+  set block [ord::get_db_block]
+  set load [$block findInst [file dirname $entry]]
+  for {set index 0} {$index < $count} {incr index} {
+    set added [get_name [insert_buffer -buffer_cell $htree_balance_cell -load_pins [list $entry] -buffer_name $name -net_name $name]]
+    [$block findInst $added] setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
+    lappend htree_cells $added
+    lappend htree_delay_nets [get_name [get_nets -of_objects [get_pins $added/Y]]]
+  }
+}
+
+set target -1e9
+set entries(branch) {htree_north_buffer/A htree_south_buffer/A}
+set step(branch) $htree_balance_step
+set added(branch) 0
+foreach group $groups {
+  lassign $group name entry net
+  set entries($name) [list $entry]
+  set step($name) $htree_balance_step
+  set added($name) 0
+}
+for {set round 1} {$round <= $htree_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set arrival(branch) [expr {[clock_arrival "[[[lindex $north_pair 0 0] getInst] getName]/$clock_port" slow] + $insertion}]
+  set report {}
+  foreach group $groups {
+    set name [lindex $group 0]
+    set arrival($name) [mean_arrival [dict get $samples $name] slow]
+    lappend report [format "%s %.1f" $name $arrival($name)]
+  }
+  puts [format "htree: slices at %.1f ps (pin and %.1f inside), spine groups: %s" $arrival(branch) $insertion [join $report {, }]]
+
+  foreach key [array names entries] {
+    if {$added($key)} {
+      set step($key) [expr {max(5.0, ($arrival($key) - $before($key)) / $added($key))}]
+    }
+    if {$round == 1} {
+      set target [expr {max($target, $arrival($key))}]
+    }
+  }
+  set total 0
+  foreach key [array names entries] {
+    set before($key) $arrival($key)
+    set added($key) [expr {max(0, int(floor(($target - $arrival($key)) / $step($key) + $htree_balance_round_up)))}]
+    foreach entry $entries($key) {
+      add_delays $added($key) $entry [expr {$key eq "branch" ? "htree_branch_delay" : "htree_group_delay"}]
+    }
+    incr total $added($key)
+  }
+  if {!$total} {
+    break
+  }
+  puts "htree: $total delay buffers added toward [format %.1f $target] ps"
+  detailed_placement
+}
+if {$round > $htree_balance_rounds} {
+  puts "htree: balance stopped after $htree_balance_rounds rounds"
+}
+
+# The H-tree and its delays stay as built through the repairs to come.
 set_dont_touch $htree_cells
-set_dont_touch [list [$clock_net getName] htree_branch htree_north htree_south]
+set_dont_touch [concat [list [$clock_net getName] htree_branch htree_north htree_south] $htree_delay_nets]
