@@ -98,7 +98,16 @@ $(T)/scan_chains.json $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T
 $(T)/final.gds: $(T)/6_final.odb $(S)/final.gds scripts/merge_gds.py
 	$(call merge_gds,$(T)/6_final.def,$@,$(PLATFORM_LEFS) $(S)/qsf_slice.lef,$(CELL_GDS) $(S)/final.gds)
 
-.PHONY: top-stitch top-cts top-shift top-groute top-route top-final top-gds top-handoff handoff
+# insertion and spread over the registers of the spine and the slices
+$(T)/reports/6_final_block_clock.txt: $(T)/6_final.odb flow/top/final_clock.tcl flow/top/block_clock.tcl
+	$(call place_and_route,top,qsf_top,top/final_clock,6_final_clock,$(TOP_VARS) $(TOP_CORNER_VARS))
+	@grep -h -E "^(clock_|hold_)" $(T)/6_final_clock.log || true
+
+$(T)/6_final.png: $(T)/6_final.odb flow/common/picture.tcl
+	$(call picture,top,qsf_top,$(T)/6_final.def,$@,EXTRA_LEFS=$(S)/qsf_slice.lef)
+
+.PHONY: top-stitch top-cts top-shift top-groute top-route top-final top-gds top-clock top-handoff \
+        top-routed-picture handoff
 top-stitch: $(T)/3_4_stitch.odb
 top-cts: $(T)/4_1_cts.odb
 top-shift: $(T)/4_2_shift.odb
@@ -106,7 +115,11 @@ top-groute: $(T)/5_1_groute.odb
 top-route: $(T)/5_2_route.odb
 top-final: $(T)/6_final.odb
 top-gds: $(T)/final.gds
-top-handoff: top-gds $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
+top-clock: $(T)/reports/6_final_block_clock.txt
+top-handoff: top-gds top-clock $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
+
+top-routed-picture: $(T)/6_final.png
+	convert $< -resize 480x480 -colors 64 -strip doc/images/qsf_top_routed.png
 
 # hand-off views of both levels
 handoff: slice-handoff top-handoff
