@@ -37,12 +37,19 @@ Netlists
      - the slice's clean rebuild through GDS
      - 2cc99f7
      - 62,894
+   * - qsf_top
+     - ``6_final.v`` of 16:43 in the top's development folder
+     - the top's fourth development run through its final stage, on the
+       rebuilt slice's views, with fill
+     - 2cc99f7
+     - 31,800
 
 The RTL of each development netlist was found by synthesizing the candidate
 commits again. At f6a7ac2 the slice's 9,535 register names match the routed
 netlist one for one, and at 2cc99f7 the top's 7,152 do, so the hints of those
-runs belong to these netlists. For the rebuilt slice, synthesis with stages
-wrote a netlist identical to ``build/qsf_slice/1_synth.v``, byte for byte.
+runs belong to these netlists. For the rebuilt slice and the top's fourth
+run, synthesis with stages wrote netlists identical to theirs, byte for
+byte.
 
 Settings
 --------
@@ -129,6 +136,16 @@ Results
      - 16
      - 44
      - 1,431
+   * - final top of the fourth run
+     - equivalent
+     - 11
+     - 20
+     - 587
+   * - final top of the fourth run, broken
+     - different at ``host_bisnp_msg[0]``
+     - 7
+     - 12
+     - 511
 
 The broken copies carry one inverter before the data pin of
 ``u_bisnp_out.bisnp_msg[0]`` (slice) and ``u_spine.u_egress.host_bisnp_msg[0]``
@@ -162,8 +179,10 @@ pin was detached from.
 Open
 ----
 
-- The top's final netlist (``build/qsf_top/6_final.v``) had not been written
-  by the end of these runs, so the top was proved on its routed stage only.
+- ``build/qsf_top/6_final.v`` had not been written by the end of these
+  runs. The top was proved on the fourth development run's final netlist,
+  which was built on the rebuilt slice's views, with the faulty slice as a
+  black box.
 - The broken-copy check was not run on the rebuilt slice, which already
   fails.
 - ``scan_out`` is left out of both sides, so the wiring of the slices' chains
