@@ -185,13 +185,14 @@ over the core less macros and their 2 um halos.
      - qsf_slice and qsf_top
      - f6a7ac2 and 2cc99f7
      - equivalence of routed netlists to the RTL: development slice and top
-       equal, rebuilt slice different at one memory clock pin
+       and the top's fourth final netlist equal, rebuilt slice different at
+       one memory clock pin
      - not read
      - not read
      - not read
      - not read
      - not read
-     - 60,410 and 62,894 slice, 33,195 top, without fill and taps
+     - 60,410 and 62,894 slice, 33,195 and 31,800 top, without fill and taps
      - not read
 
    * - `idle-power-first-run`_
