@@ -147,6 +147,10 @@ Results
      - 12
      - 511
 
+The top's next run in the same folder, the first with synthesis keeping its
+stages, wrote the same final netlist byte for byte. It proved equal in 10 s
+with the stages from that run, and its broken copy was found different in 9 s.
+
 The broken copies carry one inverter before the data pin of
 ``u_bisnp_out.bisnp_msg[0]`` (slice) and ``u_spine.u_egress.host_bisnp_msg[0]``
 (top). A budget of 5 s ended as no answer and failed the target, and so did a
