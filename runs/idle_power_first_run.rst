@@ -61,7 +61,7 @@ The workload run passed and gave a full-load window of 4,800 cycles (2,399.9 to 
 
 In the idle window every one of the 13 clock gates is closed for all 2,000 cycles, so the clock only runs in the top's tree ahead of the gates. Leakage makes 1.11 mW of the idle figure. The memories' 5.16 mW of leakage is left out, as the target counts standard cells only. The session took 12.8 minutes on one thread, of which reading the slice's SPEF four times took 2.8 and each window about 5.
 
-The check was run once more with the rebuilt final slice (``build/qsf_slice/6_final.v`` and its SPEF, 16:04) in place of the development slice, under the same top. It gave 2.31% (111.70 mW at full load, 2.58 mW idle), with all 45,323 register outputs annotated. The idle clock network rose from 0.72 to 0.95 mW and the memories' idle power from 5.16 to 18.07 mW, which fits one memory clock pin per slice hung on the ungated tree in that rebuild, as the equivalence check found.
+The check was run once more with the rebuilt final slice (``build/qsf_slice/6_final.v`` and its SPEF, 16:04) in place of the development slice, under the same top. It gave 2.31% (111.70 mW at full load, 2.58 mW idle), with all 45,323 register outputs annotated. The idle clock network rose from 0.72 to 0.95 mW and the memories' idle power from 5.16 to 18.07 mW, and the whole rise is in one directory memory of each slice (``u_directory.g_bank[0].g_macro[2].u_sram.u_macro``, 0.13 to 3.36 mW each). Its clock keeps running in the idle window, which fits the one memory clock pin of that rebuild that the equivalence check found on the ungated tree. The target counts standard cells only, so this does not move the figure, but it costs about 13 mW of idle memory power.
 
 Scan shift
 ----------
