@@ -6,8 +6,7 @@ the first time, with scan held off. The equivalence checker compares a
 reference written from the RTL with a copy of the netlist, where the
 memories and, in the top, the four slices are black boxes compared at their
 pins. Synthesis keeps its inner stages beside the netlist, and the checker
-takes them as hints. Nothing in them is trusted, but without them the slice
-gave no answer in 14 minutes. The make targets and their settings are
+takes them as hints, though nothing in them is trusted. The make targets and their settings are
 described in tools/README.rst, and every run here used 4 threads.
 
 Netlists
@@ -192,5 +191,7 @@ Open
 - ``scan_out`` is left out of both sides, so the wiring of the slices' chains
   through the top to its scan ports is not covered here. The scan shift check
   covers it.
+- The slice was not tried with the freedom for x but without hints, so it is
+  not known whether the hints alone are needed there.
 - The slice's proof lets an x of the RTL take any value, so a netlist that
   reads past the end of the queues or lists in a different way still passes.
