@@ -65,8 +65,20 @@ module qsf_slice_bisnp_out
 
   assign busy = bisnp_valid || credit_in || credits != COUNT_BITS'(BISNP_CREDITS);
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(send && !credit_available))
         else $error("qsf_slice_bisnp_out: BISnp sent without a snoop credit");
       assert (credits <= COUNT_BITS'(BISNP_CREDITS))

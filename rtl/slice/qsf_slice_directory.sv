@@ -127,8 +127,20 @@ module qsf_slice_directory
     end
   end
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(read_valid && write_valid && read_set[0] == write_set[0]))
         else $error("qsf_slice_directory: read and write of one bank in a cycle");
       assert (!(read_valid && init_active))

@@ -58,8 +58,20 @@ module qsf_slice_mem_out
 
   assign busy = mem_valid || credit_in || credits != COUNT_BITS'(MEM_CREDITS);
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(send && !credit_available))
         else $error("qsf_slice_mem_out: header sent without a memory credit");
       assert (credits <= COUNT_BITS'(MEM_CREDITS))

@@ -45,8 +45,20 @@ module qsf_slice_queue #(
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)))
         else $error("qsf_slice_queue: push into a full queue");
       assert (!(pop && count == '0))

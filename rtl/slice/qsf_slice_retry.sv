@@ -368,8 +368,20 @@ module qsf_slice_retry
   assign busy = list_nonempty != '0 || overflow_nonempty || in_flight != '0 || overflow_in_flight
                 || replay_state != REPLAY_IDLE || node_free != '1;
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(store_first && !node_free[store_node]))
         else $error("qsf_slice_retry: no free node for a waiting header");
       assert (!(execute && action_free_node && node_free[action_node]))

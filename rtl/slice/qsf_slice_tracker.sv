@@ -324,8 +324,20 @@ module qsf_slice_tracker
 
   assign busy = valid != '0 || alloc_valid || response_valid || stat_stray_birsp;
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int e = 0; e < TRACKER_DEPTH; e++) begin
         assert (!(valid[e] && (to_snoop[e] & ~ack[e]) != '0))
           else $error("qsf_slice_tracker: entry %0d snoops a host it does not wait for", e);

@@ -90,8 +90,20 @@ module qsf_slice_window
 
   assign busy = win_req_valid || grant_in || waiting || win_rel_valid;
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(grant_in && !win_req_valid))
         else $error("qsf_slice_window: grant without a request");
       assert (!(grant_in && waiting))

@@ -139,9 +139,21 @@ module qsf_spine_dispatch
     end
   end
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge gated_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   // slice credit protocol
   always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (req_credits[s] <= CREDIT_BITS'(SLICE_QUEUE_DEPTH))
           else $error("qsf_spine_dispatch: slice %0d returned too many Req credits", s);

@@ -88,9 +88,21 @@ module qsf_spine_egress
     );
   end
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge gated_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   // snoop credit protocol
   always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (!(slice_bisnp_valid[s] && snoop_full[s]))
           else $error("qsf_spine_egress: slice %0d sent a BISnp without a snoop credit", s);

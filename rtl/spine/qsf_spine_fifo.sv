@@ -52,8 +52,20 @@ module qsf_spine_fifo #(
   assign head_data = entry[read_pointer];
   assign full = count == (POINTER_BITS + 1)'(DEPTH);
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(pop && !head_valid)) else $error("qsf_spine_fifo: pop from an empty FIFO");
     end
   end

@@ -110,9 +110,21 @@ module qsf_spine_header_fifo
   assign head_hdr = stored ? entry_hdr[read_pointer] : port_hdr;
   assign head_slice = stored ? entry_slice[read_pointer] : port_slice;
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge gated_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   // host credit protocol
   always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(port_valid && count == (POINTER_BITS + 1)'(INGRESS_DEPTH)))
         else $error("qsf_spine_header_fifo: header without a credit");
       assert (!(pop && !head_valid)) else $error("qsf_spine_header_fifo: pop with no header");

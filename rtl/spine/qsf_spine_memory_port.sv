@@ -62,8 +62,20 @@ module qsf_spine_memory_port
     );
   end
 
+  // Checks wait until reset has acted, since a simulation may start in any state.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+  always @(posedge gated_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  localparam bit checks_armed = 1'b1;
+`endif
+
   always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int i = 0; i < 2; i++) begin
         assert (!(slice_mem_valid[i] && head_full[i]))
           else $error("qsf_spine_memory_port: header without a memory credit");
