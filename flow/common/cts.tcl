@@ -2,6 +2,7 @@
 
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set clock_wire_layer M5
 set hold_margin 10
 set setup_margin 5
@@ -41,9 +42,16 @@ proc attach_macro_clocks {detached} {
   foreach item $detached {
     lassign $item iterm net
     lassign [$iterm getAvgXY] found x y
+
+    # Only leaves fed from the pin's own clock net, so that a memory behind
+    # a clock gate stays behind it.
+    set own [lmap leaf $leaves {expr {[tree_root_of $leaf] eq $net ? $leaf : [continue]}}]
+    if {![llength $own]} {
+      error "no leaf of the register tree is fed from [$net getName], the clock of [[$iterm getInst] getName]"
+    }
     set best ""
     set distance 1e18
-    foreach leaf $leaves {
+    foreach leaf $own {
       foreach sink [$leaf getITerms] {
         if {[$sink isOutputSignal]} {
           continue
@@ -56,22 +64,41 @@ proc attach_macro_clocks {detached} {
         }
       }
     }
-    # A pin far from every register gets a leaf buffer of its own, beside
-    # the leaf that it would have joined, so that its wire loads no leaf.
-    if {$distance > 10 * $dbu} {
-      set leaf_buffer [[clock_driver_of $best] getInst]
-      set parent [[$leaf_buffer findITerm A] getNet]
-      set name "clkbuf_macro_[incr ::macro_leaves]"
-      set buffer [odb::dbInst_create [ord::get_db_block] [$leaf_buffer getMaster] $name]
-      [$buffer findITerm A] connect $parent
-      set best [odb::dbNet_create [ord::get_db_block] "clknet_macro_$::macro_leaves"]
-      [$buffer findITerm Y] connect $best
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+    # Each pin gets a leaf buffer of its own beside it, driven like the leaf
+    # that it would have joined. A memory's clock pin weighs as much as some
+    # fifty flops, and on a shared leaf it slowed the registers' clock edges.
+    set leaf_buffer [[clock_driver_of $best] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name "clkbuf_macro_[incr ::macro_leaves]"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::macro_clock_buffer] $name]
+    [$buffer findITerm A] connect $parent
+    set own_leaf [odb::dbNet_create [ord::get_db_block] "clknet_macro_$::macro_leaves"]
+    [$buffer findITerm Y] connect $own_leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $own_leaf
+    puts [format "clock: %s/%s on %s beside %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$own_leaf getName] [$best getName] [expr {$distance / double($dbu)}]]
+  }
+}
+
+# The net at the top of a leaf's chain of tree buffers
+proc tree_root_of {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$distance / double($dbu)}]]
+    if {$driver eq "" || [[$driver getMTerm] getName] ne "Y" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
   }
 }
 
