@@ -32,6 +32,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
 set repair_slew_margin 20
 set repair_cap_margin 20
 
