@@ -5,7 +5,7 @@ open_stage_by_corner 5_1_groute
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set violations_file $stage_dir/reports/5_2_route_drc.rpt
-detailed_route -output_drc $violations_file -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $violations_file -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # markers the route left, mended in place
 set left [finish_route]
