@@ -163,6 +163,7 @@ bumps: flow/top/bumps.csv
 # Back end of both levels; the top is built on the routed slice's views
 
 include flow/backend.mk
+include tools/equivalence.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan check
@@ -206,14 +207,14 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early flow-gate flow-gate-fails
-ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate
+ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate eqcheck eqcheck-fails
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
 MUTANT_JOBS ?= 10
 
 ci-function:
-	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_slice
-	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_top
+	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_slice
+	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_top
 
 ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early

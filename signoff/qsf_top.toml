@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/qsf_top/1_synth.v"
-def = "build/qsf_top/3_3_detail.def"
+def = "build/qsf_top/6_final.def"
 gds = "build/qsf_top/final.gds"
 
 [[mode]]
