@@ -8,7 +8,7 @@ set violations_file $stage_dir/reports/5_2_route_drc.rpt
 detailed_route -output_drc $violations_file -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # markers the route left, mended in place
-set left [finish_route]
+set left [mend_route_markers]
 puts "route: $left markers left after mending"
 detailed_route -check_only -output_drc $violations_file
 save_stage 5_2_route

@@ -53,11 +53,11 @@ proc unrouted_nets {} {
 proc report_route_faults {violations_file stage} {
   set violations [count_violations $violations_file]
   set unrouted [unrouted_nets]
-  set opens [check_wiring]
+  set opens [count_wiring_faults]
   puts "route_violations: $violations ($violations_file)"
   puts "route_unrouted: [llength $unrouted] [lrange $unrouted 0 4]"
   puts "route_opens: $opens"
   require {$violations == 0} "$stage: $violations router rule violations, listed in $violations_file"
   require {[llength $unrouted] == 0} "$stage: [llength $unrouted] unrouted nets, first [lindex $unrouted 0]"
-  require {$opens == 0} "$stage: $opens wiring faults by check_wiring"
+  require {$opens == 0} "$stage: $opens wiring faults (opens, dead ends, rings)"
 }

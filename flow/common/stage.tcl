@@ -4,6 +4,8 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/settings.tcl
 source $flow_dir/$::env(FLOW_LEVEL)/settings.tcl
+# the place-and-route tool's own commands, behind project procedures
+source $flow_dir/../tools/pnr_commands.tcl
 
 # A trial may change settings from a folder of its own, never committed,
 # with one file a level (slice.tcl, top.tcl).

@@ -128,9 +128,9 @@ foreach iterm $free_sinks {
 
 # Layers: the trunk and the branches along the spine on M7, the runs to the
 # pins on M6 and M7; the two branches are held to one length.
-set_net_routing -layers $htree_trunk_layer [list [$clock_net getName] htree_branch]
-set_net_routing -layers $htree_branch_layers {htree_north htree_south}
-set_net_routing -match_length 1.0 {htree_north htree_south}
+hold_nets_to_layers $htree_trunk_layer [list [$clock_net getName] htree_branch]
+hold_nets_to_layers $htree_branch_layers {htree_north htree_south}
+match_net_lengths 1.0 {htree_north htree_south}
 detailed_placement
 puts "htree: [llength $gate_clocks] clock gates and a free tap of [llength $free_sinks] registers on the spine's tap, four slices on two branches"
 
