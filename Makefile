@@ -233,8 +233,8 @@ slice-routed-picture: $(S)/6_final.png
 FLOW_GATE = $(PYTHON) scripts/flow_gate.py --pending signoff/pending
 
 flow-gate: $(S)/6_final.odb $(T)/6_final.odb
-	$(FLOW_GATE) --level qsf_slice --slack $(S)/reports/6_final_slack.txt --drc $(S)/reports/5_2_route_drc.rpt
-	$(FLOW_GATE) --level qsf_top --slack $(T)/reports/6_final_slack.txt --drc $(T)/reports/5_2_route_drc.rpt
+	$(FLOW_GATE) --level qsf_slice --slack $(S)/reports/6_final_slack.txt --drc $(S)/reports/5_3_eco_drc.rpt
+	$(FLOW_GATE) --level qsf_top --slack $(T)/reports/6_final_slack.txt --drc $(T)/reports/5_3_eco_drc.rpt
 
 flow-gate-fails:
 	@mkdir -p $(CI_OUT)

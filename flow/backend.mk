@@ -28,7 +28,12 @@ $(S)/5_2_route.odb: $(S)/5_1_groute.odb flow/common/detail_route.tcl flow/common
 	$(call place_and_route,slice,qsf_slice,common/detail_route,5_2_route,$(SLICE_VARS))
 	@grep -h -E "^route" $(S)/5_2_route.log || true
 
-$(S)/6_final.odb: $(S)/5_2_route.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+# ECO on the routed database: the last misses on extracted wires
+$(S)/5_3_eco.odb: $(S)/5_2_route.odb flow/common/eco.tcl flow/common/route_checks.tcl tools/pnr_commands.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route,slice,qsf_slice,common/eco,5_3_eco,$(SLICE_VARS))
+	@grep -h -E "^route|RCX-091[0-9]" $(S)/5_3_eco.log || true
+
+$(S)/6_final.odb: $(S)/5_3_eco.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/final,6_final,$(SLICE_VARS))
 	@grep -h -E "^(route|scan:)" $(S)/6_final.log || true
 
@@ -53,12 +58,13 @@ $(S)/qsf_slice_fast.lib: $(SLICE_VIEW_DEPS)
 $(S)/6_final.png: $(S)/6_final.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/6_final.def,$@,EXTRA_LEFS=)
 
-.PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-final slice-gds slice-handoff
+.PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-eco slice-final slice-gds slice-handoff
 slice-stitch: $(S)/3_4_stitch.odb
 slice-cts: $(S)/4_1_cts.odb
 slice-shift: $(S)/4_2_shift.odb
 slice-groute: $(S)/5_1_groute.odb
 slice-route: $(S)/5_2_route.odb
+slice-eco: $(S)/5_3_eco.odb
 slice-final: $(S)/6_final.odb
 slice-gds: $(S)/final.gds
 slice-handoff: slice-gds slice-views slice-abstract $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_fast.spef $(S)/scan_chains.json
@@ -88,7 +94,11 @@ $(T)/5_2_route.odb: $(T)/5_1_groute.odb flow/common/detail_route.tcl flow/common
 	$(call place_and_route,top,qsf_top,common/detail_route,5_2_route,$(TOP_VARS) $(TOP_CORNER_VARS))
 	@grep -h -E "^route" $(T)/5_2_route.log || true
 
-$(T)/6_final.odb: $(T)/5_2_route.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+$(T)/5_3_eco.odb: $(T)/5_2_route.odb flow/common/eco.tcl flow/common/route_checks.tcl tools/pnr_commands.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
+	$(call place_and_route,top,qsf_top,common/eco,5_3_eco,$(TOP_VARS) $(TOP_CORNER_VARS))
+	@grep -h -E "^route|RCX-091[0-9]" $(T)/5_3_eco.log || true
+
+$(T)/6_final.odb: $(T)/5_3_eco.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
 	$(call place_and_route,top,qsf_top,common/final,6_final,$(TOP_VARS) $(TOP_CORNER_VARS))
 	@grep -h -E "^(route|scan:)" $(T)/6_final.log || true
 
@@ -106,13 +116,14 @@ $(T)/reports/6_final_block_clock.txt: $(T)/6_final.odb flow/top/final_clock.tcl 
 $(T)/6_final.png: $(T)/6_final.odb flow/common/picture.tcl
 	$(call picture,top,qsf_top,$(T)/6_final.def,$@,EXTRA_LEFS=$(S)/qsf_slice.lef)
 
-.PHONY: top-stitch top-cts top-shift top-groute top-route top-final top-gds top-clock top-handoff \
+.PHONY: top-stitch top-cts top-shift top-groute top-route top-eco top-final top-gds top-clock top-handoff \
         top-routed-picture handoff
 top-stitch: $(T)/3_4_stitch.odb
 top-cts: $(T)/4_1_cts.odb
 top-shift: $(T)/4_2_shift.odb
 top-groute: $(T)/5_1_groute.odb
 top-route: $(T)/5_2_route.odb
+top-eco: $(T)/5_3_eco.odb
 top-final: $(T)/6_final.odb
 top-gds: $(T)/final.gds
 top-clock: $(T)/reports/6_final_block_clock.txt

@@ -2,13 +2,13 @@ source [file dirname [info script]]/stage.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/route_checks.tcl
 source $flow_dir/common/scan_stitch.tcl
-open_stage_by_corner 5_2_route
+open_stage_by_corner 5_3_eco
 
 # fillers in every gap; they carry only the rails
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
-report_route_faults $stage_dir/reports/5_2_route_drc.rpt 6_final
+report_route_faults $stage_dir/reports/5_3_eco_drc.rpt 6_final
 
 # Written ahead of extraction, which drops the router's patches.
 save_stage 6_final

@@ -1,0 +1,34 @@
+# ECO on the routed database. The misses that only the extracted wires show
+# (setup, hold against the flow's margins, slew and capacitance) are repaired
+# by sizing and buffering, and only the nets that a repair touched are routed
+# again; a round that makes the slack worse is undone. The rounds, the
+# extraction and the partial routing are in repair_routed_design
+# (tools/pnr_commands.tcl). Stage 5_3_eco; the final stage reads its result.
+source [file dirname [info script]]/stage.tcl
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/cts.tcl
+source $flow_dir/common/route_checks.tcl
+open_stage_by_corner 5_2_route
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules
+report_slacks $stage_dir/reports/5_3_eco_before_slack.txt
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set violations_file $stage_dir/reports/5_3_eco_drc.rpt
+set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $violations_file]
+repair_routed_design $extraction_rules $setup_margin $hold_margin 3 $route_args $repair_slew_margin $repair_cap_margin
+
+# markers the partial routes left, mended in place, then a full rule check
+set left [mend_route_markers]
+puts "route: $left markers left after mending"
+detailed_route -check_only -output_drc $violations_file
+save_stage 5_3_eco
+
+extract_parasitics -ext_model_file $extraction_rules
+report_slacks $stage_dir/reports/5_3_eco_slack.txt
+report_utilization $stage_dir/reports/5_3_eco_utilization.txt
+
+# Stops on a rule violation, an open or an unrouted net.
+report_route_faults $violations_file 5_3_eco
