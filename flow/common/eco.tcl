@@ -12,8 +12,20 @@ open_stage_by_corner 5_2_route
 
 set extraction_rules $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules
-report_slacks $stage_dir/reports/5_3_eco_before_slack.txt
+
+# Timing sees extracted wires only once they are read back as SPEF.
+proc time_extracted {name} {
+  global extraction_rules stage_dir
+  extract_parasitics -ext_model_file $extraction_rules
+  set spef $stage_dir/5_3_eco_$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+  report_slacks $stage_dir/reports/5_3_eco_${name}_slack.txt
+}
+time_extracted before
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set violations_file $stage_dir/reports/5_3_eco_drc.rpt
@@ -26,8 +38,7 @@ puts "route: $left markers left after mending"
 detailed_route -check_only -output_drc $violations_file
 save_stage 5_3_eco
 
-extract_parasitics -ext_model_file $extraction_rules
-report_slacks $stage_dir/reports/5_3_eco_slack.txt
+time_extracted after
 report_utilization $stage_dir/reports/5_3_eco_utilization.txt
 
 # Stops on a rule violation, an open or an unrouted net.
