@@ -65,17 +65,14 @@ module qsf_slice_bisnp_out
 
   assign busy = bisnp_valid || credit_in || credits != COUNT_BITS'(BISNP_CREDITS);
 
-  // Checks wait until reset has acted, since a simulation may start in any state.
-`ifndef SYNTHESIS
+  // Checks wait until reset has acted, since a simulation may start in any
+  // state. Only the checks read this flag, so synthesis leaves it out.
   bit checks_armed = 1'b0;
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  localparam bit checks_armed = 1'b1;
-`endif
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin

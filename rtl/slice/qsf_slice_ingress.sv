@@ -131,17 +131,14 @@ module qsf_slice_ingress
   assign busy = in_valid || req_queued || rwd_queued || req_owed != '0 || rwd_owed != '0
                 || req_credit || rwd_credit;
 
-  // Checks wait until reset has acted, since a simulation may start in any state.
-`ifndef SYNTHESIS
+  // Checks wait until reset has acted, since a simulation may start in any
+  // state. Only the checks read this flag, so synthesis leaves it out.
   bit checks_armed = 1'b0;
-  always @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  localparam bit checks_armed = 1'b1;
-`endif
 
   always_ff @(posedge gated_clk) begin
     if (rst_n && checks_armed) begin

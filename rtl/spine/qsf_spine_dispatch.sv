@@ -139,17 +139,14 @@ module qsf_spine_dispatch
     end
   end
 
-  // Checks wait until reset has acted, since a simulation may start in any state.
-`ifndef SYNTHESIS
+  // Checks wait until reset has acted, since a simulation may start in any
+  // state. Only the checks read this flag, so synthesis leaves it out.
   bit checks_armed = 1'b0;
-  always @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  localparam bit checks_armed = 1'b1;
-`endif
 
   // slice credit protocol
   always_ff @(posedge gated_clk) begin

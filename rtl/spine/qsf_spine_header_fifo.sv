@@ -110,17 +110,14 @@ module qsf_spine_header_fifo
   assign head_hdr = stored ? entry_hdr[read_pointer] : port_hdr;
   assign head_slice = stored ? entry_slice[read_pointer] : port_slice;
 
-  // Checks wait until reset has acted, since a simulation may start in any state.
-`ifndef SYNTHESIS
+  // Checks wait until reset has acted, since a simulation may start in any
+  // state. Only the checks read this flag, so synthesis leaves it out.
   bit checks_armed = 1'b0;
-  always @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  localparam bit checks_armed = 1'b1;
-`endif
 
   // host credit protocol
   always_ff @(posedge gated_clk) begin

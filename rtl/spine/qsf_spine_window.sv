@@ -156,17 +156,14 @@ module qsf_spine_window
   // Four-cycle bound: a request that is new at the slice port in cycle c, and is alone and below
   // its limit in cycle c + 1, must see its grant pulse in cycle c + 2, so the slice captures it at
   // the fourth register of the loop. The check runs on the free clock so that its history counts
-  // Checks wait until reset has acted, since a simulation may start in any state.
-`ifndef SYNTHESIS
+  // Checks wait until reset has acted, since a simulation may start in any
+  // state. Only the checks read this flag, so synthesis leaves it out.
   bit checks_armed = 1'b0;
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  localparam bit checks_armed = 1'b1;
-`endif
 
   // cycles, not edges of the gated clock, and skips requests that a reset cuts off.
   for (genvar s = 0; s < SLICES; s++) begin : g_bound
