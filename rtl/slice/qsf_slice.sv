@@ -195,6 +195,7 @@ module qsf_slice
     .clk               (clk),
     .gated_clk         (gated_clk),
     .rst_n             (slice_rst_n),
+    .scan_en           (scan_en),
     .init_done         (init_done),
     .req_valid         (req_valid),
     .req_rwd           (req_rwd),
@@ -294,6 +295,7 @@ module qsf_slice
   qsf_slice_directory u_directory (
     .clk              (gated_clk),
     .rst_n            (slice_rst_n),
+    .scan_en          (scan_en),
     .init_active      (init_active),
     .init_address     (init_address),
     .read_valid       (read_valid),
@@ -322,6 +324,7 @@ module qsf_slice
   qsf_slice_tracker u_tracker (
     .clk             (gated_clk),
     .rst_n           (slice_rst_n),
+    .scan_en         (scan_en),
     .req_search_line (req_search_line),
     .req_search_match(req_search_match),
     .rwd_search_line (rwd_search_line),
@@ -371,6 +374,7 @@ module qsf_slice
   qsf_slice_retry u_retry (
     .clk                   (gated_clk),
     .rst_n                 (slice_rst_n),
+    .scan_en               (scan_en),
     .execute               (execute),
     .store_first           (store_first),
     .action_hdr            (action_hdr),
@@ -409,6 +413,7 @@ module qsf_slice
     .clk             (clk),
     .gated_clk       (gated_clk),
     .rst_n           (slice_rst_n),
+    .scan_en         (scan_en),
     .send            (execute && action_forward),
     .send_rwd        (action_rwd),
     .send_hdr        (action_hdr),
@@ -424,6 +429,7 @@ module qsf_slice
   qsf_slice_window u_window (
     .clk          (gated_clk),
     .rst_n        (slice_rst_n),
+    .scan_en      (scan_en),
     .want_valid   (want_valid),
     .want_host    (want_host),
     .want_entry   (want_entry),
@@ -451,6 +457,7 @@ module qsf_slice
     .clk             (clk),
     .gated_clk       (gated_clk),
     .rst_n           (slice_rst_n),
+    .scan_en         (scan_en),
     .send            (snoop_send),
     .send_host       (granted_host),
     .send_entry      (granted_entry),

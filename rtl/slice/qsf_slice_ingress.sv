@@ -11,6 +11,7 @@ module qsf_slice_ingress
   input  logic                clk,
   input  logic                gated_clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                init_done,
 
   // request port
@@ -84,6 +85,7 @@ module qsf_slice_ingress
   ) u_req_queue (
     .clk       (gated_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (req_push),
     .push_data ({in_stamp, in_hdr}),
     .pop       (req_take && req_queued),
@@ -97,6 +99,7 @@ module qsf_slice_ingress
   ) u_rwd_queue (
     .clk       (gated_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (rwd_push),
     .push_data ({in_stamp, in_hdr}),
     .pop       (rwd_take && rwd_queued),
@@ -132,11 +135,23 @@ module qsf_slice_ingress
                 || req_credit || rwd_credit;
 
   // Checks wait until reset has acted, since a simulation may start in any
-  // state. Only the checks read this flag, so synthesis leaves it out.
-  bit checks_armed = 1'b0;
+  // state and a scan shift leaves any state too: they arm once rst_n has been
+  // low for four cycles in a row with scan_en low, longer than the reset
+  // stages that a shift fills. Only the checks read these, so synthesis
+  // leaves them out.
+  bit       checks_armed = 1'b0;
+  bit [2:0] reset_cycles = '0;
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+      reset_cycles <= '0;
+    end else if (!rst_n) begin
+      reset_cycles <= reset_cycles == 3'd4 ? reset_cycles : reset_cycles + 3'd1;
+      if (reset_cycles >= 3'd3) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= '0;
     end
   end
 

@@ -111,11 +111,23 @@ module qsf_spine_header_fifo
   assign head_slice = stored ? entry_slice[read_pointer] : port_slice;
 
   // Checks wait until reset has acted, since a simulation may start in any
-  // state. Only the checks read this flag, so synthesis leaves it out.
-  bit checks_armed = 1'b0;
+  // state and a scan shift leaves any state too: they arm once rst_n has been
+  // low for four cycles in a row with scan_en low, longer than the reset
+  // stages that a shift fills. Only the checks read these, so synthesis
+  // leaves them out.
+  bit       checks_armed = 1'b0;
+  bit [2:0] reset_cycles = '0;
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+      reset_cycles <= '0;
+    end else if (!rst_n) begin
+      reset_cycles <= reset_cycles == 3'd4 ? reset_cycles : reset_cycles + 3'd1;
+      if (reset_cycles >= 3'd3) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= '0;
     end
   end
 

@@ -96,6 +96,7 @@ module qsf_spine_management
   ) u_queue (
     .clk      (gated_clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (push),
     .push_data({req_hdr[MGMT_DATA_LSB +: 32], req_hdr[MGMT_REG_LSB +: 8], req_hdr[MGMT_WRITE_BIT],
                  req_hdr[HDR_TAG_LSB +: 16], req_hdr[HDR_HOST_LSB +: HOST_BITS]}),
