@@ -127,7 +127,7 @@ top-eco: $(T)/5_3_eco.odb
 top-final: $(T)/6_final.odb
 top-gds: $(T)/final.gds
 top-clock: $(T)/reports/6_final_block_clock.txt
-top-handoff: top-gds top-clock $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
+top-handoff: top-gds top-clock $(S)/qsf_slice_typical.lib $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
 
 top-routed-picture: $(T)/6_final.png
 	convert $< -resize 480x480 -colors 64 -strip doc/images/qsf_top_routed.png

@@ -13,6 +13,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 stitch_chains [order_chains $flops [llength $chain_bits] top 3.0] $chain_bits top
 puts "scan: [remove_loose_ties] tie cells removed"
 
+# Every port of the block meets a buffer or an inverter: sign-off counts a
+# register, a clock gate or a slice pin behind a port as logic. This takes
+# rst_n, which meets the reset synchronizer alone, and the scan outputs that
+# the slices' chains drive straight from their pins.
+proc bare_port {bterm} {
+  set net [$bterm getNet]
+  set side {}
+  foreach iterm [$net getITerms] {
+    if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+      lappend side $iterm
+    }
+  }
+  foreach iterm $side {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set buffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} {
+    continue
+  }
+  if {[bare_port $bterm]} {
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    lappend buffered [$bterm getName]
+  }
+}
+puts "ports: [llength $buffered] buffered after stitching: [lrange $buffered 0 9]"
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_placement
 estimate_parasitics -placement
