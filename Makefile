@@ -220,6 +220,20 @@ ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
 	$(SIGNOFF) run signoff/qsf_top.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early
 
+# Whole sign-off, outside CI: both levels rebuilt to GDS and views, the
+# sign-off command at the slice and then at the top (whose levels check reads
+# the slice's report), then the project's own target scripts. A failed
+# level does not stop the rest; make ends with 1 if any of them failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/qsf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 # The README's picture, scaled down from the placed top, and the routed slice's
 .PHONY: readme-picture slice-routed-picture
 readme-picture: $(T)/3_3_detail.png
