@@ -240,7 +240,7 @@ readme-picture: $(T)/3_3_detail.png
 	convert $< -resize 480x480 -strip doc/images/qsf_top_placed.png
 
 slice-routed-picture: $(S)/6_final.png
-	convert $< -resize 480x480 -strip doc/images/qsf_slice_routed.png
+	convert $< -resize 480x480 -colors 64 -strip doc/images/qsf_slice_routed.png
 
 # Both levels routed and finished. The stages stop on an unrouted net or a
 # wiring fault; the gate reads slack and router violations against the open list.
