@@ -40,25 +40,21 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
-# bump pads on M9 over the straps of their rail
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set m9 [[[ord::get_db] getTech] findLayer M9]
+# Bump sites: flow/top/bumps.csv gives each bump's place and rail. No pad
+# is drawn, since the kit has no pad layer and its deck allows M9 no wider
+# than 2 um (16 um pads on M9 broke M9.W.5 at sign-off): each bump lands on
+# its rail's three M9 straps, and the points of those straps under the site
+# feed the IR analysis (flow/top/bumps.toml).
 set stream [open $bump_file]
-set pads 0
+set sites 0
 while {[gets $stream line] >= 0} {
   if {[string match "#*" $line] || [string match "net,*" $line]} {
     continue
   }
-  lassign [split $line ,] net x y size
-  set half [expr {$size / 2}]
-  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  odb::dbSBox_create $wire $m9 [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-    [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
-  incr pads
+  incr sites
 }
 close $stream
-puts "grid: $pads bump pads"
+puts "grid: $sites bump sites on the M9 straps, no pads drawn"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

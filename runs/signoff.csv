@@ -1,0 +1,41 @@
+name,figure,value
+qsf_slice,bench_bisnp_per_kcycle,97.5
+qsf_slice,bench_idle_end_ns,9051.4
+qsf_slice,bench_idle_start_ns,7385.4
+qsf_slice,bench_load_end_ns,6398.3
+qsf_slice,bench_load_start_ns,2399.9
+qsf_slice,bench_req_to_mem_cycles,10
+qsf_slice,bench_tracker_entries,48
+qsf_slice,cell_area_um2,8764.87
+qsf_slice,core_area_um2,26075.4
+qsf_slice,die_area_um2,29725.8
+qsf_slice,excepted_endpoints,0
+qsf_slice,exceptions,2
+qsf_slice,hold_slack_ns,0.009524
+qsf_slice,period_ns,0.833
+qsf_slice,power_mw,89.885
+qsf_slice,setup_slack_ns,0.019175
+qsf_slice,synth_cells,53857
+qsf_slice,timed_endpoints,41174
+qsf_slice,wire_length_um,626552
+qsf_top,bench_bisnp_per_kcycle,97.5
+qsf_top,bench_idle_end_ns,9051.4
+qsf_top,bench_idle_start_ns,7385.4
+qsf_top,bench_load_end_ns,6398.3
+qsf_top,bench_load_start_ns,2399.9
+qsf_top,bench_req_to_mem_cycles,10
+qsf_top,bench_tracker_entries,48
+qsf_top,bisnp_round_trip_use,0.975
+qsf_top,cell_area_um2,5152.4
+qsf_top,core_area_um2,151966
+qsf_top,die_area_um2,151966
+qsf_top,excepted_endpoints,4
+qsf_top,exceptions,6
+qsf_top,hold_slack_ns,0.009494
+qsf_top,max_delays_ns,0.833
+qsf_top,period_ns,0.833
+qsf_top,power_mw,370.637
+qsf_top,setup_slack_ns,0.050488
+qsf_top,synth_cells,25551
+qsf_top,timed_endpoints,30632
+qsf_top,wire_length_um,348794
