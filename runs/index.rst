@@ -8,6 +8,11 @@ and an ideal clock, so hold is not yet judged. Every figure that rests on the
 macro views is an estimate. Utilization is standard-cell area, taps included,
 over the core less macros and their 2 um halos.
 
+The rows of the first full pass are on routed layouts with extracted
+parasitics and propagated clocks. Their WNS is setup at SS, their hold is
+at FF, "flow" figures come from the flow's own reports and "sign-off"
+figures from the whole sign-off run, which times every corner and mode.
+
 .. list-table::
    :header-rows: 1
 
@@ -208,6 +213,68 @@ over the core less macros and their 2 um halos.
      - 45,279 registers annotated of 45,279
      - n/a
 
+   * - `coverage-and-mutants`_
+     - qsf_slice and qsf_top
+     - 2cc99f7 and later
+     - coverage and mutant checks of the sign-off command, with the bench run
+       ``tracker`` added: top 27 of 30 and 18 of 20 control mutants caught,
+       slice 28 of 30 and 19 of 20; coverage of lines and branches 99.1% and
+       more at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - `first-full-pass`_ (slice)
+     - qsf_slice
+     - bcf75f5 (RTL freeze)
+     - GDS, views, whole sign-off run: SIGNOFF PASS
+     - +7.9 flow after ECO (-3.0 before), +19.2 sign-off
+     - 0
+     - +10.0 flow at FF, +9.5 sign-off at FF
+     - 3 edges of one track at global route
+     - 0 router, 0 sign-off
+     - 68,882 before fill (53,857 at synthesis)
+     - 62.66%
+   * - `first-full-pass`_ (top, with M9 pads)
+     - qsf_top
+     - bcf75f5 (RTL freeze)
+     - GDS, whole sign-off run: SIGNOFF FAIL on drc only
+     - +45.3 flow, +50.5 sign-off
+     - 0
+     - +10.3 flow at FF, +9.5 sign-off at FF
+     - 0
+     - 0 router, 60 sign-off (M9.W.5, the bump pads)
+     - 37,186 before fill (25,551 at synthesis)
+     - 17.06% of the spine and strips
+   * - `first-full-pass`_ (top, without pads)
+     - qsf_top
+     - bcf75f5 (RTL freeze)
+     - GDS, whole sign-off run: SIGNOFF PASS (the run before it failed only on a stale pending row)
+     - +15.4 flow after ECO, +21.9 sign-off
+     - 0
+     - +13.1 flow at FF, +12.9 sign-off at FF
+     - 0
+     - 0 router, 0 sign-off
+     - 37,229 before fill (25,551 at synthesis)
+     - 17.01% of the spine and strips
+   * - `first-full-pass`_ (checks)
+     - both levels, flat
+     - bcf75f5
+     - project scripts on the final netlists, all passed: flat timing, clock,
+       hold buffers, SLVT, IR, window, floorplan, idle power, scan shift,
+       reset
+     - +7.83 flat at SS
+     - 0
+     - +6.27 flat at FF (+19.17 at SS)
+     - n/a
+     - n/a
+     - n/a
+     - 61.37% at placement
+
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -220,3 +287,5 @@ over the core less macros and their 2 um halos.
 .. _first-route: first_route.rst
 .. _equivalence-first-run: equivalence_first_run.rst
 .. _idle-power-first-run: idle_power_first_run.rst
+.. _coverage-and-mutants: coverage_and_mutants.rst
+.. _first-full-pass: first_full_pass.rst
