@@ -1,7 +1,7 @@
 # Equivalence of each level's final netlist to its RTL, with scan held off.
 # Included by the Makefile after S, T, SLICE_RTL and TOP_RTL.
 
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 EQ_WALL ?= 1800
 EQ_THREADS ?= $(THREADS)
 EQ_SLICE_NETLIST ?= $(S)/6_final.v
@@ -30,24 +30,24 @@ EQ_TOP_ARGS = --top qsf_top --rtl $(TOP_RTL) --blackbox qsf_slice --stages $(EQ_
 EQ_SLICE_MUTANT ?= u_bisnp_out\.bisnp_msg\[0\]
 EQ_TOP_MUTANT ?= u_spine\.u_egress\.host_bisnp_msg\[0\]
 
-.PHONY: eqcheck eqcheck-slice eqcheck-top eqcheck-fails eqcheck-fails-slice eqcheck-fails-top
+.PHONY: equivalence equivalence-slice equivalence-top equivalence-fails equivalence-fails-slice equivalence-fails-top
 
-eqcheck: eqcheck-slice eqcheck-top
+equivalence: equivalence-slice equivalence-top
 
 # The netlists are not rebuilt from here; a missing one fails the check.
-eqcheck-slice:
+equivalence-slice:
 	$(PYTHON) tools/equivalence.py $(EQ_SLICE_ARGS) --netlist $(EQ_SLICE_NETLIST) --work $(EQ_DIR)/qsf_slice
 
-eqcheck-top: $(T)/qsf_slice_ports.sv
+equivalence-top: $(T)/qsf_slice_ports.sv
 	$(PYTHON) tools/equivalence.py $(EQ_TOP_ARGS) --netlist $(EQ_TOP_NETLIST) --work $(EQ_DIR)/qsf_top
 
 # Each broken netlist must end as a difference, not as a proof or no answer.
-eqcheck-fails: eqcheck-fails-slice eqcheck-fails-top
+equivalence-fails: equivalence-fails-slice equivalence-fails-top
 
-eqcheck-fails-slice:
+equivalence-fails-slice:
 	$(PYTHON) tools/equivalence.py $(EQ_SLICE_ARGS) --netlist $(EQ_SLICE_NETLIST) --work $(EQ_DIR)/qsf_slice_broken \
 	  --invert-data '$(EQ_SLICE_MUTANT)' --expect different
 
-eqcheck-fails-top: $(T)/qsf_slice_ports.sv
+equivalence-fails-top: $(T)/qsf_slice_ports.sv
 	$(PYTHON) tools/equivalence.py $(EQ_TOP_ARGS) --netlist $(EQ_TOP_NETLIST) --work $(EQ_DIR)/qsf_top_broken \
 	  --invert-data '$(EQ_TOP_MUTANT)' --expect different
