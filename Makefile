@@ -207,7 +207,7 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early flow-gate flow-gate-fails
-ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate eqcheck eqcheck-fails
+ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
 MUTANT_JOBS ?= 10

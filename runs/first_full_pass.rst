@@ -94,7 +94,8 @@ sample of 62 of the slice's 306 windows; the memories are black boxes taken
 as their LEF pins in LVS and DRC, and their timing views are typical only,
 so paths through them and their power are estimates; the rtl check rests
 1,364 of its 30,283 compare points (memory address pins) on 20,000 random
-cycles rather than a proof (eqcheck proves the final netlist equal, below);
+cycles rather than a proof (the equivalence check proves the final netlist
+equal, below);
 one set of RC rules serves every corner.
 
 qsf_top
@@ -371,10 +372,10 @@ machine.
 Equivalence
 -----------
 
-eqcheck proved the final netlist of each level equal to its RTL with
-``scan_en`` held at 0 (exit 0, ``EQUIVALENT``) in the landing check on the
-clean clone of a1b44bd, and rejected an edited netlist at both levels
-(``NOT-EQUIVALENT``, exit 1).
+The equivalence check (``make equivalence``) proved the final netlist of
+each level equal to its RTL with ``scan_en`` held at 0 in the landing check
+on the clean clone of a1b44bd, and ``make equivalence-fails`` saw an edited
+netlist rejected at both levels.
 
 Size
 ----
