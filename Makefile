@@ -201,7 +201,7 @@ include tools/sim.mk
 include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
-# Landing check, the README's test command
+# CI, the README's test command
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci

@@ -6,8 +6,8 @@ through scan, clock trees, routing, an ECO stage on the routed database,
 GDS and hand-off views, ran the sign-off command whole at each level, and
 ran the project's own target scripts and the equivalence check on the final
 netlists. The layouts judged here were built by ``make handoff THREADS=4``
-from the committed files at a1b44bd, in an empty build folder. A landing
-check on a clean clone of a1b44bd rebuilt both levels through the final
+from the committed files at a1b44bd, in an empty build folder. A ``make ci``
+run on a clean clone of a1b44bd rebuilt both levels through the final
 stage into the same final netlists as the build above (equal by md5), with the same slacks
 (slice +7.9 and +10.0 ps, top +15.4 and +13.1 ps), and proved both final netlists
 equal to their RTL, in 44.9 minutes while the sign-off runs below shared
@@ -56,7 +56,7 @@ Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/qsf_slice.toml -j 6 --record`` on the layout above,
-42 minutes with the landing check and the flat timing check running beside
+42 minutes with ``make ci`` and the flat timing check running beside
 it (22 minutes alone on the same layout in an earlier build, with the same
 figures). Excerpt of its output:
 
@@ -373,7 +373,7 @@ Equivalence
 -----------
 
 The equivalence check (``make equivalence``) proved the final netlist of
-each level equal to its RTL with ``scan_en`` held at 0 in the landing check
+each level equal to its RTL with ``scan_en`` held at 0 in ``make ci``
 on the clean clone of a1b44bd, and ``make equivalence-fails`` saw an edited
 netlist rejected at both levels.
 
@@ -392,5 +392,5 @@ What was not run
 
 ``make signoff`` was not run in one piece from a clean checkout. Its parts
 were run in turn on the same build (``make handoff``, the slice's whole
-run, the top's whole run, ``make checks``), and the landing check rebuilt
+run, the top's whole run, ``make checks``), and ``make ci`` rebuilt
 the same final netlists from a clean clone.

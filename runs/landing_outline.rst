@@ -1,7 +1,7 @@
 Slice outline from the placed area
 ==================================
 
-The slice's retry-queue and pipeline changes after f6a7ac2 (log-depth priority choices, registered snoop choice) grew its placed cell area, and the landing check at c316970 stopped in the floorplan check:
+The slice's retry-queue and pipeline changes after f6a7ac2 (log-depth priority choices, registered snoop choice) grew its placed cell area, and ``make ci`` at c316970 stopped in the floorplan check:
 
 .. code-block:: text
 
@@ -29,4 +29,4 @@ At 62% the 8,853 um2 of placed standard cells need 14,279 um2 of free area, 323 
      - 0 ps (-101.6 ps after global placement, before repair)
      - 0 ps
 
-Both runs are the landing check (``make ci``) on a clean checkout, four threads. Timing is at the slow corner with an ideal clock and placement estimates, so it is an estimate, and hold was not judged.
+Both runs are ``make ci`` on a clean checkout, four threads. Timing is at the slow corner with an ideal clock and placement estimates, so it is an estimate, and hold was not judged.

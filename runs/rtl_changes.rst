@@ -1,8 +1,8 @@
 RTL changes of the first full pass, and RTL freeze
 ==================================================
 
-The first full pass took the trial netlist of the first milestone through
-every stage at both levels. These are the RTL changes made from the trial
+The first full pass took the first full-size netlist, until then only
+placed, through every stage at both levels. These are the RTL changes made from the trial
 netlist's placement runs on, each with the lines of the run or report that
 asked for it, in the order they landed. The reasons are quoted from the
 commit messages and the run records named.

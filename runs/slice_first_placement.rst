@@ -44,7 +44,8 @@ cells that it changed, gave the slack back.
      - 0
      - 76.0%
 
-The milestone's slack target (no worse than -42 ps) is met. The utilization
+The placed slack is within the -42 ps that was accepted for a placed,
+unrouted slice with an ideal clock. The utilization
 target is not: 76.0% against 62 +/- 1%, which ``check_floorplan.py`` reports
 as a miss. Even before placement the cells, scan twins and taps take 70% of
 the free area, so no setting of the flow reaches 62% on this outline.

@@ -1,7 +1,7 @@
 Tracker depth from counted cells
 ================================
 
-``TRACKER_DEPTH`` is the one sizing parameter, 48 planned and 16 to 64 accepted, to be set so that four placed slices and the spine come nearest 265,000 cells. We synthesized the slice at three depths with the RTL at 5f8be52 (``make slice-synth slice-count``, the depth changed in a scratch copy of the package for 16 and 32), and counted the placed cells of the landing check's placement of both levels at 48.
+``TRACKER_DEPTH`` is the one sizing parameter, 48 planned and 16 to 64 accepted, to be set so that four placed slices and the spine come nearest 265,000 cells. We synthesized the slice at three depths with the RTL at 5f8be52 (``make slice-synth slice-count``, the depth changed in a scratch copy of the package for 16 and 32), and counted the placed cells of the placement of both levels in ``make ci`` at 48.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Landing gate on a routed level: slack of the final stage and the router's faults."""
+"""Gate on a routed level: slack of the final stage and the router's faults."""
 
 import argparse
 import re
