@@ -27,10 +27,10 @@ Scripts
      - Assertions are compiled out; the bench runs and ``check-window`` judge them.
      - ``check_reset_top.sv``: ``host_rwd_credit`` comes from a register that reset never reaches
    * - ``flat_timing.tcl`` and ``flat_timing.py``, ``check-flat-timing``
-     - Both final netlists are linked flat. Each slice instance takes the slice's SPEF by its path, and the top its own SPEF. The top's function-mode SDC is read with the tree taken as built, and clocks are propagated. Setup at SS, hold at SS and hold at FF each run in a session of their own. The report gives the worst and total negative slack, and the worst path from the spine into each slice, from each slice into the spine and between every pair of slices.
+     - Both final netlists are linked flat. Each slice instance takes the slice's SPEF by its path, and the top its own SPEF. The top's function-mode SDC is read with the tree taken as built, and clocks are propagated. Setup at SS, hold at SS and hold at FF each run in a session of their own. The report gives the worst and total negative slack, the worst path of every crossing between the levels with both clock paths, and every clock gate of both levels with the registers behind it (see Flat timing below).
      - Final netlists and SPEF of both levels, ``constraints/qsf_top_func.sdc``, the flow's library lists
      - The port budgets take the mean clock arrival of every register of the block, slices included, where the top's own run sees only its own registers. The memories keep the 10% derate of the slice constraints.
-     - ``check_flat_*``: four slices in a row on a 120 ps clock
+     - ``check_flat_*``: four slices in a row on a 120 ps clock. ``check_flat_gate_*``: slice root gates with the enable tied high, which leaves them out of the timed tree
    * - ``clock_tree.py``, ``check-clock``
      - Insertion delay (latest late arrival at any flop), skew across the block and skew within each slice. Skew is the spread of each flop's arrival midway between early and late, so the derates are not counted as skew.
      - Clock arrivals that the SS setup session writes for every flop's clock pin
@@ -66,6 +66,33 @@ Scripts
      - Placed slice DEF, final top DEF, slice LEF
      - Utilization is judged at placement, where the specification sets the start value. It is 62% within the floorplan check's tolerance of 1%.
      - ``bad_slice.def`` and ``bad_top.def``: the floorplan check's own cases
+
+Flat timing
+-----------
+
+The crossings are the paths from the spine into each slice, from each slice into the spine, and from every slice into every other. The spine's side of a crossing is its registers and the block's ports. We pick paths by their registers rather than by the slice's pins, because a hierarchical pin between two slices is also the other slice's pin on the same net. Each crossing is a path group (``group_path``) defined before the first timing update, so that one search serves the worst slack and all 20 crossings. The worst path of each group is kept in the session's report with both clock paths expanded.
+
+``flat_timing.py`` prints one table row for each crossing that has a path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - slack
+     - Worst slack of the crossing in the session
+   * - launch register, capture register
+     - Startpoint and endpoint of that path
+   * - common point
+     - Last pin that the launch and capture clock paths share, where the two part. A path from an input port has none.
+   * - launch uncommon, capture uncommon
+     - Clock delay from the common point to each register's clock pin, as the report gives it (early or late as the check takes it)
+   * - crpr credit
+     - Reconvergence pessimism that the analysis gives back, which is the early-late spread up to the common point
+
+Every clock-gating cell (``ICG*``) of both levels is listed with its level and the registers behind it, which are the registers in the fanout of its gated clock. A gate is timed when its gated clock carries an early and a late rising arrival and every register behind it has both too. An untimed gate is a miss, and so is a run of the block's netlists that finds no gate at one of the levels. Note that sta passes no rising edge through an ICG whose enable or scan enable is held at 1, so such a gate drops out of the tree without a warning and its registers are left unconstrained. On the first full pass's results the check finds 13 gates, all timed: the root gate of each slice with 9,536 of the slice's 9,555 registers and memories behind it, and the spine's nine gated groups with 6,835 of its 7,143.
+
+Each session takes one thread and about 6.9 GiB, and took 12.2 to 12.7 minutes with the three running side by side (``make -j3 check-flat-timing`` on the first full pass's results). Most of that is the first timing update, which the mean-arrival port budgets of the SDC start while it is read, and the update of the worst slack. The crossings and gates add under a minute. Before the crossings became path groups, each ``report_checks`` with its register lists searched the block again, for about 2.3 minutes each, and the sessions of the first full pass took 45 to 54 minutes. The session's limit (``FLAT_TIMEOUT``) is 40 minutes. The three sessions together need about 21 GiB, so they should run side by side only when no sign-off run shares the machine.
 
 Idle power
 ----------

@@ -63,13 +63,19 @@ FLAT_INPUTS = $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(SLICE_SPEF) $(TOP_SP
               scripts/checks/flat_timing.tcl
 FLAT_REPORTS := $(CHECKS)/flat/setup_slow.txt $(CHECKS)/flat/hold_slow.txt $(CHECKS)/flat/hold_fast.txt
 
+# Each session takes one thread and about 6.9 GiB. A session took 12.2 to 12.7 minutes with all three side
+# by side (make -j3) on the first full pass's results, so 40 minutes leaves room for a machine shared with
+# sign-off runs, and a session that stops for any other reason still fails. Three at once need about 21 GiB,
+# so run them side by side only when no sign-off run shares the machine.
+FLAT_TIMEOUT ?= 2400
+
 # $(call flat_session,paths,corner,slice netlist,top netlist,slice spef,top spef,sdc,report,clock report)
 define flat_session
 	@mkdir -p $(dir $(8))
 	PATHS=$(1) CORNER=$(2) SLICE_NETLIST=$(3) TOP_NETLIST=$(4) SLICE_SPEF=$(5) TOP_SPEF=$(6) SDC=$(7) \
 	  REPORT=$(8) CLOCK_REPORT=$(9) \
-	  timeout 3600 sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl > $(basename $(8)).log 2>&1 \
-	  || { grep -v '^Warning' $(basename $(8)).log | tail -20; exit 2; }
+	  timeout $(FLAT_TIMEOUT) sta -threads 1 -no_init -no_splash -exit scripts/checks/flat_timing.tcl \
+	  > $(basename $(8)).log 2>&1 || { grep -v '^Warning' $(basename $(8)).log | tail -20; exit 2; }
 	@grep -h '^flat_timing' $(basename $(8)).log
 endef
 
@@ -83,7 +89,7 @@ $(CHECKS)/flat/hold_fast.txt: $(FLAT_INPUTS)
 	$(call flat_session,hold,fast,$(SLICE_FINAL_NETLIST),$(TOP_FINAL_NETLIST),$(SLICE_SPEF),$(TOP_SPEF),$(TOP_SDC),$@,)
 
 check-flat-timing: $(FLAT_REPORTS)
-	$(CHECK_PY)/flat_timing.py $(addprefix --report ,$^)
+	$(CHECK_PY)/flat_timing.py --require-gates $(addprefix --report ,$^)
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -161,6 +167,10 @@ checks-fail:
 	$(call flat_session,hold,fast,tests/cases/check_flat_slice.v,tests/cases/check_flat_top.v,tests/cases/check_flat_slice.spef,tests/cases/check_flat_top.spef,tests/cases/check_flat_timing.sdc,$(CHECKS)/cases/flat_hold_fast.txt,)
 	$(call must_miss,$(CHECK_PY)/flat_timing.py --report $(CHECKS)/cases/flat_setup_slow.txt \
 	  --report $(CHECKS)/cases/flat_hold_fast.txt,flat_timing)
+	$(call flat_session,setup,slow,tests/cases/check_flat_gate_slice.v,tests/cases/check_flat_gate_top.v,tests/cases/check_flat_gate_slice.spef,tests/cases/check_flat_gate_top.spef,tests/cases/check_flat_gate.sdc,$(CHECKS)/cases/flat_gate_setup_slow.txt,)
+	$(call flat_session,hold,fast,tests/cases/check_flat_gate_slice.v,tests/cases/check_flat_gate_top.v,tests/cases/check_flat_gate_slice.spef,tests/cases/check_flat_gate_top.spef,tests/cases/check_flat_gate.sdc,$(CHECKS)/cases/flat_gate_hold_fast.txt,)
+	$(call must_miss,$(CHECK_PY)/flat_timing.py --require-gates --report $(CHECKS)/cases/flat_gate_setup_slow.txt \
+	  --report $(CHECKS)/cases/flat_gate_hold_fast.txt,flat_timing_gates)
 	$(call must_miss,$(CHECK_PY)/clock_tree.py --arrivals tests/cases/check_clock_arrivals.txt,clock_tree)
 	$(call must_miss,$(CHECK_PY)/hold_buffers.py --slice-netlist tests/cases/check_cells_slice.v \
 	  --top-netlist tests/cases/check_cells_top.v $(addprefix --lef ,$(CELL_LEFS)),hold_buffers)
