@@ -66,5 +66,5 @@ wire spine_repeat3/Y spine_repeat4/A $segment_um
 wire spine_repeat4/Y spine_receive/A $segment_um
 wire spine_receive/Y spine_select/A1 5
 
-report_checks -from spine_launch/CLK -to slice_capture/D -fields input_pin -digits 1
-report_checks -from slice_launch/CLK -to spine_capture/D -fields input_pin -digits 1
+report_checks -from spine_launch/CLK -to slice_capture/D -fields {input_pin slew} -digits 1
+report_checks -from slice_launch/CLK -to spine_capture/D -fields {input_pin slew} -digits 1

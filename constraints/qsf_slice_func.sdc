@@ -43,6 +43,11 @@ set to_spine [get_ports {
     scan_out[*]
 }]
 
+# Port transitions match what the spine's repeaters present at the slice pins, so neither
+# side's share of a crossing hangs on the other's wire.
+set_max_transition 60 $from_spine
+set_max_transition 60 $to_spine
+
 # spine share of each crossing, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
