@@ -136,7 +136,7 @@ proc repair_behind_tree {} {
   global min_routing_layer max_routing_layer min_clock_layer repair_slew_margin repair_cap_margin setup_margin hold_margin
   read_clocked_constraints $::env(SDC_FILE)
   estimate_parasitics -placement
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  with_scan_enable_free {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin}
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

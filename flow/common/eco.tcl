@@ -30,7 +30,9 @@ time_extracted before
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set violations_file $stage_dir/reports/5_3_eco_drc.rpt
 set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $violations_file]
-repair_routed_design $extraction_rules $setup_margin $hold_margin 3 $route_args $repair_slew_margin $repair_cap_margin
+with_scan_enable_free {
+  repair_routed_design $extraction_rules $setup_margin $hold_margin 3 $route_args $repair_slew_margin $repair_cap_margin
+}
 
 # markers the partial routes left, mended in place, then a full rule check
 set left [mend_route_markers]

@@ -30,7 +30,9 @@ report_clock_tree $stage_dir/reports/6_final_tree.txt
 report_slacks $stage_dir/reports/6_final_slack.txt
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -digits 1 > $stage_dir/reports/6_final_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $stage_dir/reports/6_final_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/6_final_electrical.txt
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/6_final_electrical.txt
+}
 report_utilization $stage_dir/reports/6_final_utilization.txt
 
 # chains as routed, for the scan shift simulation

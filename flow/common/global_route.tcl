@@ -20,7 +20,7 @@ global_route -congestion_report_file $congestion -congestion_iterations 100 -ver
 # again, so the route of the rest stays as it was.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+with_scan_enable_free {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -39,6 +39,17 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# Both modes hold the scan enable by case analysis, so the timer gives its buffer
+# tree no slew and repair leaves it alone (340 ps at SS against the 320 ps limit
+# once routed). Repairs run with the case lifted; the stages all read func.
+proc with_scan_enable_free {script} {
+  global scan_enable_port
+  set port [get_ports $scan_enable_port]
+  unset_case_analysis $port
+  uplevel 1 $script
+  set_case_analysis 0 $port
+}
+
 proc open_stage {name} {
   global stage_dir
   read_libraries
