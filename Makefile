@@ -224,14 +224,17 @@ ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 # sign-off command at the slice and then at the top (whose levels check reads
 # the slice's report), then the project's own target scripts. A failed
 # level does not stop the rest; make ends with 1 if any of them failed.
+# The checks run three at a time once the sign-off runs are over: a flat
+# timing session takes about 7 GiB.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+CHECK_JOBS ?= 3
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/qsf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) checks || status=1; \
 	exit $$status
 
 # The README's picture, scaled down from the placed top, and the routed slice's
