@@ -180,7 +180,55 @@ The depth is set once, after the first synthesis and placement at 48 entries, to
 Measured size
 -------------
 
-The cell counts of the first synthesis, by unit and by level, are recorded in the run records (``runs/``). The figures in the table above are planning estimates, and none of them has been measured.
+The planned figures above were estimates. ``scripts/size_breakdown.py`` counts the cells of both netlists by kind, the slice four times and the top once, and leaves out taps, end caps and filler. These are the counts of the release build (``make signoff`` at the commit that the README names), with ``TRACKER_DEPTH`` at 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Slice, synthesis
+     - Slice, final
+     - Top, final
+     - Block, final
+   * - registers (scan flops in the final netlists)
+     - 9,545
+     - 9,545
+     - 7,143
+     - 45,323
+   * - logic from synthesis
+     - 44,311
+     - 43,717
+     - 18,314
+     - 193,182
+   * - repair buffers and sizing
+     - 0
+     - 9,472
+     - 2,887
+     - 40,775
+   * - clock trees and clock gates
+     - 1
+     - 311
+     - 396
+     - 1,640
+   * - hold buffers
+     - 0
+     - 462
+     - 1,805
+     - 3,653
+   * - port and scan port buffers
+     - 0
+     - 8
+     - 300
+     - 332
+   * - standard cells
+     - 53,857
+     - 63,515
+     - 30,845
+     - 284,905
+
+Synthesis gives 240,795 standard cells for the block, 9% under the plan, and placement brought that to 265,760 (``runs/tracker_depth.rst``), which is where ``TRACKER_DEPTH`` was set. The final netlists hold 284,905 cells, 7.5% over the plan's 265,000. The extra cells are all buffers and clock cells that the layout adds to a fixed function. Repair buffers for setup, slew and the slice's 60 ps port transitions are 40,775 (14% of the block), the clock trees and gates 1,640, hold buffers 3,653 and port and scan port buffers 332. Scan adds no cells, because each flop is swapped for its scan twin and the chains are stitched through the flops' own scan inputs. The plan gave scan, clock gating and repair 5,000 cells a slice, and the slice in fact carries 10,253 of them. The logic and the registers match the estimate, so the depth stays at 48.
+
+The architecture plan (slice outline) estimated the 2 um macro halos at about 3,000 um2 a slice and the slice at 167 um by 176 um. The drawn halos take 3,647 um2, as counted in the slice outline above, and the outline was widened to 168.86 um with them.
 
 Floorplan
 ---------
@@ -213,7 +261,7 @@ The width follows from the utilization. The specification asks for slices to sta
    core area          14,520 + 11,751 + 3,647                  = 29,918 um2
    width              29,918 / 176.04                          = 169.95 um
 
-At 60,000 cells of 0.15 um2 the slice would be 170 um wide. The 0.15 um2 a cell is an estimate that includes scan flops, the clock tree and repair buffers, so the outline was fixed from the placed area instead. The placed slice holds 8,853 um2 of standard cells (the run record of the tracker depth and the landing check's placement), which needs 8,853 / 0.62 = 14,279 um2 of free area, so the slice is 168.86 um wide (3,127 sites of 0.054 um) and 176.04 um tall. It is set again from the placed area before the RTL is frozen.
+At 60,000 cells of 0.15 um2 the slice would be 170 um wide. The 0.15 um2 a cell is an estimate that includes scan flops, the clock tree and repair buffers, so the outline was fixed from the placed area instead. The placed slice holds 8,853 um2 of standard cells (the run record of the tracker depth, from the placement of ``make ci``), which needs 8,853 / 0.62 = 14,279 um2 of free area, so the slice is 168.86 um wide (3,127 sites of 0.054 um) and 176.04 um tall. It is set again from the placed area before the RTL is frozen.
 
 Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8) = 100.9 um of the width. The remaining 69 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker. Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
