@@ -44,7 +44,8 @@
       "+test=latency",
       "+test=workload",
       "+test=conflict",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 # Case files of the testbench, written by the reference model
 
-CASE_NAMES := directed management errors deadlock conflict tracker
+CASE_NAMES := directed management errors deadlock conflict tracker order
 CASE_FILES := $(CASE_NAMES:%=tests/cases/%.hex)
 
 .PHONY: model-cases

@@ -147,6 +147,14 @@ class Case:
     def memcfg(self, port, ready, low, high):
         self.commands.append(("memcfg", port, ready, low, high))
 
+    # The memory port of slice s stops, so that the slice stops issuing and the headers sent
+    # until resume() wait at its input together. The other slice of the port must stay idle.
+    def stall(self, slice_number):
+        self.commands.append(("issue", slice_number, True, 0, 0))
+
+    def resume(self, slice_number, low=8, high=30):
+        self.commands.append(("issue", slice_number, False, low, high))
+
     def s2m(self, pct=100, hold=False):
         self.commands.append(("s2m", pct, hold))
 
@@ -169,6 +177,8 @@ class Case:
         block.snoops = []
         block.chains = {}
         block.listener = lambda r: self.host_effects(hosts, [r])
+        for sl in block.slices:
+            sl.held_groups = []
         responses = []
         waiting_counts = []
         settled = 0
@@ -214,6 +224,11 @@ class Case:
                     waiting_counts.append(self.count_waiting(block))
                 elif kind == "settle":
                     settled = cmd[1]
+                elif kind == "issue":
+                    if cmd[2]:
+                        block.slices[cmd[1]].hold()
+                    else:
+                        block.slices[cmd[1]].resume()
         # every host that is not held answers, in any order
         while True:
             owed = sorted((h, l) for (h, l) in block.owed if h not in held)
@@ -222,14 +237,40 @@ class Case:
             h, l = owed[rng.randrange(len(owed))] if rng else owed[0]
             self.answer(block, hosts, h, l)
         block.listener = None
+        if any(sl.held is not None for sl in block.slices):
+            raise CaseError("%s: a slice is still stalled at the end of the step" % self.name)
         for h in held:
             owed = sum(1 for (o, _l) in block.owed if o == h)
             if owed > block.limit[h]:
                 raise CaseError("%s: host %d is held with %d snoops, beyond its window" % (self.name, h, owed))
         snoops = collections.Counter(block.snoops)
         mem = collections.Counter((r.rwd, r.hdr) for r in forwarded)
-        chains = tuple(tuple((r.rwd, r.hdr) for r in reqs) for _key, reqs in sorted(block.chains.items()) if len(reqs) > 1)
+        chains = self.port_chains(block, forwarded)
         return snoops, mem, chains, responses, waiting_counts, forwarded
+
+    def port_chains(self, block, forwarded):
+        # Headers that waited together at a stalled slice leave its port in the order that the
+        # model forwards them, which covers the retry lists among them.
+        groups = []
+        for sl in block.slices:
+            for group in sl.held_groups:
+                members = set(id(r) for r in group)
+                order = tuple((r.rwd, r.hdr) for r in forwarded if id(r) in members)
+                if len(order) > 1:
+                    groups.append(order)
+        grouped = set(item for order in groups for item in order)
+        chains = []
+        for _key, reqs in sorted(block.chains.items()):
+            if len(reqs) < 2:
+                continue
+            items = tuple((r.rwd, r.hdr) for r in reqs)
+            inside = [item in grouped for item in items]
+            if all(inside):
+                continue
+            if any(inside):
+                raise CaseError("%s: a retry list runs partly through a stalled slice" % self.name)
+            chains.append(items)
+        return tuple(chains) + tuple(groups)
 
     def answer(self, block, hosts, host, line):
         self.count_answers = getattr(self, "count_answers", 0) + 1
@@ -276,7 +317,7 @@ class Case:
         segs = []
         cur = []
         for cmd in self.commands:
-            barrier = (cmd[0] == "wait" and cmd[1] >= BARRIER_CYCLES) or cmd[0] in ("release", "pair", "settle", "waiting")
+            barrier = (cmd[0] == "wait" and cmd[1] >= BARRIER_CYCLES) or cmd[0] in ("release", "pair", "settle", "waiting", "issue")
             if barrier:
                 segs.append(cur)
                 segs.append([cmd])
@@ -449,6 +490,9 @@ class Case:
             elif kind == "memcfg":
                 _k, port, ready, low, high = cmd
                 rec.append(record("MEMCFG", a=port, b=ready, c=low << 16 | high))
+            elif kind == "issue":
+                _k, slice_number, stop, low, high = cmd
+                rec.append(record("MEMCFG", a=slice_number // 2, b=0 if stop else 100, c=low << 16 | high))
             elif kind == "s2m":
                 rec.append(record("S2M", a=cmd[1], b=int(cmd[2])))
             elif kind == "lost":

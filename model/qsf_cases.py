@@ -1179,11 +1179,88 @@ def conflict(path):
     return suite
 
 
+# ---------------------------------------------------------------- order
+
+# Fillers that stop a slice behind its stalled port: the port's output register and the skid FIFO
+# take five, the decision register and the three stages before it four more, and the rest wait
+# in the Req queue ahead of the headers under test.
+FILLERS = 12
+
+
+def meeting(suite, lines, s, name, sends, probe):
+    """Headers of one line that wait together at slice s, sent in the listed order, then an
+    exclusive read by host 15 whose snoops show the directory state that they left."""
+    c = Case(suite, name)
+    c.stall(s)
+    for _ in range(FILLERS):
+        c.read(14, lines.fresh(s), "uncached")
+    c.wait(40)
+    for send in sends:
+        send(c)
+        c.wait(30)
+    c.resume(s)
+    c.step()
+    c = Case(suite, name)
+    c.read(15, probe, "exclusive")
+    c.step()
+
+
+def order(path):
+    suite = Suite(path, 71)
+    lines = Lines(71)
+    enable(suite)
+
+    # a read and a write-back of an owned line, both ways round, and as a same-cycle pair
+    for s, name, read_first in ((0, "req_older", True), (1, "rwd_older", False), (2, "req_older", True),
+                                (3, "rwd_older", False)):
+        a = lines.fresh(s)
+        c = Case(suite, name)
+        c.read(1, a, "exclusive")
+        c.step()
+        read = lambda c, a=a: c.read(2, a, "shared")
+        write_back = lambda c, a=a: c.write_back(1, a)
+        meeting(suite, lines, s, name, (read, write_back) if read_first else (write_back, read), a)
+    for s in range(m.SLICES):
+        a = lines.fresh(s)
+        c = Case(suite, "pair_held")
+        c.read(1, a, "exclusive")
+        c.step()
+        pair = lambda c, a=a: c.pair(c.suite.header(m.OP_MEM_RD, m.SNP_INV, 0, 2, a),
+                                     c.suite.header(m.OP_MEM_WR, m.SNP_NONE, m.META_INVALID, 1, a))
+        meeting(suite, lines, s, "pair_held", (pair,), a)
+
+    # an uncached read and an uncached write of a shared line: only the port order differs
+    for s, name, read_first in ((1, "ur_older", True), (0, "uw_older", False), (3, "ur_older", True),
+                                (2, "uw_older", False)):
+        a = lines.fresh(s)
+        c = Case(suite, name)
+        c.read(5, a, "shared")
+        c.step()
+        read = lambda c, a=a: c.read(7, a, "uncached")
+        write = lambda c, a=a: c.uncached_write(6, a)
+        meeting(suite, lines, s, name, (read, write) if read_first else (write, read), a)
+
+    # an exclusive read and an uncached write, each snooping a sharer
+    for s, name, read_first in ((2, "xr_older", True), (1, "xw_older", False)):
+        a = lines.fresh(s)
+        c = Case(suite, name)
+        c.read(8, a, "shared")
+        c.read(9, a, "shared")
+        c.step()
+        read = lambda c, a=a: c.read(9, a, "exclusive")
+        write = lambda c, a=a: c.uncached_write(10, a)
+        meeting(suite, lines, s, name, (read, write) if read_first else (write, read), a)
+
+    suite.write(GENERATOR)
+    return suite
+
+
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     os.makedirs(out, exist_ok=True)
     for name, build in (("directed", directed), ("management", management), ("errors", errors),
-                        ("deadlock", deadlock), ("conflict", conflict), ("tracker", tracker)):
+                        ("deadlock", deadlock), ("conflict", conflict), ("tracker", tracker),
+                        ("order", order)):
         suite = build(os.path.join(out, name + ".hex"))
         print("%s.hex: %d cases, %d records, %d steps with alternatives" %
               (name, len(suite.cases), len(suite.records), suite.alternative_steps))

@@ -147,6 +147,23 @@ class Entry:
         self.serial = serial
 
 
+def issue_order(held):
+    """Order in which a slice issues the headers that wait at its input, given in arrival order.
+
+    Each cycle the older of the Req and RwD queue heads goes. Headers reach a slice one a cycle, so
+    two heads never share an arrival, and the spine sends the RwD header of a same-cycle pair first."""
+    req = [r for r in held if not r.rwd]
+    rwd = [r for r in held if r.rwd]
+    arrival = {id(r): n for n, r in enumerate(held)}
+    order = []
+    while req or rwd:
+        if rwd and (not req or arrival[id(rwd[0])] < arrival[id(req[0])]):
+            order.append(rwd.pop(0))
+        else:
+            order.append(req.pop(0))
+    return order
+
+
 class Slice:
     """One directory slice: sets, tracker entries with their retry lists, and the overflow list."""
 
@@ -160,6 +177,8 @@ class Slice:
         self.overflow = []
         self.inject = 0
         self.entry_serial = 0
+        self.held = None
+        self.held_groups = []
 
     def ways(self, line):
         s = set_of(line)
@@ -246,6 +265,23 @@ class Slice:
         w.sharers = frozenset(sharers)
         w.state = state
         self.write(w)
+
+    # input held behind a stalled memory port
+    def hold(self):
+        self.held = []
+
+    def receive(self, req):
+        if self.held is not None:
+            self.held.append(req)
+            return "held"
+        return self.decide(req)
+
+    def resume(self):
+        group = issue_order(self.held)
+        self.held = None
+        self.held_groups.append(group)
+        for req in group:
+            self.decide(req)
 
     def decide(self, req, replaying=None):
         """Decides one request. Returns forward, joined, armed, rearmed, rearmed-victim or overflow."""
@@ -431,7 +467,7 @@ class Block:
         if not self.enabled:
             self.dropped = (self.dropped + 1) & MASK32
             return "dropped"
-        return self.slices[self.slice(req.line)].decide(req)
+        return self.slices[self.slice(req.line)].receive(req)
 
     def birsp(self, host, bitag):
         s = (bitag >> 6) & 3
