@@ -14,7 +14,7 @@ BENCH_DEPS = $(BENCH_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
 BENCH_FAIL_LINES = BENCH FAIL|^ERROR|%Error|Assertion failed
 
 # run names: test, or test:seed. Verilator's own report lines ("- ") do not count as the last line
-BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict tracker
+BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict tracker order
 BENCH_RESET_STARTS ?= 1 2 3
 
 $(BENCH_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS)
@@ -30,6 +30,21 @@ bench: $(BENCH_BUILD)/verilator/Vqsf_top_tb
 	  $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass $$run"; \
 	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+# Slow host measurement: name:delay:limit of host 0's BIRsp delay and window limit, the other
+# hosts answering in 480 cycles with a limit of 64. The figures go to slowhost_NAME.log.
+SLOWHOST_RUNS ?= on_time:480:64 slow_answers:1920:64 slow_answers_limit_8:1920:8 window_of_one:480:1
+
+.PHONY: bench-slowhost
+bench-slowhost: $(BENCH_BUILD)/verilator/Vqsf_top_tb
+	@for run in $(SLOWHOST_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; delay=$${rest%%:*}; limit=$${rest#*:}; \
+	  log=$(BENCH_BUILD)/slowhost_$$name.log; \
+	  $< +test=slowhost +slow_delay=$$delay +slow_limit=$$limit +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass slowhost $$name"; \
+	  else echo "FAIL slowhost $$name (see $$log)"; failed=1; fi; \
+	  grep '^FIGURE' $$log | sed 's/^/  /'; \
 	done; test -z "$$failed"
 
 $(BENCH_BUILD)/files.f: $(BENCH_DEPS)
