@@ -441,14 +441,54 @@ Ordering on one line
 * Requests that wait for one entry are forwarded in the order in which they joined its list.
 * A write-back, clean evict or BIConflict is forwarded at its decision, so it passes requests of the same line that wait.
 * A request on the overflow list has not been decided, and later requests of its line can be decided first. Their order is free.
-* Two headers for one slice that arrive at it in the same cycle are decided RwD first. The slice input register takes, in this order, a list head whose entry has all its acknowledges, the overflow head when it holds a reserved entry, an RwD header and a Req header.
+* Each cycle a slice issues one header. It takes a list head whose entry has all its acknowledges first, then the overflow head when it holds a reserved entry, and otherwise the older of its Req and RwD queue heads. A head that may not issue in that cycle (set interlock, overflow turn, or a Req head while a replay waits) lets the other one go.
 * A request waits at the input register while an older request of the same set is at edges 4 to 7, so a directory read never meets an older write of its set.
 * Between the Req and RwD channels of the host ports the order is free, and so is the order between lines.
+
+A slice receives at most one header a cycle and stamps it on arrival, so its two queue heads are never equally old. When the spine's Req and RwD FIFO heads go to one slice in the same cycle, the RwD header is dispatched first and is the older one in the slice. Taking the older head keeps the slice's arrival order and lets neither queue starve the other. Either order is safe for requests to one line, because the set interlock makes the second decision read the directory state that the first one wrote, and each request is then forwarded or waits as the class table gives for that state. For example, a shared read of a line that host 1 owns, older than host 1's write-back of it, snoops host 1 and waits. The write-back is forwarded and removes host 1, and the read leaves after the BIRsp, which host 1 sends only after its write-back has completed. The other way round, the write-back empties the line and the read allocates it without a snoop. Memory sees the write-back first in both cases. A host that needs an order between its own Req and RwD headers must wait for the completion of the first. The bench run ``test=order`` stops each slice behind its memory port, makes a Req and an RwD header of one line meet at its input both ways round and as a same-cycle pair, and checks the BISnps, the memory headers in port order and the directory state that follows against the reference model.
 
 Window
 ------
 
 The spine counts each host's outstanding BISnps against its limit (``WINDOW_LIMIT``, 1 to 255, 8 after reset). A count rises at a grant and falls at a confirmed BIRsp. A host with a count at its limit gets no grant until a count falls. With no contention and a count below the limit, a grant reaches the slice four cycles after the slice's request register rises: slice request register, spine arbiter register, spine grant register, slice capture. The spine grants one slice a cycle, round-robin among the slices that ask for a host below its limit. An RTL assertion checks the four-cycle bound in every run. A write of zero to a limit is refused, so every slice can always make progress while hosts answer.
+
+Slow hosts
+~~~~~~~~~~
+
+In release 1.0 a slice asks for one window grant at a time and holds the request until it is granted. A slice whose next snoop is for a host at its limit therefore sends no BISnp to any other host until that host's count falls, and a host that answers slowly or has a small limit paces the snoops of every slice to all hosts. This is a limit of the release, and the RTL keeps it. A host's window limit and its answer time, together, bound the snoop rate of the whole block, because about one snoop in 16 goes to each host when lines are spread over the hosts.
+
+The bench run ``test=slowhost`` (``make bench-slowhost``) measured this with the RTL at bcf75f5. It drives the workload's stream of evictions with every host's lines in every slice, and between them exclusive reads of lines that an on-time host owns. Those reads wait for one on-time BIRsp each and are the blocked requests below. Host 0 is the slow host, and every other host answers in 480 cycles with a limit of 64. Rates are BISnps to the other hosts per 1,000 cycles, summed over the four slices, in a window of 9,600 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host 0
+     - Rate, other hosts
+     - Rate, host 0
+     - Blocked reads, mean (cycles)
+     - Blocked reads, worst (cycles)
+   * - On time (480 cycles, limit 64)
+     - 359.0
+     - 22.3
+     - 1,042
+     - 1,172
+   * - Answers in 1,920 cycles, limit 64
+     - 307.5
+     - 19.2
+     - 1,159
+     - 1,284
+   * - Answers in 1,920 cycles, limit 8
+     - 71.0
+     - 4.2
+     - 4,695
+     - 7,540
+   * - Answers in 480 cycles, limit 1
+     - 28.4
+     - 2.1
+     - 12,803
+     - 15,219
+
+With a limit of 64, a slow host does not reach its limit, and it costs the others about 14% of their rate through the tracker entries that wait for it. Once it is at its limit, host 0 runs at exactly its limit over its answer time (8 in 1,920 cycles, or 1 in 480), and the other hosts get 14 to 17 snoops for each of its snoops. The run record *Slow host and the window* gives the commands and the reading of these figures.
 
 Management
 ----------
