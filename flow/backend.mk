@@ -55,10 +55,16 @@ $(S)/qsf_slice_typical.lib: $(SLICE_VIEW_DEPS)
 $(S)/qsf_slice_fast.lib: $(SLICE_VIEW_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/final_view,final_view_fast,$(SLICE_VIEW_VARS) CORNER=fast)
 
+# Hand-off SDC of each mode, with the port slacks of its session beside it
+$(S)/6_final_func.sdc: $(S)/6_final.odb $(SLICE_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,slice,qsf_slice,common/final_sdc,final_sdc_func,SDC_FILE=$(SLICE_SDC) EXTRA_LEFS= EXTRA_LIBS= MODE=func)
+$(S)/6_final_shift.sdc: $(S)/6_final.odb $(SLICE_SHIFT_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,slice,qsf_slice,common/final_sdc,final_sdc_shift,SDC_FILE=$(SLICE_SHIFT_SDC) EXTRA_LEFS= EXTRA_LIBS= MODE=shift)
+
 $(S)/6_final.png: $(S)/6_final.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/6_final.def,$@,EXTRA_LEFS=)
 
-.PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-eco slice-final slice-gds slice-handoff
+.PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-eco slice-final slice-gds slice-sdc slice-handoff
 slice-stitch: $(S)/3_4_stitch.odb
 slice-cts: $(S)/4_1_cts.odb
 slice-shift: $(S)/4_2_shift.odb
@@ -67,7 +73,9 @@ slice-route: $(S)/5_2_route.odb
 slice-eco: $(S)/5_3_eco.odb
 slice-final: $(S)/6_final.odb
 slice-gds: $(S)/final.gds
-slice-handoff: slice-gds slice-views slice-abstract $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_fast.spef $(S)/scan_chains.json
+slice-sdc: $(S)/6_final_func.sdc $(S)/6_final_shift.sdc
+slice-handoff: slice-gds slice-views slice-abstract slice-sdc $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef \
+  $(S)/6_final_typical.spef $(S)/6_final_fast.spef $(S)/scan_chains.json
 
 # ---------------------------------------------------------------------------
 # Top, on the routed slice's views
@@ -102,11 +110,29 @@ $(T)/6_final.odb: $(T)/5_3_eco.odb flow/common/final.tcl flow/common/route_check
 	$(call place_and_route,top,qsf_top,common/final,6_final,$(TOP_VARS) $(TOP_CORNER_VARS))
 	@grep -h -E "^(route|scan:)" $(T)/6_final.log || true
 
-$(T)/scan_chains.json $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef: $(T)/6_final.odb
+$(T)/scan_chains.json $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_typical.spef $(T)/6_final_fast.spef: $(T)/6_final.odb
 
 # The slices' own layout fills their cells; R0 and MY come from the DEF.
 $(T)/final.gds: $(T)/6_final.odb $(S)/final.gds scripts/merge_gds.py
 	$(call merge_gds,$(T)/6_final.def,$@,$(PLATFORM_LEFS) $(S)/qsf_slice.lef,$(CELL_GDS) $(S)/final.gds)
+
+# Hand-off views of the routed top. None of them feeds a stage, so the routed
+# databases never wait on them.
+$(T)/qsf_top.lef: $(T)/6_final.odb flow/top/abstract.tcl
+	$(call place_and_route,top,qsf_top,top/abstract,final_abstract,$(TOP_VARS))
+
+$(T)/view_func.sdc: $(TOP_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# each corner on the slices' view of the same corner
+TOP_VIEW_VARS = SDC_FILE=$(T)/view_func.sdc EXTRA_LEFS=$(S)/qsf_slice.lef
+$(T)/qsf_top_%.lib: $(T)/6_final.odb $(T)/6_final_%.spef $(T)/view_func.sdc $(S)/qsf_slice_%.lib flow/common/final_view.tcl
+	$(call place_and_route,top,qsf_top,common/final_view,final_view_$*,$(TOP_VIEW_VARS) EXTRA_LIBS=$(S)/qsf_slice_$*.lib CORNER=$*)
+
+$(T)/6_final_func.sdc: $(T)/6_final.odb $(TOP_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,top,qsf_top,common/final_sdc,final_sdc_func,$(TOP_VARS) $(TOP_CORNER_VARS) MODE=func)
+$(T)/6_final_shift.sdc: $(T)/6_final.odb $(TOP_SHIFT_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,top,qsf_top,common/final_sdc,final_sdc_shift,$(TOP_VARS) $(TOP_CORNER_VARS) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift)
 
 # insertion and spread over the registers of the spine and the slices
 $(T)/reports/6_final_block_clock.txt: $(T)/6_final.odb flow/top/final_clock.tcl flow/top/block_clock.tcl
@@ -116,8 +142,8 @@ $(T)/reports/6_final_block_clock.txt: $(T)/6_final.odb flow/top/final_clock.tcl 
 $(T)/6_final.png: $(T)/6_final.odb flow/common/picture.tcl
 	$(call picture,top,qsf_top,$(T)/6_final.def,$@,EXTRA_LEFS=$(S)/qsf_slice.lef)
 
-.PHONY: top-stitch top-cts top-shift top-groute top-route top-eco top-final top-gds top-clock top-handoff \
-        top-routed-picture handoff
+.PHONY: top-stitch top-cts top-shift top-groute top-route top-eco top-final top-gds top-clock top-abstract \
+        top-views top-sdc top-handoff top-routed-picture handoff
 top-stitch: $(T)/3_4_stitch.odb
 top-cts: $(T)/4_1_cts.odb
 top-shift: $(T)/4_2_shift.odb
@@ -127,7 +153,11 @@ top-eco: $(T)/5_3_eco.odb
 top-final: $(T)/6_final.odb
 top-gds: $(T)/final.gds
 top-clock: $(T)/reports/6_final_block_clock.txt
-top-handoff: top-gds top-clock $(S)/qsf_slice_typical.lib $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
+top-abstract: $(T)/qsf_top.lef
+top-views: $(T)/qsf_top_slow.lib $(T)/qsf_top_typical.lib $(T)/qsf_top_fast.lib
+top-sdc: $(T)/6_final_func.sdc $(T)/6_final_shift.sdc
+top-handoff: top-gds top-clock top-abstract top-views top-sdc $(S)/qsf_slice_typical.lib $(T)/6_final.v $(T)/6_final.sdc \
+  $(T)/6_final_slow.spef $(T)/6_final_typical.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
 
 top-routed-picture: $(T)/6_final.png
 	convert $< -resize 480x480 -colors 64 -strip doc/images/qsf_top_routed.png
