@@ -163,6 +163,7 @@ bumps: flow/top/bumps.csv
 # Back end of both levels; the top is built on the routed slice's views
 
 include flow/backend.mk
+include scripts/handoff/handoff.mk
 include tools/equivalence.mk
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,12 @@
+# Hand-off SDC case: the good file with a source line of the sign-off helper
+current_design handoff_block
+create_clock -name clk -period 833.0000 [get_ports {clk}]
+set_clock_uncertainty -setup 25.0000 clk
+set_clock_uncertainty -hold 8.0000 clk
+source /opt/signoff/sdc.tcl
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_first/CLK}] [get_ports {d}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_first/CLK}] [get_ports {d}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_first/CLK}] [get_ports {q}]
+set_output_delay 550.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_first/CLK}] [get_ports {q}]
+set_load -pin_load 4.0000 [get_ports {q}]
