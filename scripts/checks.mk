@@ -146,6 +146,15 @@ check-idle-power: $(CHECKS)/power/verilator/Vpower_activity_tb
 	  --bench $< --period-ns 0.833 --log $(CHECKS)/power/workload.log --load-saif $(CHECKS)/power/load.saif \
 	  --idle-saif $(CHECKS)/power/idle.saif --work $(CHECKS)/power
 
+# The same session with each level's power split by kind of cell, for the timing and power report
+.PHONY: power-by-level
+power-by-level: $(CHECKS)/power/verilator/Vpower_activity_tb
+	LEVEL_SPLIT=1 $(CHECK_PY)/idle_power.py --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
+	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) --sdc $(TOP_SDC) \
+	  --bench $< --period-ns 0.833 --log $(CHECKS)/power_levels/workload.log --load-saif $(CHECKS)/power_levels/load.saif \
+	  --idle-saif $(CHECKS)/power_levels/idle.saif --work $(CHECKS)/power_levels
+	$(PYTHON) scripts/power_by_level.py --work $(CHECKS)/power_levels
+
 # ---------------------------------------------------------------------------
 # Every check on its bad case from tests/cases: each must end with 1 and print its miss.
 

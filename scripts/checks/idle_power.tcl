@@ -89,6 +89,36 @@ foreach cell [all_registers -cells] {
   }
 }
 
+# With LEVEL_SPLIT set, each window also gives the power of each level by kind of cell
+# (scripts/power_by_level.py reads it). Clock cells are the gates and the tree's buffers,
+# which the tree builder and the H-tree script name clkbuf, clkload and htree.
+set split [expr {[info exists ::env(LEVEL_SPLIT)] && $::env(LEVEL_SPLIT) ne ""}]
+if {$split} {
+  foreach level {slice top} {
+    foreach kind {clock registers logic memories} {
+      set split_cells($level,$kind) {}
+    }
+  }
+  foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_hierarchical] || [regexp {^(TAPCELL|FILLER|DECAP|qsf_slice$)} $master]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set leaf [lindex [split $name /] end]
+    if {[string match ICG* $master] || [regexp {^(clkbuf|clkload|htree_)} $leaf]} {
+      set kind clock
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      set kind registers
+    } elseif {[string match fake* $master]} {
+      set kind memories
+    } else {
+      set kind logic
+    }
+    lappend split_cells([level_of $name],$kind) $cell
+  }
+}
+
 # Each window replaces every annotation of the one before, or takes it away.
 foreach window [split $::env(WINDOWS) ,] {
   set path $work/$window.activity
@@ -193,5 +223,13 @@ foreach window [split $::env(WINDOWS) ,] {
     close $stream
   }
   report_power -digits 6 > $work/${window}_design.txt
+  if {$split} {
+    foreach key [lsort [array names split_cells]] {
+      if {[llength $split_cells($key)]} {
+        report_power -instances $split_cells($key) -format json -digits 6 > $work/${window}_[string map {, _} $key].json
+      }
+    }
+    puts "SPLIT $window [lsort [array names split_cells]]"
+  }
   puts "POWER $window $work/${window}_design.json $work/${window}_macros.json"
 }
