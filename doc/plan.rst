@@ -180,7 +180,7 @@ The depth is set once, after the first synthesis and placement at 48 entries, to
 Measured size
 -------------
 
-The planned figures above were estimates. ``scripts/size_breakdown.py`` counts the cells of both netlists by kind, the slice four times and the top once, and leaves out taps, end caps and filler. These are the counts of the release build (``make signoff`` at the commit that the README names), with ``TRACKER_DEPTH`` at 48.
+The planned figures above were estimates. ``scripts/size_breakdown.py`` counts the cells of both netlists by kind, the slice four times and the top once, and leaves out taps, end caps and filler. These are the counts of the clean ``make signoff`` build at 0f9f253 (``runs/clean_signoff_run.rst``), with ``TRACKER_DEPTH`` at 48.
 
 .. list-table::
    :header-rows: 1
@@ -197,36 +197,36 @@ The planned figures above were estimates. ``scripts/size_breakdown.py`` counts t
      - 45,323
    * - logic from synthesis
      - 44,311
-     - 43,717
-     - 18,314
-     - 193,182
+     - 43,728
+     - 18,484
+     - 193,396
    * - repair buffers and sizing
      - 0
-     - 9,472
-     - 2,887
-     - 40,775
+     - 9,659
+     - 2,939
+     - 41,575
    * - clock trees and clock gates
      - 1
-     - 311
-     - 396
-     - 1,640
+     - 214
+     - 353
+     - 1,209
    * - hold buffers
      - 0
-     - 462
-     - 1,805
-     - 3,653
+     - 526
+     - 2,755
+     - 4,859
    * - port and scan port buffers
      - 0
      - 8
-     - 300
-     - 332
+     - 296
+     - 328
    * - standard cells
      - 53,857
-     - 63,515
-     - 30,845
-     - 284,905
+     - 63,680
+     - 31,970
+     - 286,690
 
-Synthesis gives 240,795 standard cells for the block, 9% under the plan, and placement brought that to 265,760 (``runs/tracker_depth.rst``), which is where ``TRACKER_DEPTH`` was set. The final netlists hold 284,905 cells, 7.5% over the plan's 265,000. The extra cells are all buffers and clock cells that the layout adds to a fixed function. Repair buffers for setup, slew and the slice's 60 ps port transitions are 40,775 (14% of the block), the clock trees and gates 1,640, hold buffers 3,653 and port and scan port buffers 332. Scan adds no cells, because each flop is swapped for its scan twin and the chains are stitched through the flops' own scan inputs. The plan gave scan, clock gating and repair 5,000 cells a slice, and the slice in fact carries 10,253 of them. The logic and the registers match the estimate, so the depth stays at 48.
+Synthesis gives 240,871 standard cells for the block, 9% under the plan, and placement brought that to 265,760 (``runs/tracker_depth.rst``), which is where ``TRACKER_DEPTH`` was set. The final netlists hold 286,690 cells, 8.2% over the plan's 265,000. The extra cells are all buffers and clock cells that the layout adds to a fixed function. Repair buffers for setup, slew, the scan enable's tree and the slice's 60 ps port transitions are 41,575 (14.5% of the block), the clock trees and gates 1,209, hold buffers 4,859 and port and scan port buffers 328. Scan adds no cells of its own, because each flop is swapped for its scan twin and the chains are stitched through the flops' scan inputs. The plan gave scan, clock gating and repair 5,000 cells a slice, and the slice in fact carries 10,407 of them. The logic and the registers match the estimate, so the depth stays at 48.
 
 The architecture plan (slice outline) estimated the 2 um macro halos at about 3,000 um2 a slice and the slice at 167 um by 176 um. The drawn halos take 3,647 um2, as counted in the slice outline above, and the outline was widened to 168.86 um with them.
 

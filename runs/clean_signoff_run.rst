@@ -1,0 +1,63 @@
+Clean make signoff at 0f9f253
+=============================
+
+The closure changes (outline goals in the limits, 60 ps slice port transitions, scan enable repair, the faster flat timing check, the hand-off views and the ``order`` bench run) were committed up to 0f9f253, and one ``make signoff`` was started from a fresh clone of that commit with an empty build folder::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS="--release --record"
+
+It ran from 11:50:11 to 12:42:57 UTC (52.8 minutes) and ended with status 2. The build and views took 13.6 minutes and the project's checks, three at a time, 39 minutes. The sign-off command refused both levels at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``--release`` checks the main figures against ``runs/signoff.csv``, and ``--record`` rewrites that file, so the two may not be given together. No check of the sign-off command ran in this ``make signoff``, and the run signs nothing off. Because the sign-off reports were missing, ``check-ir`` could not read them and failed, as it must. Every other project check passed.
+
+The build is equal to the development build on which the closure changes were judged: the final netlists of both levels have the same md5 (slice 85fd6798..., top 30ffe6dc...). The ``--only`` sign-off runs on that build gave, at the slice, slack, electrical and clocks PASS (setup +35.5 ps at SS, hold +9.6 ps at FF) and, at the top, slack, electrical and clocks PASS (setup +43.2 ps, hold +9.8 ps). Those are partial runs and sign nothing off.
+
+Project checks on the clean build
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - ``check-scan``
+     - PASS
+     - 8 slice chains in 1,290 shift cycles, 36 top chains in 1,882
+   * - ``check-reset``
+     - PASS
+     - 9 control outputs known in each of 600 cycles after reset
+   * - ``check-flat-timing``
+     - PASS
+     - setup +29.35 ps at SS, hold +19.1 ps at SS and +10.02 ps at FF, 13 of 13 clock gates timed
+   * - ``check-clock``
+     - PASS
+     - insertion 386.6 ps, skew 36.7 ps across the block, 17.9 ps within a slice
+   * - ``check-hold-buffers``
+     - PASS
+     - 0.98% of cell area (4,859 hold buffers)
+   * - ``check-slvt``
+     - PASS
+     - 19.46% (55,795 of 286,690 cells)
+   * - ``check-ir``
+     - FAIL, could not run
+     - no sign-off report of either level
+   * - ``check-window``
+     - PASS
+     - 4 cycles
+   * - ``check-floorplan-targets``
+     - PASS
+     - slice utilization 61.77%, channels 9.82 um
+   * - ``check-idle-power``
+     - PASS
+     - 2.4% (2.759 mW idle against 115.083 mW at full load)
+
+The hold of every crossing between the spine and a slice is in ``build/checks/flat/`` and the table of ``flat_timing.py``. At FF the worst crossing is slice 0 into the spine (``u_bisnp_out.bisnp_msg[2]`` to the spine's snoop FIFO of slice 0) at +11.18 ps, and every crossing is above 10 ps, so none needs the bound that the closure issue asks for below 10 ps. The spine into the slices has +54.27 ps or more. No path runs between two slices. The worst hold of the block, +10.02 ps at FF, lies inside one level.
+
+A whole run of the sign-off command with ``--record`` at the slice was started on this build after the clean run. Its result, and the top's whole run, are not part of this record.
+
+What was left out
+-----------------
+
+The sign-off command did not judge this build in a whole run at either level, so neither level is signed off from it and release 1.0 is not declared. The next clean ``make signoff`` needs ``runs/signoff.csv`` written first by whole runs with ``--record`` on this build, then ``SIGNOFF_ARGS=--release`` alone. As in every run, the command's DRC deck samples windows of the layout, and the memories are black boxes with typical-only timing views, so their figures are estimates.
