@@ -6,28 +6,41 @@ Quilcene-SF is delivered as one hardened block, ``qsf_top``, with its four direc
 Outline and pins
 ----------------
 
-The block is a rectangle of about 398 x 382 um, with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and uses M8 and M9 for its power grid, so no layer over the block is free for the device's signals.
+The block is a rectangle of 397.764 x 382.050 um, with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and carries its power grid on M5 to M9, so no layer over the block is free for the device's signals. Every signal pin is on the north or the south edge, within the spine's 60 um, and the east and west edges carry none. Each group alternates its bits between M5 and M7 along the edge. The pin positions below are the x coordinates of the first and last pin of each group, from the routed top.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Notes
-   * - north, centre
-     - ``clk``
-     - Clock entry of the H-tree
+     - Layers
+     - x (um)
    * - north
-     - ``rst_n``, ``host_*``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
-     - Over the spine, on M5 and M7, toward the transaction layer
-   * - south, west half
-     - ``mem0_*``
-     - Slices 0 and 1
-   * - south, east half
-     - ``mem1_*``
-     - Slices 2 and 3
+     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``, ``rst_n``
+     - M5, M7
+     - 169.9 to 177.9
+   * - north
+     - ``host_birsp_*``, ``host_req_*``
+     - M5, M7
+     - 178.4 to 197.8
+   * - north
+     - ``clk``
+     - M7
+     - 198.9, the centre of the edge
+   * - north
+     - ``host_rwd_*``, ``host_uwr_credit``, ``host_bisnp_*``
+     - M5, M7
+     - 199.9 to 227.8
+   * - south
+     - ``mem0_*`` (slices 0 and 1)
+     - M5, M7
+     - 170.0 to 197.8
+   * - south
+     - ``mem1_*`` (slices 2 and 3)
+     - M5, M7
+     - 200.0 to 226.8
 
-The exact pin positions and layers are in the LEF view. The east and west edges carry no pins.
+The abstract LEF gives every pin shape. It blocks M1 to M8 over the whole outline, and its supply pins are the M9 straps (24 for ``VDD`` and 23 for ``VSS``, 1.6 um wide, running north to south). M8 stays blocked because its straps are not pins, and a device wire there would short to them.
 
 Transaction layer
 -----------------
@@ -76,7 +89,7 @@ Clock
 
 ``clk`` is the 1.2 GHz core clock, half of the 2.4 GHz DRAM clock, and it enters at the centre of the north edge. In scan shift it runs at 100 MHz. The block has no other clock and no internal crossing. Both neighbours must drive and sample the block's ports on ``clk``. A memory controller that runs on the DRAM clock does so at the phase of ``clk`` at the boundary, so every port is a plain synchronous path.
 
-Port delays count from the mean clock arrival at the block's port registers, not from the clock pin. The insertion delay inside the block is planned near 550 ps and is at most 650 ps, so the chip's clock tree must balance the neighbours' registers to that mean arrival. The Liberty view gives the figure from the routed block.
+Port delays count from the mean clock arrival at the block's port registers, not from the clock pin. The chip's clock tree must therefore balance the neighbours' registers to that mean arrival, which is the insertion delay of the block's own tree. On the released layout the spine's registers see the clock 302.8 to 386.5 ps after ``clk`` at SS (191.5 to 251.2 ps at FF), and the slices' registers 330.2 to 397.8 ps (213.6 to 260.9 ps), from the top's final clock report of the release build. The specification's limit is 650 ps. The Liberty views give the port timing from the same tree, so the device's timing of a view needs no clock latency of its own for the block.
 
 .. list-table::
    :header-rows: 1
@@ -93,22 +106,43 @@ Port delays count from the mean clock arrival at the block's port registers, not
 Reset
 -----
 
-``rst_n`` is active low and may change at any time, with no relation to ``clk``. It must be held low for at least 16 cycles. The block synchronizes it with two flops in the spine and distributes it as a synchronous reset. An output valid can stay high for up to three cycles after ``rst_n`` falls.
+``rst_n`` is active low and may change at any time, with no relation to ``clk``. It must be held low for at least 16 cycles. The block synchronizes it with two flops in the spine and distributes it through one more register stage in the spine and one in each slice, as a synchronous reset. The timing of ``rst_n`` is bounded to one cycle to the synchronizer's first stage, and it has no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - While ``rst_n`` is low
+     - After ``rst_n`` rises
+   * - output valids (``host_bisnp_valid``, ``memN_valid``)
+     - low at most three cycles after ``rst_n`` falls
+     - low until the first credit pulse, then as traffic gives
+   * - credit outputs (``host_*_credit``)
+     - low
+     - initial credits as single-cycle pulses once every slice has written its directory to zero, 256 cycles after the synchronized reset ends
+   * - input valids and headers
+     - ignored
+     - ignored until the first ``host_req_credit`` pulse
+   * - ``host_bisnp_credit``
+     - ignored
+     - counted from the first cycle in which ``host_req_credit`` is high
+
+The control outputs are known from the first cycles of reset, as the four-state reset check of ``make checks`` shows on the RTL. The memory controllers and the transaction layer must be reset with the block.
 
 Scan
 ----
 
-The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_in`` and ``scan_out`` belong to slice i and bits 32 to 35 to the spine. A slice chain holds about 1,000 flops. ``scan_en`` must be held low in function and high for the whole of a shift, which runs at 100 MHz. It also opens every clock gate.
+The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_in`` and ``scan_out`` belong to slice i, with 1,193 or 1,194 flops a chain, and bits 32 to 35 to the spine, with 1,785 or 1,786 flops a chain. The longest chain therefore takes 1,786 shift cycles. ``scan_en`` must be held low in function and high for the whole of a shift, which runs at 100 MHz (``shift`` mode, 10 ns). It also opens every clock gate. The chains are stitched by location, so their order follows the layout and is given in each level's ``scan_chains.json``. ASAP7's scan flop has only an inverted output, so a chain may invert, and the file says which. Every chain was shifted through in simulation on the final netlists (``make check-scan``).
 
 Power
 -----
 
-The block's power grid is on M8 and M9 and is fed through a bump array for each rail at a 50 um pitch, with 16 um pads on M9. The static IR-drop budget of 3% on each rail is counted from those pads, 2% in the block's top grid and 1% inside a slice, so any drop in the device's supply above the pads is outside the block's budget.
+The top's grid has rails on M1 and M2 and straps on M5, M6 and M7 outside the slices, M8 straps 1.6 um wide at a 10 um pitch across the whole die, and M9 straps 1.6 um wide in bands of three under each bump column. The slices' own grids end on M6, and the top joins them from M7. No bump pads are drawn, because the kit has no pad layer. The device must provide a bump array for each rail at a 50 um pitch in both directions, with pads of at least 16 um on the block's M9 straps, ``VDD`` starting at (22, 16) um from the block's lower left corner and ``VSS`` at (47, 41) um, which is 64 ``VDD`` and 49 ``VSS`` bumps over the block (``flow/top/bumps.csv``). The static IR figures count from feed points on the M9 straps under those pads, nine under each pad. With that array the block's drop is within its 3% budget on each rail, 2% in the top grid and 1% in a slice. A sparser array, or smaller pads, moves the figures outside what was signed off, and any drop in the device's supply above the pads is outside the block's budget.
 
 Hand-off views
 --------------
 
-The hand-off consists of the views below, which the Makefile is to build from the routed database of each level.
+``make handoff`` builds every view from the routed database of each level, and ``make handoff-check`` reads each one back in the open tool that consumes it (``runs/handoff_views.rst``). The views are built files and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -118,21 +152,31 @@ The hand-off consists of the views below, which the Makefile is to build from th
      - What it is for
    * - GDS
      - ``qsf_top`` with the slices merged, and ``qsf_slice``
-     - The layout for the device's GDS merge, DRC and LVS
-   * - LEF
-     - ``qsf_top``
-     - The abstract for the device floorplan and router: outline, pins, routing blockages on M1 to M7, power pins on M9
-   * - Liberty
-     - ``qsf_top``
-     - The timing model of the ports for the device's timing before it runs flat, at the slow and fast corners
+     - The layout for the device's GDS merge, DRC and LVS. The memories are empty cells, since the kit has no layout for them
+   * - abstract LEF
+     - both levels
+     - The device floorplan and router: outline, pins, blockages on M1 to M8, supply pins on M9 (top) or M6 (slice)
+   * - Liberty, slow, typical and fast
+     - both levels
+     - The port timing for the device's timing before it runs flat. Each corner is written in a session of its own, from constraints without driving cells
    * - netlist
      - both levels
      - Gate-level Verilog with scan stitched, for gate-level simulation, equivalence and the device's scan connection
-   * - SPEF
+   * - SPEF, slow, typical and fast
      - both levels
      - Extracted parasitics for flat timing of the device with the block inside it
-   * - SDC
-     - both levels, ``func`` and ``shift``
-     - The block's constraints by mode, and the port budgets that the neighbours must meet
+   * - SDC, ``func`` and ``shift``
+     - both levels
+     - The block's constraints by mode, with every port delay resolved against its reference register and nothing sourced
 
-Every top port is registered inside the block, so the Liberty arcs run through port registers only and no port path passes through an SRAM macro. Timing figures of paths through the macros rest on typical-only macro views with a 10% derate and are estimates.
+Every top port is registered inside the block, so the Liberty arcs run through port registers only and no port path passes through an SRAM macro. The clock-to-output arcs of a view carry no derate, while its setup and hold checks carry the 5% derates of the constraints it was written from. The device must therefore apply its own 5% cell derate to the view, as the top does to the slices' views, or it times the block's outputs about 26 ps fast at SS (``runs/handoff_views.rst``).
+
+Known limits
+------------
+
+These hold for the released block.
+
+* A duplicate BIRsp that arrives after its entry has snooped the same host again is taken as the new answer, because the BITag carries no sequence bit. The interface specification states this as a limit.
+* Each slice asks for one window grant at a time. A host at its window limit therefore holds back that slice's snoops to every other host, and one slow host paces the snoops of the whole block (interface specification, window, slow hosts).
+* The memories have typical timing views only, derated by 10%, so every timing and power figure through them is an estimate. They are black boxes in the DRC and LVS of the GDS, which the kit gives no layout for.
+* Read alone in OpenSTA, the hand-off SDC of ``shift`` leaves the registers behind the clock gates untimed, because OpenSTA passes no rising edge through a gate whose scan enable is held at 1. In ``func``, OpenSTA takes a reference register that ends a path at its late arrival for setup, so it reads the output budgets up to 32 ps more loosely than the layout tool (``runs/handoff_views.rst``).

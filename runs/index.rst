@@ -275,6 +275,62 @@ figures from the whole sign-off run, which times every corner and mode.
      - n/a
      - 61.37% at placement
 
+   * - `port-transition`_
+     - slice
+     - bcf75f5
+     - routed, 60 ps port transitions and scan enable repair; sign-off slack and electrical PASS
+     - +35.5 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 3 edges, 1 track
+     - 0
+     - 63,680 final
+     - 61.77% at placement
+   * - `flat-timing-crossings`_
+     - both levels, flat
+     - bcf75f5
+     - flat timing check reworked on the first full pass's netlists, 12 to 13 minutes a session
+     - +7.83 flat at SS
+     - 0
+     - +6.27 flat at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `bench-order-case`_, `slow-host-window`_
+     - top, RTL
+     - bcf75f5
+     - bench runs order (passes) and slowhost (measurement)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `clean-signoff-run`_
+     - both levels
+     - bcf75f5
+     - make signoff from a clean checkout at 0f9f253; sign-off refused (--release with --record), project checks passed but check-ir
+     - +29.35 flat at SS
+     - 0
+     - +10.02 flat at FF
+     - n/a
+     - 0
+     - 286,690 final
+     - 61.77% at placement
+   * - `handoff-views`_
+     - both levels
+     - bcf75f5
+     - hand-off views built and read back; SDC comparison fails (output budgets, shift)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -289,3 +345,9 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _idle-power-first-run: idle_power_first_run.rst
 .. _coverage-and-mutants: coverage_and_mutants.rst
 .. _first-full-pass: first_full_pass.rst
+.. _port-transition: port_transition.rst
+.. _flat-timing-crossings: flat_timing_crossings.rst
+.. _bench-order-case: bench_order_case.rst
+.. _slow-host-window: slow_host_window.rst
+.. _clean-signoff-run: clean_signoff_run.rst
+.. _handoff-views: handoff_views.rst
