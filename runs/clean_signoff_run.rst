@@ -55,9 +55,47 @@ Project checks on the clean build
 
 The hold of every crossing between the spine and a slice is in ``build/checks/flat/`` and the table of ``flat_timing.py``. At FF the worst crossing is slice 0 into the spine (``u_bisnp_out.bisnp_msg[2]`` to the spine's snoop FIFO of slice 0) at +11.18 ps, and every crossing is above 10 ps, so none needs the bound that the closure issue asks for below 10 ps. The spine into the slices has +54.27 ps or more. No path runs between two slices. The worst hold of the block, +10.02 ps at FF, lies inside one level.
 
-A whole run of the sign-off command with ``--record`` at the slice was started on this build after the clean run. Its result, and the top's whole run, are not part of this record.
+Whole run at the slice
+----------------------
+
+After the clean run, the sign-off command ran whole at the slice on the same build, in the clean clone, with ``signoff run signoff/qsf_slice.toml -j 6 --record`` (14:00 to 14:52 UTC, 52 minutes, with the CI pre-check beside it)::
+
+    SIGNOFF PASS qsf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass
+     - Clean build
+   * - setup slack at SS
+     - +19.2 ps
+     - +35.5 ps
+   * - hold slack at FF
+     - +9.5 ps
+     - +9.6 ps
+   * - static IR drop
+     - 0.63%
+     - 0.63% (4.43 mV)
+   * - power at full load (memories at the configured figures)
+     - 89.9 mW
+     - 89.7 mW
+   * - cell area
+     - 8,764.9 um2
+     - 8,842.5 um2
+   * - die area (outline goal at most 29,730 um2)
+     - 29,725.8 um2
+     - 29,725.8 um2, goal passed
+   * - lines and branches covered
+     - 100% and 99.43%
+     - 100% and 99.43%
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 93.3% and 95.0%
+
+The run wrote the slice's rows of ``runs/signoff.csv``. Its DRC deck ran on 62 of the slice's 306 windows. The top's whole run with ``--record`` was not made this session, so the top's rows still hold the first full pass's figures, and a run with ``--release`` would fail the top's record check until they are written.
 
 What was left out
 -----------------
 
-The sign-off command did not judge this build in a whole run at either level, so neither level is signed off from it and release 1.0 is not declared. The next clean ``make signoff`` needs ``runs/signoff.csv`` written first by whole runs with ``--record`` on this build, then ``SIGNOFF_ARGS=--release`` alone. As in every run, the command's DRC deck samples windows of the layout, and the memories are black boxes with typical-only timing views, so their figures are estimates.
+The sign-off command did not judge this build in ``make signoff``, and judged it whole only at the slice afterwards, so the block is not signed off from it and release 1.0 is not declared. The next clean ``make signoff`` needs ``runs/signoff.csv`` written first by whole runs with ``--record`` on this build, then ``SIGNOFF_ARGS=--release`` alone. As in every run, the command's DRC deck samples windows of the layout, and the memories are black boxes with typical-only timing views, so their figures are estimates.

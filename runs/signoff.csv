@@ -6,18 +6,18 @@ qsf_slice,bench_load_end_ns,6398.3
 qsf_slice,bench_load_start_ns,2399.9
 qsf_slice,bench_req_to_mem_cycles,10
 qsf_slice,bench_tracker_entries,48
-qsf_slice,cell_area_um2,8764.87
+qsf_slice,cell_area_um2,8842.51
 qsf_slice,core_area_um2,26075.4
 qsf_slice,die_area_um2,29725.8
 qsf_slice,excepted_endpoints,0
 qsf_slice,exceptions,2
-qsf_slice,hold_slack_ns,0.009524
+qsf_slice,hold_slack_ns,0.009616
 qsf_slice,period_ns,0.833
-qsf_slice,power_mw,89.885
-qsf_slice,setup_slack_ns,0.019175
+qsf_slice,power_mw,89.7227
+qsf_slice,setup_slack_ns,0.035529
 qsf_slice,synth_cells,53857
 qsf_slice,timed_endpoints,41174
-qsf_slice,wire_length_um,626552
+qsf_slice,wire_length_um,630257
 qsf_top,bench_bisnp_per_kcycle,97.5
 qsf_top,bench_idle_end_ns,9051.4
 qsf_top,bench_idle_start_ns,7385.4
