@@ -26,16 +26,16 @@ qsf_top,bench_load_start_ns,2399.9
 qsf_top,bench_req_to_mem_cycles,10
 qsf_top,bench_tracker_entries,48
 qsf_top,bisnp_round_trip_use,0.975
-qsf_top,cell_area_um2,5137.19
+qsf_top,cell_area_um2,5086.98
 qsf_top,core_area_um2,151966
 qsf_top,die_area_um2,151966
 qsf_top,excepted_endpoints,4
 qsf_top,exceptions,6
-qsf_top,hold_slack_ns,0.012871
+qsf_top,hold_slack_ns,0.009765
 qsf_top,max_delays_ns,0.833
 qsf_top,period_ns,0.833
-qsf_top,power_mw,370.608
-qsf_top,setup_slack_ns,0.021878
-qsf_top,synth_cells,25551
+qsf_top,power_mw,369.949
+qsf_top,setup_slack_ns,0.04318
+qsf_top,synth_cells,25443
 qsf_top,timed_endpoints,30632
-qsf_top,wire_length_um,348664
+qsf_top,wire_length_um,350489
