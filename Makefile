@@ -208,7 +208,7 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early flow-gate flow-gate-fails
-ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails
+ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails handoff-check-fails
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
 MUTANT_JOBS ?= 10
@@ -227,11 +227,16 @@ ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 # level does not stop the rest; make ends with 1 if any of them failed.
 # The checks run three at a time once the sign-off runs are over: a flat
 # timing session takes about 7 GiB.
+# Both levels are routed one stage at a time, and the hand-off views are then built HANDOFF_JOBS rules at
+# a time, so that the four SDC sessions in OpenSTA (several minutes each) and the GDS merges run side by side.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 3
+HANDOFF_JOBS ?= 4
 .PHONY: signoff
-signoff: handoff
+signoff:
+	$(MAKE) $(S)/6_final.odb $(T)/6_final.odb
+	$(MAKE) -j $(HANDOFF_JOBS) handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/qsf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

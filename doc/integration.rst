@@ -167,7 +167,7 @@ Hand-off views
      - Extracted parasitics for flat timing of the device with the block inside it
    * - SDC, ``func`` and ``shift``
      - both levels
-     - The block's constraints by mode, with every port delay resolved against its reference register and nothing sourced
+     - The block's constraints by mode, written in OpenSTA from the flow's constraints, with every port delay resolved against a reference register that OpenSTA clocks and nothing sourced
 
 Every top port is registered inside the block, so the Liberty arcs run through port registers only and no port path passes through an SRAM macro. The clock-to-output arcs of a view carry no derate, while its setup and hold checks carry the 5% derates of the constraints it was written from. The device must therefore apply its own 5% cell derate to the view, as the top does to the slices' views, or it times the block's outputs about 26 ps fast at SS (``runs/handoff_views.rst``).
 
@@ -179,4 +179,4 @@ These hold for the released block.
 * A duplicate BIRsp that arrives after its entry has snooped the same host again is taken as the new answer, because the BITag carries no sequence bit. The interface specification states this as a limit.
 * Each slice asks for one window grant at a time. A host at its window limit therefore holds back that slice's snoops to every other host, and one slow host paces the snoops of the whole block (interface specification, window, slow hosts).
 * The memories have typical timing views only, derated by 10%, so every timing and power figure through them is an estimate. They are black boxes in the DRC and LVS of the GDS, which the kit gives no layout for.
-* Read alone in OpenSTA, the hand-off SDC of ``shift`` leaves the registers behind the clock gates untimed, because OpenSTA passes no rising edge through a gate whose scan enable is held at 1. In ``func``, OpenSTA takes a reference register that ends a path at its late arrival for setup, so it reads the output budgets up to 32 ps more loosely than the layout tool (``runs/handoff_views.rst``).
+* The hand-off SDC is written in OpenSTA, and each port delay counts from a register that OpenSTA clocks in that mode. OpenSTA passes no edge through a clock gate whose scan enable is held at 1, so in ``shift`` it still leaves the registers behind the gates untimed, and its shift hold figures leave those paths out. In ``func`` OpenSTA takes a reference register that ends a path at its late arrival for setup, so it reads the output budgets up to 31 ps more loosely than the layout tool does (``runs/handoff_views.rst``).

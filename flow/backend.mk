@@ -55,11 +55,16 @@ $(S)/qsf_slice_typical.lib: $(SLICE_VIEW_DEPS)
 $(S)/qsf_slice_fast.lib: $(SLICE_VIEW_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/final_view,final_view_fast,$(SLICE_VIEW_VARS) CORNER=fast)
 
-# Hand-off SDC of each mode, with the port slacks of its session beside it
-$(S)/6_final_func.sdc: $(S)/6_final.odb $(SLICE_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
-	$(call place_and_route,slice,qsf_slice,common/final_sdc,final_sdc_func,SDC_FILE=$(SLICE_SDC) EXTRA_LEFS= EXTRA_LIBS= MODE=func)
-$(S)/6_final_shift.sdc: $(S)/6_final.odb $(SLICE_SHIFT_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
-	$(call place_and_route,slice,qsf_slice,common/final_sdc,final_sdc_shift,SDC_FILE=$(SLICE_SHIFT_SDC) EXTRA_LEFS= EXTRA_LIBS= MODE=shift)
+# Hand-off SDC of each mode, written in OpenSTA from the flow's constraints (scripts/handoff/handoff.mk),
+# and the layout tool's port slacks on the same constraints, which the read-back shows beside its own
+$(S)/6_final_func.sdc: $(SLICE_SDC) $(HANDOFF_SDC_DEPS) $(S)/6_final.v $(S)/6_final_slow.spef $(S)/6_final_fast.spef
+	$(call handoff_sdc,$(S),qsf_slice,func,$(SLICE_SDC),,)
+$(S)/6_final_shift.sdc: $(SLICE_SHIFT_SDC) $(HANDOFF_SDC_DEPS) $(S)/6_final.v $(S)/6_final_slow.spef $(S)/6_final_fast.spef
+	$(call handoff_sdc,$(S),qsf_slice,shift,$(SLICE_SHIFT_SDC),,)
+$(S)/reports/6_final_func_layout_ports.txt: $(S)/6_final.odb $(SLICE_SDC) flow/common/final_ports.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,slice,qsf_slice,common/final_ports,final_ports_func,SDC_FILE=$(SLICE_SDC) EXTRA_LEFS= EXTRA_LIBS= MODE=func)
+$(S)/reports/6_final_shift_layout_ports.txt: $(S)/6_final.odb $(SLICE_SHIFT_SDC) flow/common/final_ports.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,slice,qsf_slice,common/final_ports,final_ports_shift,SDC_FILE=$(SLICE_SHIFT_SDC) EXTRA_LEFS= EXTRA_LIBS= MODE=shift)
 
 $(S)/6_final.png: $(S)/6_final.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/6_final.def,$@,EXTRA_LEFS=)
@@ -129,10 +134,16 @@ TOP_VIEW_VARS = SDC_FILE=$(T)/view_func.sdc EXTRA_LEFS=$(S)/qsf_slice.lef
 $(T)/qsf_top_%.lib: $(T)/6_final.odb $(T)/6_final_%.spef $(T)/view_func.sdc $(S)/qsf_slice_%.lib flow/common/final_view.tcl
 	$(call place_and_route,top,qsf_top,common/final_view,final_view_$*,$(TOP_VIEW_VARS) EXTRA_LIBS=$(S)/qsf_slice_$*.lib CORNER=$*)
 
-$(T)/6_final_func.sdc: $(T)/6_final.odb $(TOP_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
-	$(call place_and_route,top,qsf_top,common/final_sdc,final_sdc_func,$(TOP_VARS) $(TOP_CORNER_VARS) MODE=func)
-$(T)/6_final_shift.sdc: $(T)/6_final.odb $(TOP_SHIFT_SDC) flow/common/final_sdc.tcl scripts/handoff/port_slacks.tcl
-	$(call place_and_route,top,qsf_top,common/final_sdc,final_sdc_shift,$(TOP_VARS) $(TOP_CORNER_VARS) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift)
+$(T)/6_final_func.sdc: $(TOP_SDC) $(HANDOFF_SDC_DEPS) $(T)/6_final.v $(T)/6_final_slow.spef $(T)/6_final_fast.spef \
+                      $(S)/qsf_slice_slow.lib $(S)/qsf_slice_fast.lib
+	$(call handoff_sdc,$(T),qsf_top,func,$(TOP_SDC),$(S)/qsf_slice_slow.lib,$(S)/qsf_slice_fast.lib)
+$(T)/6_final_shift.sdc: $(TOP_SHIFT_SDC) $(HANDOFF_SDC_DEPS) $(T)/6_final.v $(T)/6_final_slow.spef $(T)/6_final_fast.spef \
+                       $(S)/qsf_slice_slow.lib $(S)/qsf_slice_fast.lib
+	$(call handoff_sdc,$(T),qsf_top,shift,$(TOP_SHIFT_SDC),$(S)/qsf_slice_slow.lib,$(S)/qsf_slice_fast.lib)
+$(T)/reports/6_final_func_layout_ports.txt: $(T)/6_final.odb $(TOP_SDC) flow/common/final_ports.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,top,qsf_top,common/final_ports,final_ports_func,$(TOP_VARS) $(TOP_CORNER_VARS) MODE=func)
+$(T)/reports/6_final_shift_layout_ports.txt: $(T)/6_final.odb $(TOP_SHIFT_SDC) flow/common/final_ports.tcl scripts/handoff/port_slacks.tcl
+	$(call place_and_route,top,qsf_top,common/final_ports,final_ports_shift,$(TOP_VARS) $(TOP_CORNER_VARS) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift)
 
 # insertion and spread over the registers of the spine and the slices
 $(T)/reports/6_final_block_clock.txt: $(T)/6_final.odb flow/top/final_clock.tcl flow/top/block_clock.tcl

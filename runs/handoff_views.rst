@@ -109,14 +109,18 @@ The slice's 41 were counted but not listed.
 The SDC read alone
 ------------------
 
-Each hand-off SDC was read alone in OpenSTA on its final netlist with the
-slow and fast SPEF, as the flow session reads them (``make handoff-check-sdc``).
-No file sources anything, every port delay carries a value, a clock and a
-reference pin, and OpenSTA read every file without a warning. The check then
-compares the worst slacks from the inputs and to the outputs with the
-flow's, within 1.0 ps, and the ports that carry no delay (``rst_n`` at the
-top, which has a bound of one cycle instead). It failed, on the output ports
-in ``func`` and on every figure in ``shift``.
+First read-back (layout tool's files)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hand-off SDC, then written by the layout tool, was read alone in
+OpenSTA on its final netlist with the slow and fast SPEF, as the flow
+session reads them (``make handoff-check-sdc``). No file sourced anything,
+every port delay carried a value, a clock and a reference pin, and OpenSTA
+read every file without a warning. The check compared the worst slacks from
+the inputs and to the outputs with the layout tool's, within 1.0 ps, and the
+ports that carry no delay (``rst_n`` at the top, which has a bound of one
+cycle instead). It failed, on the output ports in ``func`` and on every
+figure in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +151,10 @@ in ``func`` and on every figure in ``shift``.
      - none and 7,409.49
      - none and 27.39
 
-The input figures agree, so the resolved delays and reference pins are read
-the same way on the launch side. The output figures differ because the two
-tools take the reference pin's clock arrival differently when it ends a
-path. The layout tool times it as a capture clock, early for setup and late
+The input figures agreed, so the resolved delays and reference pins were
+read the same way on the launch side. The output figures differed because
+the two tools take the reference pin's clock arrival differently when it ends
+a path. The layout tool times it as a capture clock, early for setup and late
 for hold, with the common part of the tree given back. OpenSTA takes the
 same arrival as the data, late for setup and early for hold, with no
 pessimism removed. On ``host_birsp_credit`` at the top the capture side reads
@@ -161,24 +165,128 @@ pessimism removed. On ``host_birsp_credit`` at the top the capture side reads
    alone:  1205.061 ^ u_spine.u_management.corrected_seen[3]$_DFF_P_/CLK    0.000 clock reconvergence pessimism
 
 and the 49.5 ps between the arrivals, less the 17.2 ps given back, is the
-32.3 ps by which OpenSTA finds more output slack. A neighbour that times the
-block's output budgets in OpenSTA from this file is therefore optimistic by
-up to 32 ps at the top and 21 ps at the slice. The file itself is the same
-for both tools, and no change to it was tried.
+32.3 ps by which OpenSTA finds more output slack. That comparison set two
+timers side by side, so it could not tell a fault of a file from a
+difference between the tools.
 
-In ``shift`` OpenSTA found no path at any port that counts from the reference
-pin, and ``check_setup`` listed 8,490 unconstrained endpoints, among them
-every output and the scan inputs of the spine's scan flops. The clock still
-reached the registers (``report_clock_latency`` gave 147.8 to 379.9 ps), and with
-``scan_en`` set back to 0 in the same session the path to ``scan_out[32]``
-came back. The cause was not found. The flow's own ``shift`` figures are
-doubtful as well, because its hold slacks are exactly those of ``func``,
-which suggests that the layout tool still times the functional inputs of
-the scan flops with ``scan_en`` held high.
+Cause of the ``shift`` miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``shift`` files of that build name ``u_retry.list_head[110]$_DFFE_PP_/CLK``
+(slice) and ``u_spine.u_management.window_limit[49]$_DFFE_PP_/CLK`` (top) as
+their reference pin. Both registers sit behind a clock gate, and ``shift``
+holds ``scan_en``, and with it each gate's scan enable, at 1. OpenSTA passes
+no edge through an integrated clock gate whose enable is held at 1, so no
+clock arrives at those pins, and every port that counts from them goes
+untimed. The layout tool times the same gates, and its copy of the sign-off
+helper picks the register nearest the mean over all registers, gated ones
+included. Two runs show the cause:
+
+* ``tests/cases/handoff_gated.v``, a two-register block with its first
+  register behind an ``ICGx1_ASAP7_75t_R`` whose ``SE`` is held at 1:
+  ``report_arrival`` in OpenSTA gives no arrival at that register's clock pin
+  and ``(clk ^) r 29.24:30.89`` at the other one, and every port path from
+  the gated register is gone.
+* The slice's own ``shift`` constraints, which source the helper, read in
+  OpenSTA on the same netlist and SPEF: there the helper picks
+  ``u_control.wake_seen$_SDFF_PP0_/CLK``, a register on an ungated branch,
+  and every port is timed.
+
+Fix: the hand-off SDC written in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC is now written by ``scripts/handoff/write_sdc.tcl`` in
+OpenSTA, the open consumer that the file is for: it reads the final netlist
+and the slow and fast SPEF, sources the flow's constraints with the helper,
+and writes the result with ``write_sdc``, so the helper's reference pins are
+ones that OpenSTA clocks. The session lists each reference pin of the
+written file with whether a clock edge arrives there at both corners, and
+stops with 1 if one does not. The read-back then compares the file read
+alone with the session that wrote it, so that both sides are the same timer
+on the same netlist, SPEF and reference pins, and any difference lies in what
+the file carries. It also fails a reference pin that has no clock arrival in
+the reading session. The layout tool's figures on the flow's constraints
+(``flow/common/final_ports.tcl``) are printed beside, and not judged.
+
+The new scripts were run by hand, with the environment that their make
+rules give, on the clean build of 0f9f253 in the release clone (the design
+files of that commit are those of this one), at 16:13 to 16:37 UTC with the
+top's whole sign-off run beside them. The layout tool's column is its
+figures from the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Reference pin (clock arrives at both corners)
+     - Input setup, alone and as written (ps)
+     - Input hold
+     - Output setup
+     - Output hold
+     - Layout tool: input setup, input hold, output setup, output hold
+   * - slice ``func``
+     - ``u_retry.list_head[111]$_DFFE_PP_/CLK``
+     - 55.407 and 55.407
+     - 19.770 and 19.770
+     - 54.946 and 54.946
+     - 30.019 and 30.019
+     - 55.411, 19.847, 40.116, 17.402
+   * - slice ``shift``
+     - ``u_control.wake_seen$_SDFF_PP0_/CLK``
+     - 5,745.683 and 5,745.683
+     - 22.072 and 22.072
+     - 5,816.712 and 5,816.712
+     - 40.740 and 40.740
+     - 5,672.412, 19.847, 5,757.116, 17.402
+   * - top ``func``
+     - ``u_spine.u_management.window_limit[49]$_DFFE_PP_/CLK``
+     - 40.428 and 40.428
+     - 28.753 and 28.753
+     - 159.601 and 159.601
+     - 41.021 and 41.021
+     - 40.304, 28.756, 128.639, 23.554
+   * - top ``shift``
+     - ``u_spine.u_ingress.u_req.port_hdr[30]$_DFF_P_/CLK``
+     - 738.910 and 738.910
+     - 59.913 and 59.913
+     - 7,474.844 and 7,474.844
+     - 58.386 and 58.386
+     - 738.933, 28.756, 7,435.726, 23.554
+
+Each of the four files stands alone: its figures equal the writing
+session's to the picosecond's thousandth, no file sources anything, and
+every reference pin is clocked. The slice's ``func`` figures alone and from
+the flow's constraints in OpenSTA differ by at most 0.013 ps although the
+layout tool's file named ``list_head[110]`` and OpenSTA's names
+``list_head[111]``, two registers of equal arrival. The same check, run on
+the layout tool's ``shift`` files of that build, fails as it must::
+
+   MISS: 6_final_shift.sdc: reference pin u_retry.list_head[110]$_DFFE_PP_/CLK is unclocked alone, so the ports that count from it are not timed
+   MISS: 6_final_shift.sdc: reference pin u_spine.u_management.window_limit[49]$_DFFE_PP_/CLK is unclocked alone, so the ports that count from it are not timed
+
+What the figures leave open:
+
+* The outputs read up to 31 ps (top) and 15 ps (slice) looser in OpenSTA
+  than in the layout tool in ``func``, for the reason above. A neighbour that
+  times the block's output budgets in OpenSTA from this file is optimistic
+  by that much against the layout tool's reading of the same budgets.
+* In ``shift`` OpenSTA still leaves every register behind a clock gate
+  untimed, so its hold figures there (22.1 ps at the slice, 59.9 ps at the
+  top) leave out paths that the layout tool times (19.8 and 28.8 ps). That
+  is a limit of the reader, not of the file.
+* In ``shift`` OpenSTA's helper takes the mean over the ungated registers,
+  so the shift budgets count from a different point than the layout
+  tool's. The shift budgets are 4,000 ps (slice) and 2,000 ps (top) against a
+  10,000 ps period, and 0 ps for hold.
+* The writing session takes minutes in OpenSTA (the helper walks the clock
+  paths of every register) against seconds in the layout tool, so ``make
+  signoff`` builds the hand-off views four rules at a time.
 
 The bad cases of ``make handoff-check-fails`` are a two-register block
 (``tests/cases/handoff_block*``) with a good SDC, a copy with a ``source``
-line and a copy without the input delays of ``d``, and read-back reports of a
+line, a copy without the input delays of ``d`` and a copy whose reference
+register sits behind a clock gate held open by case analysis
+(``tests/cases/handoff_gated.v`` and ``handoff_unclocked.sdc``), and read-back reports of a
 top with a pin on the west edge, VDD on M8, an M9 blockage, M7 partly open,
 three slices and a Liberty view short of a pin. The good file passed, and
 each bad one ended with 1 and its misses, for example
@@ -186,7 +294,8 @@ each bad one ended with 1 and its misses, for example
 .. code-block:: text
 
    MISS: handoff_source.sdc: line 6 sources a file: source /opt/signoff/sdc.tcl
-   MISS: handoff_no_delay.sdc: input d has no delay alone, but has one in the flow
+   MISS: handoff_no_delay.sdc: input d has no delay alone, but has one as written
+   MISS: handoff_unclocked.sdc: reference pin u_first/CLK is unclocked alone, so the ports that count from it are not timed
    MISS: qsf_top: M9 carries a blockage over the power pins
 
 The Liberty view beside flat timing

@@ -4,7 +4,8 @@
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_PY := $(PYTHON) scripts/handoff
 HANDOFF_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-# Both tools read the same netlist, Liberty and SPEF, so their delay calculators alone may part the figures.
+# The writer and the reader are both OpenSTA on the same netlist, Liberty, SPEF and reference pins, and the
+# file rounds its values to four decimals, so any difference beyond this lies in what the file carries.
 SDC_TOLERANCE_PS ?= 1.0
 
 .PHONY: handoff-check handoff-check-views handoff-check-sdc handoff-check-fails handoff-liberty-flat
@@ -52,7 +53,18 @@ handoff-check-views: $(HANDOFF_VIEW_REPORTS) scripts/handoff/check_views.py
 	  --views qsf_slice=$(HANDOFF_CHECK)/views_qsf_slice.txt --views qsf_top=$(HANDOFF_CHECK)/views_qsf_top.txt
 
 # ---------------------------------------------------------------------------
-# Each hand-off SDC read alone on its netlist and SPEF, against the figures of the session that wrote it
+# The hand-off SDC of each level and mode, and each read alone on its netlist and SPEF against the figures
+# of the session that wrote it from the flow's constraints, both in OpenSTA
+
+HANDOFF_SDC_DEPS = scripts/handoff/write_sdc.tcl scripts/handoff/level_session.tcl scripts/handoff/port_slacks.tcl
+
+# $(call handoff_sdc,level folder,level,mode,flow constraints,slow extra libs,fast extra libs)
+define handoff_sdc
+	LEVEL=$(2) MODE=$(3) NETLIST=$(1)/6_final.v SPEF_SLOW=$(1)/6_final_slow.spef SPEF_FAST=$(1)/6_final_fast.spef \
+	  SDC=$(4) EXTRA_LIBS_SLOW=$(5) EXTRA_LIBS_FAST=$(6) OUT=$(1)/6_final_$(3).sdc REPORT=$(1)/reports/6_final_$(3)_ports.txt \
+	  $(call handoff_session,sta,scripts/handoff/write_sdc.tcl,$(1)/6_final_sdc_$(3).log)
+	@grep -h "^write_sdc:" $(1)/6_final_sdc_$(3).log
+endef
 
 # $(call sdc_alone,level folder,level,mode,slow extra libs,fast extra libs)
 define sdc_alone
@@ -61,7 +73,7 @@ define sdc_alone
 	  $(call handoff_session,sta,scripts/handoff/sdc_alone.tcl,$(HANDOFF_CHECK)/$(2)_$(3)_alone.log)
 endef
 
-SDC_ALONE_DEPS = scripts/handoff/sdc_alone.tcl scripts/handoff/port_slacks.tcl
+SDC_ALONE_DEPS = scripts/handoff/sdc_alone.tcl scripts/handoff/level_session.tcl scripts/handoff/port_slacks.tcl
 $(HANDOFF_CHECK)/qsf_slice_%_alone.txt: $(S)/6_final_%.sdc $(S)/6_final.v $(S)/6_final_slow.spef $(SDC_ALONE_DEPS) | $(HANDOFF_CHECK)
 	$(call sdc_alone,$(S),qsf_slice,$*,,)
 $(HANDOFF_CHECK)/qsf_top_%_alone.txt: $(T)/6_final_%.sdc $(T)/6_final.v $(T)/6_final_slow.spef $(SDC_ALONE_DEPS) \
@@ -72,12 +84,14 @@ SDC_ALONE_CASES := qsf_slice:func qsf_slice:shift qsf_top:func qsf_top:shift
 
 # Every file is judged, and make ends with 1 if any of them failed.
 handoff-check-sdc: $(foreach case,$(SDC_ALONE_CASES),$(HANDOFF_CHECK)/$(subst :,_,$(case))_alone.txt) \
+                   $(foreach mode,func shift,$(S)/reports/6_final_$(mode)_layout_ports.txt $(T)/reports/6_final_$(mode)_layout_ports.txt) \
                    scripts/handoff/sdc_alone.py
 	@status=0; for case in $(SDC_ALONE_CASES); do \
 	  level=$${case%%:*}; mode=$${case#*:}; \
 	  $(HANDOFF_PY)/sdc_alone.py --sdc $(BUILD)/$$level/6_final_$$mode.sdc \
 	    --log $(HANDOFF_CHECK)/$${level}_$${mode}_alone.log --flow $(BUILD)/$$level/reports/6_final_$${mode}_ports.txt \
-	    --alone $(HANDOFF_CHECK)/$${level}_$${mode}_alone.txt --tolerance $(SDC_TOLERANCE_PS) || status=1; \
+	    --alone $(HANDOFF_CHECK)/$${level}_$${mode}_alone.txt --tolerance $(SDC_TOLERANCE_PS) \
+	    --layout $(BUILD)/$$level/reports/6_final_$${mode}_layout_ports.txt || status=1; \
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
@@ -92,10 +106,11 @@ define handoff_must_miss
 	else echo "$(2): ended with $$status on its bad case, not 1 with a miss"; exit 1; fi
 endef
 
-# $(call sdc_case,sdc file,name): the case block read alone, then judged against its good file's figures
+# $(call sdc_case,sdc file,name[,netlist and SPEF stem]): the case block read alone, then judged against
+# its good file's figures
 define sdc_case
-	LEVEL=handoff_block NETLIST=tests/cases/handoff_block.v SPEF_SLOW=tests/cases/handoff_block.spef \
-	  SPEF_FAST=tests/cases/handoff_block.spef SDC=$(1) REPORT=$(HANDOFF_CASES)/$(2).txt \
+	LEVEL=handoff_block NETLIST=tests/cases/$(or $(3),handoff_block).v SPEF_SLOW=tests/cases/$(or $(3),handoff_block).spef \
+	  SPEF_FAST=tests/cases/$(or $(3),handoff_block).spef SDC=$(1) REPORT=$(HANDOFF_CASES)/$(2).txt \
 	  timeout 600 sta -no_init -no_splash -exit scripts/handoff/sdc_alone.tcl > $(HANDOFF_CASES)/$(2)_session.log 2>&1 \
 	  || { grep -v '^Warning' $(HANDOFF_CASES)/$(2)_session.log | tail -20; exit 2; }
 endef
@@ -111,6 +126,11 @@ handoff-check-fails: | $(HANDOFF_CASES)
 	$(call sdc_case,tests/cases/handoff_no_delay.sdc,sdc_no_delay)
 	$(call handoff_must_miss,$(SDC_CASE_JUDGE) --sdc tests/cases/handoff_no_delay.sdc \
 	  --log $(HANDOFF_CASES)/sdc_no_delay_session.log --alone $(HANDOFF_CASES)/sdc_no_delay.txt,sdc_no_delay)
+	$(call sdc_case,tests/cases/handoff_unclocked.sdc,sdc_unclocked,handoff_gated)
+	$(call handoff_must_miss,$(SDC_CASE_JUDGE) --sdc tests/cases/handoff_unclocked.sdc \
+	  --log $(HANDOFF_CASES)/sdc_unclocked_session.log --alone $(HANDOFF_CASES)/sdc_unclocked.txt,sdc_unclocked)
+	@grep -q "reference pin u_first/CLK is unclocked alone" $(HANDOFF_CASES)/sdc_unclocked.log \
+	  || { echo "sdc_unclocked: the unclocked reference pin was not named"; exit 1; }
 	$(call handoff_must_miss,$(HANDOFF_PY)/check_views.py --lef tests/cases/handoff_views_lef.txt \
 	  --gds qsf_top=tests/cases/handoff_views_gds.txt --views qsf_top=tests/cases/handoff_views_liberty.txt,check_views)
 

@@ -85,12 +85,15 @@ def warning_misses(path):
 
 
 def read_ports(path):
-    """Worst slacks by direction and side, and the ports that carry no delay."""
+    """Worst slacks by direction and side, the ports that carry no delay and the reference pins."""
     text = Path(path).read_text(errors="replace")
     if not re.search(r"^done$", text, re.M):
         raise Unreadable(f"{path} is incomplete: its session stopped early")
-    worst, bare = {}, set()
-    for line in text.splitlines():
+    worst, bare, references = {}, set(), {}
+    lines = [line for line in text.splitlines() if not line.startswith("#")]
+    if not lines or lines[0].split()[:1] not in (["sdc"], ["mode"]):
+        raise Unreadable(f"{path} does not open with its heading")
+    for line in lines[1:]:
         words = line.split()
         if words and words[0] == "worst":
             if len(words) != 4 or not (words[3] == "none" or NUMBER.match(words[3])):
@@ -98,10 +101,16 @@ def read_ports(path):
             worst[(words[1], words[2])] = None if words[3] == "none" else float(words[3])
         elif words and words[0] == "no_delay":
             bare.add(" ".join(words[1:]))
+        elif words and words[0] == "reference":
+            if len(words) != 3 or words[1] not in ("clocked", "unclocked", "missing"):
+                raise Unreadable(f"{path}: unparsed line: {line}")
+            references[words[2]] = words[1]
+        elif line != "done" and line.strip():
+            raise Unreadable(f"{path}: unparsed line: {line}")
     expected = {(direction, side) for direction in ("input", "output") for side in ("max", "min")}
     if set(worst) != expected:
         raise Unreadable(f"{path} lacks a worst slack of {sorted(expected - set(worst))}")
-    return worst, bare
+    return worst, bare, references
 
 
 def show(value):
@@ -115,6 +124,7 @@ def main():
     parser.add_argument("--flow", required=True, help="port slacks of the session that wrote the file")
     parser.add_argument("--alone", required=True, help="port slacks of the stand-alone session")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--layout", help="port slacks of the layout tool on the flow's constraints, shown and not judged")
     args = parser.parse_args()
     name = Path(args.sdc).name
     try:
@@ -122,23 +132,33 @@ def main():
         misses += warning_misses(args.log)
         flow = read_ports(args.flow)
         alone = read_ports(args.alone)
+        layout = read_ports(args.layout) if args.layout else None
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         print(f"sdc_alone: cannot check {name}: {error}")
         return 2
 
-    flow_worst, flow_bare = flow
-    alone_worst, alone_bare = alone
-    print(f"sdc_alone: {name}: {delays} port delays, worst port slacks within {args.tolerance} ps of the flow's")
+    flow_worst, flow_bare, flow_references = flow
+    alone_worst, alone_bare, alone_references = alone
+    print(f"sdc_alone: {name}: {delays} port delays, worst port slacks within {args.tolerance} ps of the writing session's")
     for key in sorted(flow_worst):
         ours, theirs = flow_worst[key], alone_worst[key]
         label = f"worst {key[0]} {'setup' if key[1] == 'max' else 'hold'} slack"
-        print(f"sdc_alone: {name}: {label} {show(theirs)} alone, {show(ours)} in the flow")
+        beside = f"; layout tool {show(layout[0][key])} (not judged)" if layout else ""
+        print(f"sdc_alone: {name}: {label} {show(theirs)} alone, {show(ours)} as written{beside}")
         if (ours is None) != (theirs is None) or (ours is not None and abs(ours - theirs) > args.tolerance):
-            misses.append(f"{label} {show(theirs)} alone against {show(ours)} in the flow")
+            misses.append(f"{label} {show(theirs)} alone against {show(ours)} as written")
     for entry in sorted(alone_bare - flow_bare):
-        misses.append(f"{entry} has no delay alone, but has one in the flow")
+        misses.append(f"{entry} has no delay alone, but has one as written")
     for entry in sorted(flow_bare - alone_bare):
-        misses.append(f"{entry} has a delay alone, but none in the flow")
+        misses.append(f"{entry} has a delay alone, but none as written")
+    if not alone_references:
+        misses.append("the session alone lists no reference pin")
+    for pin, state in sorted(alone_references.items()):
+        print(f"sdc_alone: {name}: reference pin {pin} {state} alone")
+        if state != "clocked":
+            misses.append(f"reference pin {pin} is {state} alone, so the ports that count from it are not timed")
+    if set(alone_references) != set(flow_references):
+        misses.append(f"reference pins {sorted(alone_references)} alone against {sorted(flow_references)} as written")
     for miss in misses[:40]:
         print(f"MISS: {name}: {miss}")
     if len(misses) > 40:
