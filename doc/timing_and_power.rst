@@ -1,7 +1,7 @@
 Timing and power report
 =======================
 
-This report gives the block's timing across both levels and its standard-cell power, from the clean ``make signoff`` build at 0f9f253 (``runs/clean_signoff_run.rst``). Its final netlists are equal by md5 to the development build on which the partial sign-off runs below were made. The sign-off command has not judged this build in a whole run, so the report describes a layout that is not yet signed off. Every figure through the SRAM macros rests on their typical-only views with a 10% derate and is an estimate.
+This report gives the block's timing across both levels and its standard-cell power, from the release run: ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of 38f9780, release 1.0 (``runs/release_1_0.rst``), which gave SIGNOFF PASS at both levels. The project checks of that run wrote the flat timing, clock and power reports that the figures below come from; they are equal, byte for byte, to those of the clean build of 0f9f253 (``runs/clean_signoff_run.rst``), whose final netlists are equal by md5. The split of power by level and kind (``make power-by-level``) was run on the clean build only. Every figure through the SRAM macros rests on their typical-only views with a 10% derate and is an estimate.
 
 Flat timing
 -----------
@@ -24,7 +24,7 @@ Flat timing
      - +10.02 ps
      - 0
 
-The levels' own timing in the flow's final stage agrees in kind: the slice has +28.0 ps setup and +10.0 ps hold at FF, the top +33.4 ps and +10.3 ps, with the slices by their Liberty views. The sign-off command's partial runs on the same layouts gave +35.5 ps setup and +9.6 ps hold at the slice, and +43.2 ps and +9.8 ps at the top.
+The levels' own timing in the flow's final stage agrees in kind: the slice has +28.0 ps setup and +10.0 ps hold at FF, the top +33.4 ps and +10.3 ps, with the slices by their Liberty views. The sign-off command's whole runs in the release run gave +35.5 ps setup and +9.6 ps hold at FF at the slice, and +43.2 ps and +9.8 ps at the top.
 
 Crossings
 ~~~~~~~~~

@@ -99,3 +99,5 @@ What was left out
 -----------------
 
 The sign-off command did not judge this build in ``make signoff``, and judged it whole only at the slice afterwards, so the block is not signed off from it and release 1.0 is not declared. The next clean ``make signoff`` needs ``runs/signoff.csv`` written first by whole runs with ``--record`` on this build, then ``SIGNOFF_ARGS=--release`` alone. As in every run, the command's DRC deck samples windows of the layout, and the memories are black boxes with typical-only timing views, so their figures are estimates.
+
+The top's whole run with ``--record`` on this build and the release run that followed are in ``runs/release_1_0.rst``.

@@ -253,6 +253,10 @@ figures from the same build.
      - 58.386 and 58.386
      - 738.933, 28.756, 7,435.726, 23.554
 
+On the release build of 38f9780, ``make -k handoff-check`` built the files by
+its make rules and passed with the same figures, at 17:16 to 17:28 UTC
+(``runs/release_1_0.rst``).
+
 Each of the four files stands alone: its figures equal the writing
 session's to the picosecond's thousandth, no file sources anything, and
 every reference pin is clocked. The slice's ``func`` figures alone and from

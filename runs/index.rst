@@ -322,7 +322,7 @@ figures from the whole sign-off run, which times every corner and mode.
    * - `handoff-views`_
      - both levels
      - bcf75f5
-     - hand-off views built and read back; SDC comparison fails (output budgets, shift)
+     - hand-off views built and read back; SDC comparison failed (output budgets, shift), then the SDC written in OpenSTA at 38f9780 and every file stands alone
      - n/a
      - n/a
      - n/a
@@ -330,6 +330,28 @@ figures from the whole sign-off run, which times every corner and mode.
      - n/a
      - n/a
      - n/a
+   * - `release-1-0`_ (top record run)
+     - qsf_top
+     - bcf75f5
+     - whole sign-off with --record on the clean build of 0f9f253: SIGNOFF PASS
+     - +43.2 at SS
+     - 0
+     - +9.8 at FF
+     - n/a
+     - 0 judged
+     - 31,970 top cells
+     - n/a
+   * - `release-1-0`_
+     - both levels
+     - bcf75f5
+     - make signoff SIGNOFF_ARGS=--release at 38f9780: SIGNOFF PASS at both levels, every project check passed; release 1.0
+     - slice +35.5, top +43.2, flat +29.35 at SS
+     - 0
+     - slice +9.6, top +9.8, flat +10.02 at FF
+     - n/a
+     - 0 judged
+     - 286,690 final
+     - 61.77% at placement
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -351,3 +373,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _slow-host-window: slow_host_window.rst
 .. _clean-signoff-run: clean_signoff_run.rst
 .. _handoff-views: handoff_views.rst
+.. _release-1-0: release_1_0.rst
