@@ -151,7 +151,7 @@ figures from the whole sign-off run, which times every corner and mode.
      - not routed
      - 265,760 placed without taps at depth 48
      - 61.53%
-   * - `landing-outline`_
+   * - `slice-outline-from-area`_
      - qsf_slice and qsf_top, slice 168.86 x 176.04 um
      - 830e166
      - detailed placement
@@ -361,7 +361,7 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _slice-third-placement: slice_third_placement.rst
 .. _checks-first-run: checks_first_run.rst
 .. _tracker-depth: tracker_depth.rst
-.. _landing-outline: landing_outline.rst
+.. _slice-outline-from-area: slice_outline_from_area.rst
 .. _first-route: first_route.rst
 .. _equivalence-first-run: equivalence_first_run.rst
 .. _idle-power-first-run: idle_power_first_run.rst
