@@ -25,7 +25,8 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top/report.json
 HOLD_PREFIX ?= hold
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock \
-        check-hold-buffers check-slvt check-ir check-window check-floorplan-targets check-idle-power checks-fail
+        check-hold-buffers check-slvt check-ir check-window check-floorplan-targets check-idle-power checks-fail \
+        check-isolation
 
 checks: check-scan check-reset check-flat-timing check-clock check-hold-buffers check-slvt check-ir \
         check-window check-floorplan-targets check-idle-power
@@ -128,6 +129,10 @@ check-window: $(CHECKS)/window/verilator/Vqsf_top_tb
 	done
 	$(CHECK_PY)/window_grant.py $(foreach run,$(WINDOW_RUNS),--log $(CHECKS)/window/$(subst :,_,$(run)).log)
 
+# Release 1.1 isolation targets on the logs that bench-isolation leaves, without running them again
+check-isolation:
+	$(CHECK_PY)/isolation.py $(addprefix --log ,$(sort $(wildcard $(ISOLATION_BUILD)/*.log)))
+
 # ---------------------------------------------------------------------------
 # Idle power against full load, with the RTL's activity in each window of the workload run
 
@@ -188,6 +193,8 @@ checks-fail:
 	$(call must_miss,$(CHECK_PY)/ir_drop.py --slice-report tests/cases/check_ir_slice.json \
 	  --top-report tests/cases/check_ir_top.json,ir_drop)
 	$(call must_miss,$(CHECK_PY)/window_grant.py --log tests/cases/check_window_bench.log,window_grant)
+	$(call must_miss,$(CHECK_PY)/isolation.py --log tests/cases/check_isolation_on_time.log \
+	  --log tests/cases/check_isolation_limit_8.log --log tests/cases/check_isolation_limit_1.log,isolation)
 	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
 	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef,floorplan_targets)
 	$(call must_miss,$(CHECK_PY)/idle_power.py --slice-netlist tests/cases/check_idle_slice.v \

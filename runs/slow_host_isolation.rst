@@ -1,0 +1,160 @@
+Slow host isolation, release 1.0 baseline
+=========================================
+
+Release 1.1 must hold a slow host to its own window. We measure that with a new bench run, ``test=isolation``, which replaces the fixed stream of the release 1.0 slow-host run with closed-loop hosts and runs each setting to steady state. This record gives its figures on the release 1.0 RTL (bc07ea9), which is the baseline that the release 1.1 targets are held against. The release 1.0 run ``test=slowhost`` is unchanged.
+
+The run
+-------
+
+Every host keeps at most 16 requests outstanding (``+outstanding``, the bound for a throttled host in the specification, Release 1.1). A host's stream reads fresh lines in 64 sets of each slice, chosen by a hash of the seed, the host and the request number, so lines of different hosts share every set and each host sends the same lines in every setting of one seed. Every eighth request of an on-time host is an exclusive read of a probe line that another on-time host owns (16 probe lines in each slice). It waits for exactly one on-time BIRsp, and these are the blocked reads.
+
+All hosts answer in 480 cycles with a limit of 64 for 10,000 cycles. Then the slow host gets its limit and answer time, the run waits 100,000 cycles, and it measures in windows of 20,000 cycles until two windows in a row agree within 5% on both snoop rates and on the blocked reads' mean latency, with at least 100 blocked reads in the two. After 20 windows it fails. The figures are taken over the last two windows, and a blocked read counts in the window in which it reaches memory. Tracker occupancy comes from a monitor bound into each slice's tracker (the valid entries and their acknowledge bits), which only the isolation build carries.
+
+Commands::
+
+    make bench-isolation          # 18 runs, four at a time, logs in build/bench/isolation
+    make check-isolation          # release 1.1 targets on those logs
+
+Results
+-------
+
+The on-time runs (480 cycles, limit 64) were steady after two to seven windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow host, seed
+     - Other hosts (BISnp/kcycle)
+     - Blocked reads
+     - Mean (cycles)
+     - Worst (cycles)
+     - Entries on the named host, on the others
+   * - 0, 1
+     - 350.55
+     - 1,751
+     - 808.6
+     - 1,276
+     - 11.4, 172.7
+   * - 0, 2
+     - 350.15
+     - 1,742
+     - 829.3
+     - 1,306
+     - 11.7, 172.4
+   * - 0, 3
+     - 352.30
+     - 1,764
+     - 844.4
+     - 1,223
+     - 11.3, 173.6
+   * - 9, 1
+     - 349.90
+     - 1,756
+     - 793.3
+     - 1,245
+     - 11.3, 172.5
+   * - 9, 2
+     - 350.40
+     - 1,760
+     - 826.3
+     - 1,211
+     - 11.7, 172.7
+   * - 9, 3
+     - 354.28
+     - 1,779
+     - 869.1
+     - 1,283
+     - 11.6, 174.5
+
+Slow settings, against the on-time run of the same host and seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting, host, seed
+     - Other hosts (ratio)
+     - Blocked mean (ratio)
+     - Own rate of its limit
+     - Lowest slice share
+     - Steady
+   * - 1,920 cycles, limit 8, host 0, seed 1
+     - 61.62 (0.176)
+     - 3,908.5 (4.83)
+     - 0.984
+     - 0.23
+     - no
+   * - 1,920 cycles, limit 8, host 0, seed 2
+     - 58.60 (0.167)
+     - 3,538.5 (4.27)
+     - 0.984
+     - 0.22
+     - no
+   * - 1,920 cycles, limit 8, host 0, seed 3
+     - 65.20 (0.185)
+     - 3,792.1 (4.49)
+     - 1.008
+     - 0.23
+     - after 14 windows
+   * - 1,920 cycles, limit 8, host 9, seed 1
+     - 59.28 (0.169)
+     - 4,049.6 (5.10)
+     - 0.984
+     - 0.23
+     - no
+   * - 1,920 cycles, limit 8, host 9, seed 2
+     - 59.83 (0.171)
+     - 3,171.6 (3.84)
+     - 0.990
+     - 0.20
+     - no
+   * - 1,920 cycles, limit 8, host 9, seed 3
+     - 57.03 (0.161)
+     - 4,187.9 (4.82)
+     - 0.996
+     - 0.24
+     - no
+   * - 480 cycles, limit 1, host 0, seed 1
+     - 32.10 (0.092)
+     - 7,106.3 (8.79)
+     - 0.984
+     - 0.20
+     - no
+   * - 480 cycles, limit 1, host 0, seed 2
+     - 30.90 (0.088)
+     - 5,727.2 (6.91)
+     - 0.984
+     - 0.25
+     - no
+   * - 480 cycles, limit 1, host 0, seed 3
+     - 28.48 (0.081)
+     - 5,577.1 (6.60)
+     - 0.972
+     - 0.23
+     - after 7 windows
+   * - 480 cycles, limit 1, host 9, seed 1
+     - 30.30 (0.087)
+     - 7,637.1 (9.63)
+     - 0.984
+     - 0.23
+     - after 5 windows
+   * - 480 cycles, limit 1, host 9, seed 2
+     - 29.10 (0.083)
+     - 7,384.5 (8.94)
+     - 0.984
+     - 0.24
+     - no
+   * - 480 cycles, limit 1, host 9, seed 3
+     - 31.55 (0.089)
+     - 4,583.1 (5.27)
+     - 0.984
+     - 0.24
+     - no
+
+The release 1.1 targets are a ratio of at least 0.90 for the other hosts' rate, at most 1.25 for the blocked reads' mean latency, at least 0.85 of its limit over its answer time for the slow host's own rate, and no slice under 0.15 of the slow host's snoops while all four have entries waiting for it. ``check-isolation`` fails on every slow run, on the first two targets, and on nine runs that never became steady. The slow host's own rate and the slice shares meet their targets in every run, because the release 1.0 window already runs a host at its limit and grants the slices in turn.
+
+The figures repeat the release 1.0 record *Slow host and the window* in a closed loop: the slow host paces the block, and the other hosts keep 8 to 19% of their rate. The blocked reads wait four to ten times as long, and their worst cases reach 10,000 to 39,000 cycles, which is why most windows never agree within 5%.
+
+Not run
+-------
+
+The release 1.1 RTL did not exist when these runs were made, so no run shows the targets met. The sign-off bench does not carry the isolation run: a steady-state setting takes 150,000 to 510,000 cycles (30 to 88 s), against 40 s for every run of the bench together, and the top's bench list already holds the twelve runs that the design check allows. A sign-off goal on the same targets would need one run with an on-time phase and a slow phase on one stream, about 300,000 cycles for each setting, so it was not built.
