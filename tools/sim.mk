@@ -7,7 +7,10 @@ BENCH_RTL = rtl/qsf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rt
             $(sort $(wildcard rtl/spine/*.sv)) rtl/qsf_top.sv
 BENCH_MODELS = macros/fakeram_256x128.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v tb/qsf_tb_cells.sv
 BENCH_TB = tb/qsf_top_tb.sv
-BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+# The gate monitors are bound inside the block, which the sign-off bench may not do, so only
+# these builds carry them, and +gate_check makes a run fail when they are missing.
+BENCH_MONITORS = tb/qsf_tb_gates.sv
+BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_MONITORS)
 BENCH_DEPS = $(BENCH_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
 
 # a run passes with exit status 0, BENCH PASS as its last line and none of these lines
@@ -27,7 +30,7 @@ bench: $(BENCH_BUILD)/verilator/Vqsf_top_tb
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
 	  log=$(BENCH_BUILD)/$$(echo $$run | tr ':' '_').log; \
-	  $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  $< $$args +gate_check +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass $$run"; \
 	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; test -z "$$failed"
@@ -41,7 +44,7 @@ bench-slowhost: $(BENCH_BUILD)/verilator/Vqsf_top_tb
 	@for run in $(SLOWHOST_RUNS); do \
 	  name=$${run%%:*}; rest=$${run#*:}; delay=$${rest%%:*}; limit=$${rest#*:}; \
 	  log=$(BENCH_BUILD)/slowhost_$$name.log; \
-	  $< +test=slowhost +slow_delay=$$delay +slow_limit=$$limit +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  $< +test=slowhost +slow_delay=$$delay +slow_limit=$$limit +gate_check +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass slowhost $$name"; \
 	  else echo "FAIL slowhost $$name (see $$log)"; failed=1; fi; \
 	  grep '^FIGURE' $$log | sed 's/^/  /'; \
@@ -55,7 +58,7 @@ bench-4state: $(BENCH_BUILD)/files.f
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
 	  log=$(BENCH_BUILD)/poppy_$$(echo $$run | tr ':' '_').log; \
-	  poppy sim -f $< --top qsf_top_tb --seed 1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  poppy sim -f $< --top qsf_top_tb --seed 1 $$args +gate_check +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass $$run"; \
 	  else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; test -z "$$failed"
@@ -65,7 +68,40 @@ bench-reset-random: $(BENCH_BUILD)/files.f
 	@for n in $(BENCH_RESET_STARTS); do \
 	  log=$(BENCH_BUILD)/poppy_reset_random_$$n.log; \
 	  poppy sim -f $< --top qsf_top_tb --seed $$n --two-state=random:$$n --two-state-module qsf_top \
-	    +test=reset +seed=$$n +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    +test=reset +seed=$$n +gate_check +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '$(BENCH_FAIL_LINES)' $$log; then echo "pass reset from start $$n"; \
 	  else echo "FAIL reset from start $$n (see $$log)"; failed=1; fi; \
 	done; test -z "$$failed"
+
+# Isolation runs to steady state, in a build of their own with the tracker monitor bound in.
+# Each entry is name:host:seed:delay:limit for the slow host; the on-time run of a host and
+# seed is the stream that its slow runs are compared with.
+ISOLATION_BUILD = $(BENCH_BUILD)/isolation
+ISOLATION_JOBS ?= 4
+ISOLATION_ARGS ?=
+ISOLATION_SETTINGS ?= on_time:480:64 slow_1920_limit_8:1920:8 slow_480_limit_1:480:1
+ISOLATION_HOSTS ?= 0 9
+ISOLATION_SEEDS ?= 1 2 3
+
+$(ISOLATION_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS) tb/qsf_tb_tracker_monitor.sv
+	mkdir -p $(ISOLATION_BUILD)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -I. --top-module qsf_top_tb --Mdir $(ISOLATION_BUILD)/verilator $(BENCH_SOURCES) tb/qsf_tb_tracker_monitor.sv \
+	  > $(ISOLATION_BUILD)/verilator.log 2>&1
+
+.PHONY: bench-isolation
+bench-isolation: $(ISOLATION_BUILD)/verilator/Vqsf_top_tb
+	@rm -f $(ISOLATION_BUILD)/*.log $(ISOLATION_BUILD)/summary.txt
+	@for host in $(ISOLATION_HOSTS); do for seed in $(ISOLATION_SEEDS); do for setting in $(ISOLATION_SETTINGS); do \
+	  echo "$$setting:$$host:$$seed"; done; done; done | \
+	xargs -P $(ISOLATION_JOBS) -I RUN sh -c ' \
+	  run=RUN; name=$${run%%:*}; rest=$${run#*:}; delay=$${rest%%:*}; rest=$${rest#*:}; limit=$${rest%%:*}; rest=$${rest#*:}; \
+	  host=$${rest%%:*}; seed=$${rest#*:}; log=$(ISOLATION_BUILD)/$${name}_host$${host}_seed$${seed}.log; \
+	  start=$$(date +%s.%N); \
+	  $< +test=isolation +seed=$$seed +slow_host=$$host +slow_delay=$$delay +slow_limit=$$limit +gate_check $(ISOLATION_ARGS) \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS" && ! grep -qE "$(BENCH_FAIL_LINES)" $$log; then verdict=pass; \
+	  else verdict=FAIL; fi; \
+	  echo "$$verdict isolation $${name} host $$host seed $$seed ($$seconds s, see $$log)" | tee -a $(ISOLATION_BUILD)/summary.txt'
+	@! grep -q '^FAIL' $(ISOLATION_BUILD)/summary.txt
