@@ -131,7 +131,7 @@ check-window: $(CHECKS)/window/verilator/Vqsf_top_tb
 
 # Release 1.1 isolation targets on the logs that bench-isolation leaves, without running them again
 check-isolation:
-	$(CHECK_PY)/isolation.py $(addprefix --log ,$(sort $(wildcard $(ISOLATION_BUILD)/*.log)))
+	$(CHECK_PY)/isolation.py $(addprefix --log ,$(sort $(wildcard $(ISOLATION_BUILD)/*_seed*.log)))
 
 # ---------------------------------------------------------------------------
 # Idle power against full load, with the RTL's activity in each window of the workload run
