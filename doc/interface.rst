@@ -684,7 +684,7 @@ The spine saw the request in its arbiter register up to cycle w, so a grant can 
 * keeps the withdrawn snoop unsent, with its entry and host, so a BIRsp from that host naming that entry is dropped and counted in ``STRAY_BIRSP`` and releases nothing;
 * sends a grant that is captured in one of these cycles to the withdrawn snoop, which then leaves as a granted snoop exactly as in release 1.0.
 
-A captured late grant ends the late-grant cycles, and the slice goes on as after any grant, so its next request rises three cycles or more after the grant was at the port. If no grant was captured in the late-grant cycles, the snoop is returned to the to-snoop bits of its entry at edge w+3. From cycle w+3 a BIRsp for it finds its to-snoop bit set and is again dropped and counted, so there is no cycle in which such a BIRsp is confirmed. The entry cannot be freed or re-armed in between, because its acknowledge bit for that host stays set throughout.
+A captured late grant ends the late-grant cycles, and the slice goes on as after any grant in release 1.0, so its next request rises three cycles or more after the grant was at the port. If no grant was captured in the late-grant cycles, the snoop is returned to the to-snoop bits of its entry at edge w+3. From cycle w+3 a BIRsp for it finds its to-snoop bit set and is again dropped and counted, so there is no cycle in which such a BIRsp is confirmed. The entry cannot be freed or re-armed in between, because its acknowledge bit for that host stays set throughout.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +728,7 @@ The slice root gate stays open while any mark is set, so the timer counts every 
 Order of snoops
 ~~~~~~~~~~~~~~~
 
-The snoop choice passes over marked hosts and starts from a rotating point. The slice keeps a 6-bit start pointer, zero after reset, which each withdrawal sets to the entry after the withdrawn one (entry 0 after entry ``TRACKER_DEPTH`` - 1). In each cycle the tracker takes the first entry at or after the pointer, wrapping, that has a to-snoop host whose mark is clear, and that entry's lowest such host. An entry whose to-snoop hosts are all marked is passed over, and its other hosts keep their order. When every to-snoop host of every entry is marked, the slice raises no window request until a mark clears, at the latest when the timer expires. Asking for a marked host at once would make the slices poll it at fixed offsets again.
+The snoop choice passes over marked hosts and starts from a rotating point. The slice keeps a 6-bit start pointer, zero after reset, which each withdrawal sets to the entry after the withdrawn one (entry 0 after entry ``TRACKER_DEPTH`` - 1). In each cycle the tracker takes the first entry at or after the pointer, wrapping, that has a to-snoop host whose mark is clear, and that entry's lowest such host. Within an entry, marked hosts are passed over and the others are asked for in host order, and an entry whose to-snoop hosts are all marked is passed over. When every to-snoop host of every entry is marked, the slice raises no window request until the timer expires and clears the marks. Asking for a marked host at once would make the slices poll it at fixed offsets again.
 
 Without withdrawals the pointer stays at zero, and the order is release 1.0's lowest index. This departs from the lowest-index order that the design plan keeps. With many hosts at their limit (every host throttled, or the reset limit of 8 under full load) each withdrawal takes eleven cycles of the window path, so a lowest-index choice that restarts at every expiry of the timer polls only the hosts of the first seven to twelve entries, and the snoops of the other hosts' entries are never asked for. With the pointer, an entry whose host stays unmarked is asked for within ``TRACKER_DEPTH`` withdrawals.
 
@@ -765,7 +765,7 @@ The victim is the way with the greatest key {own, clear, age distance}, where th
 
 For example, take a set of eight valid ways in which ways 0 to 5 are shared by host 3 and ways 6 and 7 by host 9. While host 3 is held, an allocation by host 9 takes the older of ways 6 and 7, and an allocation by host 3 takes the oldest of ways 0 to 5 (while host 3 is below its cap, see below). A flag that a bit error makes wrong changes only the preference, since the snoop mask of the victim comes from the corrected data. A victim with a pending entry joins that entry's list, as in release 1.0.
 
-The flags are formed in the cycle that begins at edge 5, from the capture register and the held mask, and the victim way and its tag are registered at edge 6 with the tag compares, as in release 1.0. They are not free. In each of the 28 pairwise comparisons way i beats way j when its flags are greater, or when the flags are equal and its age is greater, so one complex-gate level (an AND-OR or OAI) is added to every comparison. The flag terms are ready early in the cycle, and the age term comes late, after the syndrome, the correction and the modulo-16 subtraction, so the RTL forms the flag terms first and lets the age term enter the last gate. The path from the set read into the victim tag is the slice's worst, with 28 to 35.5 ps of slack at the slow corner in release 1.0. The ECO's timing must show it no worse than that.
+The flags are formed in the cycle that begins at edge 5, from the capture register and the held mask, and the victim way and its tag are registered at edge 6 with the tag compares, as in release 1.0. The path from the set read into the victim tag is the slice's worst, with 28 to 35.5 ps of slack at the slow corner in release 1.0, and the ECO's timing must show it no worse than that. Written as 28 pairwise comparisons of the whole key, way i beats way j when its flags are greater, or when the flags are equal and its age is greater, which puts one complex-gate level (an AND-OR or OAI) behind every age comparison. The RTL avoids that level. It first marks the contenders, the live ways that no live way beats on flags alone, and then runs release 1.0's age comparison among the contenders, with the contender bit where release 1.0 has the live bit. All contenders carry the same flags, so the result is the same. The flag terms and the contender bits take two or three gate levels after the live bits, in parallel with the correction and the modulo-16 subtraction, so the late age term passes through exactly the gates that it passes in release 1.0.
 
 Per-host cap and wait lists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,7 +777,7 @@ While host h is at its cap, two kinds of decision park on h's wait list:
 * A decision that would take a new tracker entry, for its own line's snoops or for its victim, whose acknowledge mask holds h. This caps the entries of other hosts' requests that would wait on h. When the mask holds several hosts at their cap, the request parks on the lowest of them.
 * A decision that would record h in a way that does not record it yet, whatever the victim: a shared or exclusive read by h that misses and allocates a way, a shared read by h that hits and adds h, and an exclusive read by h of a line that h does not share. This paces the host's new directory records by its own answers, as well as its entries, since every line that it adds must in time be evicted with a snoop to it.
 
-A parked request leaves the directory unchanged. A re-arm takes no new entry, so only the second rule can park it. The checks at a decision come in this order:
+A parked request leaves the directory unchanged. A re-arm takes no new entry, so only the record rule (check 3 below) can park it. The checks at a decision come in this order:
 
 #. The line has a pending entry: join its list (release 1.0).
 #. The victim has a pending entry: join its list (release 1.0).
@@ -786,7 +786,7 @@ A parked request leaves the directory unchanged. A re-arm takes no new entry, so
 #. No entry is free: join the overflow list (release 1.0).
 #. Otherwise allocate, or go on as in release 1.0.
 
-A host's wait list may replay while its held bit is clear or its count is below two. Parked requests wait for an entry of their own host to free, and the expiry of a mark does not wake them. The retry queue replays one list at a time, in this order of priority: the lowest entry whose list waits and whose acknowledges are all in, then the overflow list when a free entry is reserved for it, then the lowest-numbered host list that may replay. A host list may replay while the overflow list holds requests. Its replay then finds no free entry, since free entries are reserved for the overflow list, so a replay that needs a new entry joins the tail of the overflow list, as any replay that finds no entry does. Parked requests therefore take freed entries in turn with the others, and a replay that needs no entry goes on at once. At most one replay of a host list is in the pipeline. A replayed request is decided again on a fresh directory read. If it parks on the same host again it stays at the head of that list. If it parks on another host it moves to the tail of that host's list. Otherwise it leaves the list. A wait list blocks no other host's list and no entry list.
+A host's wait list may replay while its held bit is clear or its count is below two. Parked requests wait until their host's count falls below two, which a confirmed BIRsp of that host brings about even while the entry that it answers still waits on other hosts, and the expiry of a mark does not wake them. The retry queue replays one list at a time, in this order of priority: the lowest entry whose list waits and whose acknowledges are all in, then the overflow list when a free entry is reserved for it, then the lowest-numbered host list that may replay. A host list may replay while the overflow list holds requests. Its replay then finds no free entry, since free entries are reserved for the overflow list, so a replay that needs a new entry joins the tail of the overflow list, as any replay that finds no entry does. Parked requests therefore take freed entries in turn with the others, and a replay that needs no entry goes on at once. At most one replay of a host list is in the pipeline. A replayed request is decided again on a fresh directory read. If it parks on the same host again it stays at the head of that list. If it parks on another host it moves to the tail of that host's list. Otherwise it leaves the list. A wait list blocks no other host's list and no entry list.
 
 Outstanding requests and isolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
