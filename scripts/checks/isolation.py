@@ -17,7 +17,7 @@ SLOW_SETTINGS = [(1920, 8), (480, 1)]
 SLICES = 4
 MIN_BLOCKED = 100
 MIN_SETTLE = 100000
-MIN_CONTENDED = 20
+MIN_CONTENDED = 200
 
 NEEDED = ["seed", "slow_host", "slow_delay_cycles", "slow_window_limit", "outstanding_per_host", "stream_sets",
           "settle_cycles", "window_cycles", "windows", "steady", "other_bisnp_per_kcycle", "slow_bisnp_per_kcycle",
