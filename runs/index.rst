@@ -352,6 +352,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0 judged
      - 286,690 final
      - 61.77% at placement
+   * - `slow-host-isolation`_
+     - top, RTL
+     - bcf75f5 and the release 1.1 patch at c6f5f85
+     - bench isolation runs to steady state, 18 on each RTL: release 1.0 misses the isolation targets (others' rate 0.16 to 0.19 of on time), release 1.1 meets them (1.003 to 1.026)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -374,3 +385,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _clean-signoff-run: clean_signoff_run.rst
 .. _handoff-views: handoff_views.rst
 .. _release-1-0: release_1_0.rst
+.. _slow-host-isolation: slow_host_isolation.rst
