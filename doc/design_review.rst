@@ -108,3 +108,87 @@ The last column names where each case is tested, and whether each test passes is
 The review found these parts of the plan sound: the SEC-DED width (57 data and 7 check bits), the initialization time, the BITag width at 64 entries, the macro area and column height, the pin counts against the edges, the spine track count, the macro read path, the four-cycle window loop, the 25-cycle allowance behind the snoop-rate goal, an insertion delay near 550 ps, the split of the IR budget between the levels, and the idle power estimate against the 15% limit.
 
 The models named above are the two Murphi models in ``formal/``, one of the message protocol and one of the slice pipeline, cycle by cycle.
+
+Release 1.1
+-----------
+
+The design plan's change for release 1.1 (a slow host held to its own window) was reviewed before its specification was written, from the requirements, the plan, the specification of release 1.0, the slow-host run record and the RTL that the change touches. Rows R14 to R18 are its faults, and the plan's release 1.1 section is the fixed one. The specification's release 1.1 section was then reviewed once more, before any release 1.1 RTL, from the requirements, the plan and the specification alone, hunting failures in ordinary operation, at limits and mode changes, and against the budgets. Rows N1 to N8 are those faults, and the specification was fixed for every one of them before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14
+     - In the slow-host run each set of a slice holds one host's lines, so a set of host 0 has every way marked and a victim preference never changes a choice. With hosts mixed in a set, host A's own allocations keep adding ways that are never evicted, the sets become all A, and in steady state A's lines are evicted at its allocation rate, which it cannot answer.
+     - serious
+     - The slow host pays for its own allocations. While it is held, its allocation takes its own line as victim, and a request that would make an entry wait on it beyond a per-host cap waits on a retry list of that host's own.
+     - isolation (hosts 0 and 9, three seeds, limits 8 and 1, to steady state), throttle
+   * - R15
+     - Release 1.0 does not pass over pending lines, and only the chosen victim is searched in the CAM. Testing every way for a pending line needs seven more 48-entry search ports, and a mask test after the SEC-DED correction adds a reduction and a select to the slice's worst path (set read into victim tag).
+     - serious
+     - The pending clause is dropped. The per-way flags come from the captured sharer bits and the registered mask at the SEC-DED stage and lead the age comparison.
+     - the ECO slice's timing at placement and in its sign-off (set read into victim tag)
+   * - R16
+     - Entry 5's request for host A is withdrawn at edge w. A BIRsp from A naming entry 5 arrives at w+1, finds neither the snoop bit nor an unsent snoop, clears A's acknowledge bit and lowers A's count, and A's genuine answer after a late grant at w+2 is then dropped.
+     - serious
+     - The withdrawn snoop stays unsent until the late-grant cycles end, and only then is it returned to the to-snoop bits.
+     - late_birsp (a BIRsp in each of the three late-grant cycles, and after them)
+   * - R17
+     - With a fixed mark time, the slice that won a freed count asks again at a fixed offset from its grant and wins about two thirds of the host's snoops at a limit of 1, so the other slices' entries for that host drain at a third of their rate.
+     - medium
+     - The mark time differs from slice to slice with its own traffic.
+     - isolation (each slice's share of the slow host's snoops, over at least 200)
+   * - R18
+     - Choosing the oldest entry needs age state that the tracker lacks. An age matrix over 48 entries is 1,128 flops in a slice at 61.8% of its fixed area.
+     - medium
+     - No age order. The snoop choice takes the first eligible entry from a rotating start (row N4), with marked hosts passed over.
+     - isolation, limit_one, workload
+   * - N1
+     - Host 0 answers in 480 cycles at a limit of 1. Every time the one mark timer expires, host 0 is unmarked until its next withdrawal nine or more cycles later, and decisions in that gap are neither capped nor steered. Those uncapped entries alone reach host 0's answer rate in the slice, so its count never falls below the cap, its wait list never replays, and with two throttled hosts the entries that wait on the second grow by one in about 1,700 cycles until the tracker is full.
+     - serious
+     - A held mask, set with the mark at a withdrawal and cleared only when the host's count of waiting entries in the slice reaches zero. The cap and the victim flags use the held mask, and the mark and its timer steer only the snoop choice.
+     - isolation at a limit of 1, two_slow
+   * - N2
+     - A held host's misses into sets without its line, and its read hits that add it as a sharer, record it at memory speed without any entry waiting on it. At a one-sixteenth share 61% of its misses are such, so its share of the directory grows (doubling in about 230,000 cycles), and with it the leak of row N1.
+     - serious
+     - While a host is held and its count is two or more, a decision that would record it in a way that does not already record it parks on its own list, whatever the victim.
+     - isolation (tracker entries by host), throttle (parks by the record rule)
+   * - N3
+     - Host lists replayed only while the overflow list was empty. Under sustained load the tracker is the bottleneck and the overflow list never empties, so parked requests starve, hold the Req nodes, and the Req credit stops every host.
+     - serious
+     - A host list replays while its host may take an entry, and a host-list replay that would take a free entry while the overflow list holds requests joins the overflow list, so parked requests take freed entries in turn.
+     - isolation, throttle (a host-list replay joins the overflow list)
+   * - N4
+     - Every host at a limit of 1. One timer clears all marks at once, the choice restarts from the lowest entry, and each withdrawal holds the window path for 11 cycles, so a slice polls only its first 7 to 12 hosts in a round. Snoops for the other hosts are never asked for.
+     - serious
+     - The snoop choice starts from the entry after the last withdrawn one, so every waiting entry is asked for within 48 withdrawals.
+     - limit_one (every host at a limit of 1, every acknowledge and read within a starvation bound)
+   * - N5
+     - The flags make each pairwise comparison of the victim choice one complex-gate level longer after the age compare, on the path that had +28 to +35.5 ps at SS in release 1.0.
+     - medium
+     - The specification states the added level and where the flags are formed, and the ECO's timing must show the set-to-victim path no worse than in release 1.0.
+     - the ECO slice's timing at placement and in its sign-off (set read into victim tag)
+   * - N6
+     - The stated bound (16 headers per throttled host, two hosts) counts only the throttled hosts' own headers. Two throttled hosts with 16 parked headers each and 28 other hosts' exclusive reads that need host 0 take 60 nodes against 56, and eight uncached writes that need a slow host hold every uncached-write credit for its answer time.
+     - medium
+     - The bound counts every Req header in a slice that needs a held host, and the block-wide uncached-write credits are listed among the limits of isolation.
+     - specification only
+   * - N7
+     - Clean evictions are Req headers, so they stop with the Req credit, against the text.
+     - minor
+     - Text corrected.
+     - specification only
+   * - N8
+     - A line whose pending entry waits on a held host has no held sharer left, so it looks clear to the victim choice, and an on-time miss that picks it waits for the slow host.
+     - minor
+     - None. It is stated as a limit of release 1.1, because the directory has no spare bit to mark such a way and such lines are few.
+     - specification only
+
+The second review found these parts sound: the late-grant cycles and the single late grant, the withdrawal bound of eight cycles, BIRsps and duplicate BIRsps in every late-grant cycle, two or four slices withdrawing for one host, limits rewritten while marks are set, reset and scan during a withdrawal, bit errors in the sharer bits used for the flags, the absence of a deadlock cycle once nodes run out, the four-cycle request-to-grant bound, the cost in flops against the slice area, and idle power with marks set.
+
+The release 1.1 runs named above are bench runs on the patched RTL: ``isolation`` by ``make bench-isolation`` and ``make check-isolation``, and ``late_birsp``, ``limit_one``, ``two_slow`` and ``throttle`` by ``make bench-review``. ``throttle`` also runs in the release 1.1 sign-off bench. Their results are in the run record *Slow host isolation, release 1.0 and release 1.1* and in the README.
