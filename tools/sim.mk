@@ -1,17 +1,20 @@
 # Testbench commands: Verilator builds and runs every bench run, the simulator (Poppy) runs them in four states
 
 BENCH_BUILD ?= $(BUILD)/bench
+# sources: the checkout, or the release 1.1 copy that make eco-source writes
+BENCH_SRC ?= .
+B := $(BENCH_SRC)
 BENCH_THREADS ?= 2
 BENCH_PERIOD ?= 0.833
-BENCH_RTL = rtl/qsf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
-            $(sort $(wildcard rtl/spine/*.sv)) rtl/qsf_top.sv
-BENCH_MODELS = macros/fakeram_256x128.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v tb/qsf_tb_cells.sv
-BENCH_TB = tb/qsf_top_tb.sv
+BENCH_RTL = $(B)/rtl/qsf_pkg.sv $(sort $(wildcard $(B)/rtl/lib/*.sv)) $(sort $(wildcard $(B)/rtl/slice/*.sv)) \
+            $(sort $(wildcard $(B)/rtl/spine/*.sv)) $(B)/rtl/qsf_top.sv
+BENCH_MODELS = $(B)/macros/fakeram_256x128.v $(B)/macros/fakeregfile_64x64.v $(B)/macros/fakeregfile_128x64.v $(B)/tb/qsf_tb_cells.sv
+BENCH_TB = $(B)/tb/qsf_top_tb.sv
 # The gate monitors are bound inside the block, which the sign-off bench may not do, so only
 # these builds carry them, and +gate_check makes a run fail when they are missing.
-BENCH_MONITORS = tb/qsf_tb_gates.sv
+BENCH_MONITORS = $(B)/tb/qsf_tb_gates.sv
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_MONITORS)
-BENCH_DEPS = $(BENCH_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
+BENCH_DEPS = $(BENCH_SOURCES) $(wildcard $(B)/tb/*.svh) $(B)/tb/qsf_tb_pkg.sv
 
 # a run passes with exit status 0, BENCH PASS as its last line and none of these lines
 BENCH_FAIL_LINES = BENCH FAIL|^ERROR|%Error|Assertion failed
@@ -23,7 +26,7 @@ BENCH_RESET_STARTS ?= 1 2 3
 $(BENCH_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS)
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -I. --top-module qsf_top_tb --Mdir $(BENCH_BUILD)/verilator $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1
+	  -I$(B) --top-module qsf_top_tb --Mdir $(BENCH_BUILD)/verilator $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1
 
 .PHONY: bench bench-4state bench-reset-random
 bench: $(BENCH_BUILD)/verilator/Vqsf_top_tb
@@ -52,7 +55,7 @@ bench-slowhost: $(BENCH_BUILD)/verilator/Vqsf_top_tb
 
 $(BENCH_BUILD)/files.f: $(BENCH_DEPS)
 	mkdir -p $(BENCH_BUILD)
-	printf '%s\n' -I. --timescale 1ns/1ps $(BENCH_SOURCES) > $@
+	printf '%s\n' -I$(B) --timescale 1ns/1ps $(BENCH_SOURCES) > $@
 
 bench-4state: $(BENCH_BUILD)/files.f
 	@for run in $(BENCH_RUNS); do \
@@ -83,10 +86,10 @@ ISOLATION_SETTINGS ?= on_time:480:64 slow_1920_limit_8:1920:8 slow_480_limit_1:4
 ISOLATION_HOSTS ?= 0 9
 ISOLATION_SEEDS ?= 1 2 3
 
-$(ISOLATION_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS) tb/qsf_tb_tracker_monitor.sv
+$(ISOLATION_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS) $(B)/tb/qsf_tb_tracker_monitor.sv
 	mkdir -p $(ISOLATION_BUILD)/verilator
 	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -I. --top-module qsf_top_tb --Mdir $(ISOLATION_BUILD)/verilator $(BENCH_SOURCES) tb/qsf_tb_tracker_monitor.sv \
+	  -I$(B) --top-module qsf_top_tb --Mdir $(ISOLATION_BUILD)/verilator $(BENCH_SOURCES) $(B)/tb/qsf_tb_tracker_monitor.sv \
 	  > $(ISOLATION_BUILD)/verilator.log 2>&1
 
 .PHONY: bench-isolation
@@ -105,3 +108,31 @@ bench-isolation: $(ISOLATION_BUILD)/verilator/Vqsf_top_tb
 	  else verdict=FAIL; fi; \
 	  echo "$$verdict isolation $${name} host $$host seed $$seed ($$seconds s, see $$log)" | tee -a $(ISOLATION_BUILD)/summary.txt'
 	@! grep -q '^FAIL' $(ISOLATION_BUILD)/summary.txt
+
+# Release 1.1 review runs, in a build of their own with the tracker and slice monitors bound in.
+# Each entry is name:plusargs, with commas for spaces. A run needs the release 1.1 slice.
+REVIEW_BUILD = $(BENCH_BUILD)/review
+REVIEW_JOBS ?= 4
+REVIEW_RUNS ?= late_birsp:+test=late_birsp limit_one:+test=limit_one,+ack_age throttle:+test=throttle,+reach \
+               two_slow:+test=isolation,+seed=1,+slow_host=0,+slow_delay=1920,+slow_limit=8,+slow_host2=9,+slow_delay2=480,+slow_limit2=1
+
+$(REVIEW_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS) $(B)/tb/qsf_tb_tracker_monitor.sv $(B)/tb/qsf_tb_slice_monitor.sv
+	mkdir -p $(REVIEW_BUILD)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -I$(B) --top-module qsf_top_tb --Mdir $(REVIEW_BUILD)/verilator $(BENCH_SOURCES) $(B)/tb/qsf_tb_tracker_monitor.sv \
+	 $(B)/tb/qsf_tb_slice_monitor.sv > $(REVIEW_BUILD)/verilator.log 2>&1
+
+.PHONY: bench-review
+bench-review: $(REVIEW_BUILD)/verilator/Vqsf_top_tb
+	@rm -f $(REVIEW_BUILD)/*.log $(REVIEW_BUILD)/summary.txt
+	@for run in $(REVIEW_RUNS); do echo $$run; done | \
+	xargs -P $(REVIEW_JOBS) -I RUN sh -c ' \
+	  run=RUN; name=$${run%%:*}; args=$$(echo $${run#*:} | tr "," " "); log=$(REVIEW_BUILD)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $< $$args +gate_check +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS" && ! grep -qE "$(BENCH_FAIL_LINES)" $$log; then verdict=pass; \
+	  else verdict=FAIL; fi; \
+	  echo "$$verdict review $$name ($$seconds s, see $$log)" | tee -a $(REVIEW_BUILD)/summary.txt; \
+	  grep "^FIGURE" $$log | sed "s/^/  /"'
+	@! grep -q '^FAIL' $(REVIEW_BUILD)/summary.txt
