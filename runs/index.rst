@@ -363,6 +363,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - n/a
      - n/a
      - n/a
+   * - `eco-flow`_
+     - qsf_slice ECO and qsf_top on it
+     - bc07ea9 with a stand-in RTL patch (not release 1.1)
+     - final stage, views and GDS of both levels
+     - slice +26.0, top +33.4 flow
+     - 0
+     - slice +12.5, top +10.3 at FF, flow
+     - 0
+     - 0
+     - 69,090 slice at placement, 468 of them spare
+     - 62.54% at placement
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -386,3 +397,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _handoff-views: handoff_views.rst
 .. _release-1-0: release_1_0.rst
 .. _slow-host-isolation: slow_host_isolation.rst
+.. _eco-flow: eco_flow.rst

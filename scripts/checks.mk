@@ -2,24 +2,31 @@
 
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
+# The levels' build folders and the sources that the checks read. They point
+# at release 1.0 unless make is given the ECO's (make signoff, checks-eco).
+CHECK_SLICE ?= $(S)
+CHECK_TOP ?= $(T)
+CHECK_SRC ?= .
+
+CHECKS ?= $(BUILD)/checks
 CHECK_PY := $(PYTHON) scripts/checks
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_MODELS := macros/fakeram_256x128.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
-CHECK_RTL = rtl/qsf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
-            $(sort $(wildcard rtl/spine/*.sv)) rtl/qsf_top.sv
+MACRO_MODELS := $(CHECK_SRC)/macros/fakeram_256x128.v $(CHECK_SRC)/macros/fakeregfile_64x64.v $(CHECK_SRC)/macros/fakeregfile_128x64.v
+CHECK_RTL = $(CHECK_SRC)/rtl/qsf_pkg.sv $(sort $(wildcard $(CHECK_SRC)/rtl/lib/*.sv)) $(sort $(wildcard $(CHECK_SRC)/rtl/slice/*.sv)) \
+            $(sort $(wildcard $(CHECK_SRC)/rtl/spine/*.sv)) $(CHECK_SRC)/rtl/qsf_top.sv
 
 # final results of the back end
 # The back end writes one SPEF a corner from the same extraction rules, so one serves every session.
-SLICE_FINAL_NETLIST ?= $(S)/6_final.v
-TOP_FINAL_NETLIST ?= $(T)/6_final.v
-SLICE_SPEF ?= $(S)/6_final_slow.spef
-TOP_SPEF ?= $(T)/6_final_slow.spef
-TOP_FINAL_DEF ?= $(T)/6_final.def
-SLICE_PLACED_DEF ?= $(S)/3_3_detail.def
-SLICE_CHAINS ?= $(S)/scan_chains.json
-TOP_CHAINS ?= $(T)/scan_chains.json
+SLICE_FINAL_NETLIST ?= $(CHECK_SLICE)/6_final.v
+TOP_FINAL_NETLIST ?= $(CHECK_TOP)/6_final.v
+SLICE_SPEF ?= $(CHECK_SLICE)/6_final_slow.spef
+TOP_SPEF ?= $(CHECK_TOP)/6_final_slow.spef
+TOP_FINAL_DEF ?= $(CHECK_TOP)/6_final.def
+SLICE_PLACED_DEF ?= $(CHECK_SLICE)/3_3_detail.def
+SLICE_ABSTRACT ?= $(CHECK_SLICE)/qsf_slice.lef
+SLICE_CHAINS ?= $(CHECK_SLICE)/scan_chains.json
+TOP_CHAINS ?= $(CHECK_TOP)/scan_chains.json
 SLICE_SIGNOFF ?= $(BUILD)/signoff/qsf_slice/report.json
 TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top/report.json
 HOLD_PREFIX ?= hold
@@ -110,15 +117,16 @@ check-ir:
 
 check-floorplan-targets:
 	$(CHECK_PY)/floorplan_targets.py --slice-def $(SLICE_PLACED_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --slice-lef $(S)/qsf_slice.lef
+	  --slice-lef $(SLICE_ABSTRACT)
 
 # The bench, built with the window monitor bound into the spine's window unit
 WINDOW_RUNS ?= workload latency random:2 conflict
-WINDOW_SOURCES = $(MACRO_MODELS) tb/qsf_tb_cells.sv $(CHECK_RTL) tb/qsf_top_tb.sv scripts/checks/window_monitor.sv
+WINDOW_SOURCES = $(MACRO_MODELS) $(CHECK_SRC)/tb/qsf_tb_cells.sv $(CHECK_RTL) $(CHECK_SRC)/tb/qsf_top_tb.sv scripts/checks/window_monitor.sv
+BENCH_INCLUDES = $(wildcard $(CHECK_SRC)/tb/*.svh) $(CHECK_SRC)/tb/qsf_tb_pkg.sv
 
-$(CHECKS)/window/verilator/Vqsf_top_tb: $(WINDOW_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
+$(CHECKS)/window/verilator/Vqsf_top_tb: $(WINDOW_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(CHECKS)/window/verilator
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I. \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(CHECK_SRC) \
 	  --top-module qsf_top_tb --Mdir $(CHECKS)/window/verilator $(WINDOW_SOURCES) > $(CHECKS)/window/verilator.log 2>&1 \
 	  || { tail -20 $(CHECKS)/window/verilator.log; exit 2; }
 
@@ -136,11 +144,11 @@ check-isolation:
 # ---------------------------------------------------------------------------
 # Idle power against full load, with the RTL's activity in each window of the workload run
 
-POWER_SOURCES = $(MACRO_MODELS) tb/qsf_tb_cells.sv $(CHECK_RTL) tb/qsf_top_tb.sv scripts/checks/power_activity_tb.sv
+POWER_SOURCES = $(MACRO_MODELS) $(CHECK_SRC)/tb/qsf_tb_cells.sv $(CHECK_RTL) $(CHECK_SRC)/tb/qsf_top_tb.sv scripts/checks/power_activity_tb.sv
 
-$(CHECKS)/power/verilator/Vpower_activity_tb: $(POWER_SOURCES) $(wildcard tb/*.svh) tb/qsf_tb_pkg.sv
+$(CHECKS)/power/verilator/Vpower_activity_tb: $(POWER_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(CHECKS)/power/verilator
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I. \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(CHECK_SRC) \
 	  --trace-saif --trace-underscore --trace-max-width 0 --trace-max-array 32 \
 	  --top-module power_activity_tb --Mdir $(CHECKS)/power/verilator $(POWER_SOURCES) > $(CHECKS)/power/verilator.log 2>&1 \
 	  || { tail -20 $(CHECKS)/power/verilator.log; exit 2; }

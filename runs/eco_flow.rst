@@ -1,0 +1,121 @@
+Release 1.1 ECO flow
+====================
+
+Release 1.1 changes the slice's window, tracker, victim choice and retry list logic, so its standard cells are spread over the whole slice. We therefore place and route every standard cell of the slice again rather than patch the changed cones into the released placement. What stays is the released floorplan. The layout tool can give a loaded design a new netlist, so the ECO opens the released slice's ``2_5_grid`` database (die, rows, tracks, pins, macros, taps and grid) and gives it the patched slice's synthesized netlist (stage ``2_5_carry``). Cells of the old netlist that still compute a signal of the new one are kept, the rest come from the new netlist, and every standard cell is then unplaced. A stage of its own (``2_5_grid`` of the ECO) adds the spare islands, and ``scripts/eco/compare_floorplan.py`` must find the die, rows, tracks, pins, macros, taps and supply wiring equal to release 1.0's before the frozen stage scripts go on from scan insertion to the final stage in ``build/eco/qsf_slice``. The comparison rejects its bad case (``tests/cases/eco_floorplan_moved.def``: a moved macro, pin and strap, a lost tap and a shorter row) and passes a floorplan with other cells and spares.
+
+The top keeps release 1.0's netlist, placement, routing, pins and outline. ``build/eco/qsf_top`` holds copies of the released top's files, its reports are written again on the ECO slice's timing views, its GDS is merged with the ECO slice's GDS, and its abstract is written again and must equal release 1.0's byte for byte. The ECO slice's abstract must also equal the released one, since the top's database holds that master.
+
+Spare islands
+-------------
+
+Each island is one row of twelve gates (two ``INVx2``, a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``XOR2x1``, ``MAJx2``) with every input on the island's ``TIELOx1``. Thirty-six islands sit on a 6 by 6 grid over the core, each at the nearest row piece with room, so those that fall on a macro go to the channels beside it. They are fixed and dont_touch before placement. They hold no flop, because a flop without a clock would be an unclocked register and one on the clock would join the tree. The final stage must still hold every spare cell (``reports/6_final_spares.txt``).
+
+Run on a stand-in patch
+-----------------------
+
+The RTL patch of release 1.1 did not exist yet, so the flow was run with a stand-in patch kept outside the repository: a 4-bit request age and a 16-bit mark register in ``qsf_slice_window``, ORed into ``busy``. The figures below test the flow and say nothing of release 1.1's own size or timing. Release 1.0 was built in the same folder first (``make THREADS=8 all`` at bc07ea9), and the ECO ran with ``THREADS=8`` and ``ECO_PATCHES`` set to the stand-in. Taking the new netlist removed 25 of the 60,126 cells of the released floorplan stage and added 114, and 255 nets changed their pins::
+
+    spares: 36 islands, 432 spare gates and 36 tie cells
+    compare_floorplan: 2867 rows, 32 track patterns, 435 pins, 10 macros, 6259 taps, 127313 grid shapes on 2 nets
+    compare_floorplan: PASS, equal in every part
+    spares: 468 of 468 spare cells in the final layout
+    abstract: build/eco/qsf_slice/qsf_slice.lef equals build/qsf_slice/qsf_slice.lef
+    abstract: build/eco/qsf_top/qsf_top.lef equals build/qsf_top/qsf_top.lef
+
+Flow figures, setup at SS and hold at FF and SS on the final stage's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Release 1.0, same build folder
+     - ECO on the stand-in patch
+   * - cells at synthesis, registers
+     - 53,867, 9,545
+     - 54,312, 9,565
+   * - cells at placement, taps and spares included
+     - 67,942
+     - 69,090 (468 spare)
+   * - utilization at placement
+     - 61.77%
+     - 62.54%
+   * - clock tree latency, skew
+     - 213.1 to 224.6 ps, 11.5 ps
+     - 208.7 to 223.2 ps, 14.5 ps
+   * - global route overflow
+     - 2 edges, 1 track over
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - setup, final
+     - +28.0 ps
+     - +26.0 ps
+   * - hold at FF and at SS, final
+     - +10.0 ps, +28.0 ps
+     - +12.5 ps, +29.4 ps
+   * - synthesis to final stage
+     - 5.8 minutes
+     - 6.0 minutes (clock tree 122 s against 68 s)
+
+The top's final reports on the ECO slice's views gave setup +33.4 ps and hold +10.3 ps at FF and +19.2 ps at SS, as on release 1.0's views, with an insertion of 390.1 ps and a block skew of 87.3 ps at SS (397.8 ps and 95.0 ps on release 1.0's views).
+
+The equivalence check proved the ECO slice's final netlist, spares included, equal to the patched RTL in 37 seconds (``make eco-equivalence``), and a copy with one register's data inverted was found different (``make eco-equivalence-fails``, 13 minutes).
+
+Sign-off command, each run with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``--only frozen`` on ``qsf_slice_eco``
+     - PASS, pins, pin_order and outline; 11,579 cells added, 10,527 removed, 11,948 resized, 53,149 moved, 73,030 nets rerouted
+   * - ``--only frozen`` on ``qsf_top_eco``
+     - PASS, 22 of 22 items (netlist, placement, pins, pin_order, outline, M1 to M9 and V1 to V8), no cell added, removed, resized or moved
+   * - ``--only lock,design,bench`` on both
+     - PASS at both levels, with the frozen testbench (no tb patch yet)
+   * - ``--early`` on both
+     - PARTIAL (its best), every item passed
+   * - ``signoff validate`` on both
+     - valid
+
+The whole of ``make eco`` (both levels through the final stage, GDS, abstracts and timing views) took 13.7 minutes with ``THREADS=8`` on top of the release 1.0 build, and ``make -j 4 handoff`` then wrote the four hand-off SDC files of the ECO in OpenSTA.
+
+What ``make ci`` adds (``ci-eco``), each part timed alone on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - patches, slice synthesis to final stage, slice abstract and timing views (``THREADS=8``)
+     - 6.3 minutes
+   * - the top's final reports on the ECO slice's views
+     - 0.3 minutes
+   * - ``eco-function``: lock, design and bench at both levels (``-j 6``)
+     - 4.4 minutes
+   * - ``eco-early`` at both levels (``-j 7``)
+     - 5.8 minutes
+   * - ``eco-equivalence``
+     - 0.6 minutes
+   * - floorplan comparison and its bad case, floorplan check, flow gate
+     - under 0.5 minutes
+   * - in all
+     - about 18 minutes
+
+Faults found on the way
+-----------------------
+
+The first frozen run at the slice stopped in its netlist read::
+
+    ERROR: Cannot add cell `\spare_00_tie' because a signal with the same name was already created
+
+Each island's tie net had the tie cell's name. The tie nets are now named ``spare_NN_low``, and the slice was rebuilt from the spare stage on (with ``THREADS=7``), then once more from synthesis by ``make eco`` with the scripts of this change, each time with the figures above. The frozen runs in the table are on that last build, and the broken-netlist case of the equivalence check on the build before it. The layout database also refused ``FIXED`` as a placement status (the islands are ``FIRM``, as the macros are) and a connection to a cell already marked dont_touch, so each island is wired before it is marked.
+
+The top's ECO layout is release 1.0's byte for byte, and the sign-off command's frozen check refuses a start equal to the layout it judges (``frozen.start is the final layout itself``). The top's ``[frozen]`` start is therefore release 1.0's routed top before its final stage (``build/qsf_top/5_3_eco.def``), which differs from the final layout only in fillers.
+
+Not run
+-------
+
+No whole sign-off run was made. ``runs/signoff.csv`` has no rows for ``qsf_slice_eco`` and ``qsf_top_eco`` yet, so the first whole run of each must be made with ``--record``, or its record check cannot run. The bench reads its case files from ``tests/cases`` under the root, where the sign-off command runs it, so a case file that the ECO's patches change is read only if the patched bench names it under ``build/eco/src``. The project's scan, reset, flat timing, clock and idle power checks were not run on the ECO's layouts, and the IR check needs the whole runs' reports. ``check-floorplan-targets`` (62.54%, channels 9.82 um), ``check-hold-buffers`` (1.09%), ``check-slvt`` (19.09%) and ``check-window`` (4 cycles) passed on them.
