@@ -217,3 +217,187 @@ Known weakness
 --------------
 
 A duplicate BIRsp cannot be told from a genuine one. If it arrives after the same entry has snooped the same host again, it is confirmed as the answer to the new snoop, and the real answer is then dropped and counted. Both models deliver only strays that name no sent snoop of their host. Closing this would need a sequence bit in the BITag.
+
+Release 1.1 message model
+-------------------------
+
+Release 1.1 changes how a slice asks for window grants, which snoop it asks for next, which victim it takes and where a request waits (interface specification, Release 1.1). The message model of release 1.1 is the formal patch of the ECO. The build applies it with the RTL and testbench patches to its copy of the tree, where it replaces ``formal/qsf_protocol.m`` and ``formal/model.mk``, and ``make model`` in that copy runs it at two sizes. The release 1.0 models above stay in the frozen tree as they are.
+
+We could not check every release 1.1 rule at one size within the five-minute limit, so the model has a constant ``ONE_WAY`` that selects one of two sizes. ``formal/model.mk`` makes the one-way copy with that constant set, and runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Two-way size
+     - One-way size
+   * - Hosts
+     - 2
+     - 2
+   * - Lines, all in one set
+     - 3
+     - 2
+   * - Ways
+     - 2
+     - 1
+   * - Tracker entries
+     - 2
+     - 1
+   * - Window limit
+     - 1
+     - 1
+   * - Cap of entries waiting on a held host
+     - 1
+     - 1
+   * - Window request, grant and withdrawal
+     - one step
+     - messages in flight, with late grants
+   * - Other slices
+     - none
+     - one agent that holds a count of either host
+   * - BIRsp naming the withdrawn snoop
+     - none
+     - one
+   * - Drain check
+     - off
+     - on
+   * - Replay bound
+     - off
+     - three replays, restarted at each park
+
+The cap is one, not the specification's two, so that it binds with two entries. The two-way size checks the victim flags, the cap, the parking of a held requester and the wait lists. The one-way size checks the withdrawal, the late grants and the BIRsps that meet them, and it parks too, because the cap is checked before the overflow list.
+
+Window request and withdrawal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the one-way size the slice's window request register is idle, asking or withdrawn, and holds the entry and host of one snoop, which leaves the to-snoop bits when the request is raised. Raising the request also sets the spine's copy of it. The spine grants from its copy while the host is below its limit, which raises the count and puts a grant in flight to the slice. A captured grant sends the BISnp, as in release 1.0.
+
+The slice withdraws only while the host's count is at its limit, since below it the spine grants within the eight cycles. The withdrawal marks and holds the host. The spine can still grant from its copy until it sees the withdrawal, and a grant in flight is captured in a late-grant cycle and sends the withdrawn snoop. The late-grant cycles end once the spine's copy is gone and no grant is in flight, which is what the three cycles after a withdrawal cover in the RTL, and only then does the snoop go back to its to-snoop bit. While it is in the register, asking or withdrawn, the snoop counts as unsent, so a BIRsp that names it is dropped.
+
+The model delivers one such BIRsp in a run. It can arrive while the request asks, while the spine still holds the withdrawn request, while a late grant is in flight, or after the snoop went back to its to-snoop bit. The other three slices are one agent that can take one count of a host below its limit and give it back at any time, so the host can be at its limit while the slice's only entry asks for it.
+
+At the two-way size a grant and its BISnp are one step, and so is a withdrawal, which marks and holds the host and leaves the snoop in its to-snoop bit.
+
+Marks, held hosts and the snoop order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A withdrawal sets the host's mark and its held bit. One timer serves every mark, so the model clears all marks in one step, at any time. The held bit clears when the host's last waiting entry has its BIRsp. The slice never asks for a marked host. Among the entries with an unmarked host to snoop, the model lets any entry and any such host go next. That covers the specification's rotating start pointer as well as release 1.0's lowest index, and keeps the pointer out of the state.
+
+Victim choice and the cap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss takes the lowest invalid way. In a full set the victim has the greatest key {own, clear, age}, where own is set for a line of a held requester, clear for a line that no held host shares, and age is the older of the two ways. A decision goes through the checks in the order that the specification gives: a pending entry of its line, a pending entry of its victim, a held requester at its cap that would be recorded in a new way, a new entry that would wait on a held host at its cap, no free entry, and then allocation. A parked request leaves the directory unchanged and joins the wait list of its host. A wait list replays while its host is not held or is below its cap, and while no free entry is reserved for the overflow list. A replay that parks on the same host again keeps its place at the head of that list.
+
+Properties added in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The properties of release 1.0 are kept, except the replay bound and the drain check at the two-way size, and the window property of release 1.0 gives way to the window count below. The model adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked as
+   * - Window count
+     - Each host's count equals its granted snoops that are in flight, at the host or answered with the BIRsp on its way, plus a count held by another slice. rumur also checks that the count stays between zero and the limit
+   * - Unsent snoop
+     - A host still to be snooped owes a BIRsp. The snoop in the window request register owes one too, and is not also in the to-snoop bits
+   * - Held host
+     - A held host has an entry waiting on it
+   * - Cap
+     - No new entry waits on a held host at its cap, and no held requester at its cap is recorded in a way that did not record it. Both are checked where the decision takes the entry or writes the way
+   * - Unexpected messages
+     - A grant with no request in the register, a second BISnp at a host, a dropped answer and a confirmed stray BIRsp are errors
+   * - Throttled host served
+     - The drain check at the one-way size. From every reachable state, including every state in which a host is marked or held and its requests wait on its own list, a state with no request outstanding, no snoop at a host and no entry can be reached
+
+rumur's liveness is reachability. It shows that the throttled host's requests can always complete, not that they will under a fair schedule, and a parked request can be passed by later requests without bound (see the findings below).
+
+Cover properties show that the cases of release 1.1 are reached, and each fails the run if it is not: a grant in flight for a withdrawn request, a BIRsp for the withdrawn snoop while the spine still holds the request and while a late grant is in flight, a request on a host's wait list, a marked host and a held host that is no longer marked with requests outstanding, a held host reading a new line into a full set that holds one line of its own, and another host doing so where one line is a held host's. Each cover holds trivially at the size that leaves its case out.
+
+Release 1.1 results
+~~~~~~~~~~~~~~~~~~~
+
+Both sizes end with no error and every cover reached. The figures are from ``formal/check.sh`` with two threads on this machine, and the run time is the verifier's alone (translation and compilation take about another minute).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - States
+     - Rules fired
+     - Run time
+   * - Two-way
+     - 3,292,480
+     - 11,165,184
+     - 180 s
+   * - One-way
+     - 2,206,538
+     - 10,278,540
+     - 199 s
+
+Each broken rule is caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size and switch
+     - Broken rule
+     - Caught by
+   * - One-way, ``RETURN_AT_ONCE``
+     - The withdrawn snoop goes back to its to-snoop bit at the withdrawal, not after the late-grant cycles
+     - Unsent snoop (the snoop in the register is also in the to-snoop bits)
+   * - Two-way, ``CAP_IGNORES_HELD``
+     - The cap and the parking read no held bit
+     - Cap (a held host at its cap is recorded in a new way)
+   * - One-way, ``OLD_CONFIRM_RULE``
+     - BIRsp confirm rule as first specified, which does not exclude the snoop in the window request register
+     - Window range (a BIRsp for the asking snoop is confirmed at a count of zero)
+   * - One-way, ``HOLD_OWN_LIST``
+     - As in release 1.0
+     - Progress bound
+   * - One-way, ``LOSE_OVERFLOW_WAKE``
+     - As in release 1.0
+     - Deadlock
+   * - Two-way, ``FORWARD_WITHOUT_WAIT``
+     - As in release 1.0
+     - Order
+
+What the release 1.1 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beyond what both release 1.0 models leave out:
+
+* Stores, write-backs, clean evicts, upgrades, uncached reads and writes and silent drops are left out at both sizes (switches ``STORES``, ``SHARED_WRITEBACKS``, ``CLEAN_EVICTS``, ``UPGRADES``, ``UNCACHED_READS``, ``UNCACHED_WRITES`` and ``SILENT_DROPS``). Lines leave a cache only by a snoop, and memory serves each request at once. Release 1.1 does not change the data or write-back rules, and the release 1.0 message model checks them.
+* The two-way size takes a grant or a withdrawal as one step and has no drain check, no replay bound and no stray BIRsp. The one-way size has one way and one entry, so it checks no victim choice and no cap between two entries.
+* Nothing is timed: the eight-cycle bound, the mark time and the four-cycle loop are not modelled. The slice withdraws whenever the host is at its limit, and marks expire at any time, all together.
+* The snoop order among entries and among the hosts of one entry is free.
+* Retry nodes and credits are not modelled, so the bound on outstanding requests under which isolation holds is not checked, and nothing in the model measures rates.
+* Reset and scan during a withdrawal are not modelled.
+
+Release 1.1 findings
+~~~~~~~~~~~~~~~~~~~~
+
+A request can be replayed without bound
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release 1.0 bound of three replays fails at two ways and two entries, even without the release 1.1 rules. In the failing trace host 1's shared read of line 1 waits on line 1's entry. When that entry drains, the read misses, and its victim has a pending entry, so it joins that entry's list. Host 0's exclusive read of line 1 is decided in the meantime and takes the line. When the victim's entry drains, the read finds no free entry and joins the overflow list. Its overflow replay must snoop host 0, and its fourth replay, after that snoop, breaks the bound. Every step is allowed, since a request on another line's list or on the overflow list is undecided and later requests of its line may pass it. Release 1.1 adds passing on purpose (a parked request can be passed by new requests of its host once the held bit clears). The two-way size therefore has no replay bound, and the one-way size restarts the bound at each park. Progress then rests on the drain check, which shows that every request can complete, not that it will. The specification gives no bound on how often one request can be passed.
+
+Late grants and the unsent snoop
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model follows the specification. The withdrawn snoop stays in the window request register, unsent, until no grant can arrive, and only then goes back to its to-snoop bit. A BIRsp for it is dropped in each late-grant case that the model reaches (while the spine still holds the request, while a late grant is in flight, and after the snoop is back in its bit), and every count stays between zero and the limit.
+
+With ``RETURN_AT_ONCE`` the snoop is back in its to-snoop bit at the withdrawal while the register still holds it for a late grant, and the unsent-snoop check fails at once. We also ran a copy of that variant without the check, to see the fault it stands for. Host 1 holds line 1, and host 0's exclusive read of it arms entry 0 to snoop host 1. The spine grants, the slice withdraws before it captures the grant, and the late grant sends the BISnp. Host 1 answers, but its BIRsp finds the to-snoop bit set and is dropped as unsent. Host 1's count is then never released, so at a limit of 1 it is never granted again, and the entry would snoop it a second time. The bench case of the specification (a BIRsp for the withdrawn snoop in each late-grant cycle, dropped and counted) should be joined by a late grant followed by the genuine answer, which must be confirmed.
+
+The cap is a rule of rate
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``CAP_IGNORES_HELD`` no decision parks. The first failure is a held host at its cap recorded in a new way. Host 1 holds lines 1 and 2 and two entries wait on it, one with its snoop sent and one withdrawn, so host 1 is held. Its shared read of line 0, which host 0 holds, then adds it to line 0's way. The model checks the cap as the rule it is, where a decision takes an entry or writes a way, because an ignored cap costs rate and not correctness, and the model measures no rates. The run stops at this first error, so it does not show what would follow.
+
+What the checks cannot show at these sizes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A broken rule that leaves the block able to move but not to drain is caught only by the drain check. rumur proves the drain check of the correct one-way model in about 100 seconds, but on a model that fails it the proof is far slower. With the deadlock check off, ``LOSE_OVERFLOW_WAKE`` ran into the five-minute limit with 1.38 of 2.01 million drain constraints still open, and a variant whose marks never expire (the slice then never asks for a marked host again) had 953,000 of 1.13 million open when we stopped it, 217 seconds after the run started. Neither is kept as a target, and no broken rule of release 1.1 is shown to fail the drain check.
+
+At the one-way size the other slices take a count only while this slice asks. An agent that could take and return counts at any time would always have a step to take, so rumur's deadlock check (a state with no successor) could never fail. With the restriction, ``LOSE_OVERFLOW_WAKE`` ends in a deadlock as in release 1.0.
