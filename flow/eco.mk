@@ -64,8 +64,10 @@ $(ES)/2_6_scan.odb: $(ES)/2_5_grid.odb $(ES)/reports/2_5_floorplan.txt flow/comm
 $(ES)/3_1_global.odb: $(ES)/2_6_scan.odb flow/common/global_place.tcl flow/slice/sparse_regions.tcl $(SLICE_DEPS)
 	$(call place_and_route_in,$(ECO),slice,qsf_slice,common/global_place,3_1_global,$(ES_VARS))
 
-$(ES)/3_2_repair.odb: $(ES)/3_1_global.odb flow/common/repair.tcl $(SLICE_DEPS)
-	$(call place_and_route_in,$(ECO),slice,qsf_slice,common/repair,3_2_repair,$(ES_VARS))
+# The ECO's own repair stages: the frozen ones with high effort and setup
+# margins, for the path from the set read into the victim tag (runs/eco_flow.rst).
+$(ES)/3_2_repair.odb: $(ES)/3_1_global.odb flow/eco/slice_repair.tcl flow/common/repair.tcl $(SLICE_DEPS)
+	$(call place_and_route_in,$(ECO),slice,qsf_slice,eco/slice_repair,3_2_repair,$(ES_VARS))
 
 $(ES)/3_3_detail.odb: $(ES)/3_2_repair.odb flow/common/detail_place.tcl $(SLICE_DEPS)
 	$(call place_and_route_in,$(ECO),slice,qsf_slice,common/detail_place,3_3_detail,$(ES_VARS))
@@ -86,8 +88,8 @@ $(ES)/5_2_route.odb: $(ES)/5_1_groute.odb flow/common/detail_route.tcl flow/comm
 	$(call place_and_route_in,$(ECO),slice,qsf_slice,common/detail_route,5_2_route,$(ES_VARS))
 
 # timing ECO on the routed database, then the final stage
-$(ES)/5_3_eco.odb: $(ES)/5_2_route.odb flow/common/eco.tcl flow/common/route_checks.tcl tools/pnr_commands.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
-	$(call place_and_route_in,$(ECO),slice,qsf_slice,common/eco,5_3_eco,$(ES_VARS))
+$(ES)/5_3_eco.odb: $(ES)/5_2_route.odb flow/eco/slice_eco.tcl flow/common/route_checks.tcl tools/pnr_commands.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
+	$(call place_and_route_in,$(ECO),slice,qsf_slice,eco/slice_eco,5_3_eco,$(ES_VARS))
 
 $(ES)/6_final.odb: $(ES)/5_3_eco.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
 	$(call place_and_route_in,$(ECO),slice,qsf_slice,common/final,6_final,$(ES_VARS))
