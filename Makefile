@@ -221,7 +221,7 @@ ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails f
 # since on the ECO slice it takes 13 minutes with the same script and
 # arguments; make eco-equivalence-fails runs it.
 .PHONY: ci-eco
-ci-eco: eco-floorplan-fails eco-function eco-check-floorplan eco-early eco-flow-gate eco-equivalence
+ci-eco: eco-model-test eco-floorplan-fails eco-function eco-check-floorplan eco-early eco-flow-gate eco-equivalence
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
 MUTANT_JOBS ?= 10

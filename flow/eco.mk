@@ -265,6 +265,14 @@ eco-bench-isolation: $(ECO_SRC)/applied
 eco-bench-review: $(ECO_SRC)/applied
 	$(MAKE) $(ECO_BENCH_VARS) bench-review
 
+# Reference model tests and protocol models of release 1.1, in the patched copy
+.PHONY: eco-model-test eco-model
+eco-model-test: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) model/qsf_model_test.py
+
+eco-model: $(ECO_SRC)/applied
+	$(MAKE) -C $(ECO_SRC) -f formal/model.mk BUILD=$(abspath $(ECO)) model model-mutants
+
 .PHONY: clean-eco
 clean-eco:
 	rm -rf $(ECO)

@@ -119,3 +119,63 @@ Not run
 -------
 
 No whole sign-off run was made. ``runs/signoff.csv`` has no rows for ``qsf_slice_eco`` and ``qsf_top_eco`` yet, so the first whole run of each must be made with ``--record``, or its record check cannot run. The bench reads its case files from ``tests/cases`` under the root, where the sign-off command runs it, so a case file that the ECO's patches change is read only if the patched bench names it under ``build/eco/src``. The project's scan, reset, flat timing, clock and idle power checks were not run on the ECO's layouts, and the IR check needs the whole runs' reports. ``check-floorplan-targets`` (62.54%, channels 9.82 um), ``check-hold-buffers`` (1.09%), ``check-slvt`` (19.09%) and ``check-window`` (4 cycles) passed on them.
+
+Run on the release 1.1 patches
+------------------------------
+
+With the four patches of release 1.1 (``eco/rtl.patch`` of c6f5f85 and the model, protocol-model and testbench patches), the ECO was built with ``THREADS=8`` in the same folder as release 1.0. Synthesis gave 61,503 cells with 9,921 registers (53,867 and 9,545 in release 1.0) and 19,680 um2 of cells, and already named the path from the set read into the victim tag as the latest. Taking the new netlist changed 28,193 nets, the floorplan comparison passed in every part, and the 468 spare cells all reached the final layout.
+
+First build, frozen stage settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the frozen stages' repair settings the slice placed at 70.95% and routed clean, but its worst setup path at the final stage was the victim path at +3.9 ps (release 1.0: +28.0 ps on the same path in the flow):
+
+.. code-block:: text
+
+   Startpoint: u_directory.set_data[301]$_DFFE_PP_
+   Endpoint: u_pipeline.u_lookup.victim_tag[10]$_DFFE_PP_
+             3.9   slack (MET)
+
+A whole sign-off run on that layout (``signoff run signoff/qsf_slice_eco.toml --record``) passed 28 checks and failed one: setup +9.5 ps and hold +8.9 ps (release 1.0: +35.5 and +9.6), frozen, LVS, equivalence, crossings, electrical, coverage, gate simulation, the bench and the goals passed, and the mutant check caught 25 of 30 against a bar of 26::
+
+    FAIL  mutants      1 of 2 items passed, 2890 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL qsf_slice_eco (not signed off): 28 passed; failed: mutants
+
+Four of the five survivors are in the new logic (the count of entries waiting on a host, its held bit, and the host whose list a request parks on) and change only when a held host's requests wait. The fifth, a BISnp message bit, is in release 1.0's logic. The testbench is being extended for them; until then the slice's mutant check fails.
+
+The victim path
+~~~~~~~~~~~~~~~
+
+The data reaches the victim tag 25.7 ps later than in release 1.0 through about as many cells (27 against 26 after the set register), but slower ones: an AO332 of 45.5 ps after the syndrome and another of 37.7 ps as the last cell, where release 1.0 has an AND3 of 28.9 ps and an AO221 of 23.4 ps, and utilization is 9 points higher in the same outline. Three layouts were tried, each from the same placement (``3_1_global``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Setup, flow final
+     - Utilization, routed
+     - Result
+   * - frozen settings (repair without margin, routed ECO at 5 ps)
+     - +3.9 ps
+     - 72.64%
+     - first build
+   * - a second routed ECO round at a 30 ps margin
+     - +3.9 ps
+     - 72.64%
+     - round undone by the tool for too little gain ("the wires are crowded")
+   * - placement repair at high effort and a 30 ps margin
+     - +16.4 ps
+     - 70.30%
+     - trial, not kept
+   * - placement repair at high effort and a 50 ps margin, routed ECO at high effort and 30 ps
+     - +22.4 ps
+     - 70.44%
+     - kept: ``flow/eco/slice_repair.tcl`` and ``flow/eco/slice_eco.tcl``
+
+The kept settings raise the path by 18.5 ps and lower the routed utilization, since high effort also takes out buffers, but leave it 5.6 ps under release 1.0's flow figure. Sign-off's figure on that layout is in the next section. The next attempt is in the RTL, so that synthesis does not build the tag select and the syndrome's last stage from three-input AO332 cells.
+
+Top on the new slice
+~~~~~~~~~~~~~~~~~~~~
+
+The top's final reports on the kept slice's views give setup +33.4 ps, hold +10.3 ps at FF and +19.2 ps at SS, an insertion of 398.4 ps and a block skew of 95.6 ps at SS (release 1.0 views: 397.8 ps and 95.0 ps). Both abstracts equal release 1.0's byte for byte.
