@@ -173,7 +173,12 @@ The data reaches the victim tag 25.7 ps later than in release 1.0 through about 
      - 70.44%
      - kept: ``flow/eco/slice_repair.tcl`` and ``flow/eco/slice_eco.tcl``
 
-The kept settings raise the path by 18.5 ps and lower the routed utilization, since high effort also takes out buffers, but leave it 5.6 ps under release 1.0's flow figure. Sign-off's figure on that layout is in the next section. The next attempt is in the RTL, so that synthesis does not build the tag select and the syndrome's last stage from three-input AO332 cells.
+The kept settings raise the path by 18.5 ps and lower the routed utilization, since high effort also takes out buffers, but leave it 5.6 ps under release 1.0's flow figure. A second whole sign-off run on the kept layout put the path at +24.5 ps at SS (release 1.0: +35.5 ps, the first ECO layout: +9.5 ps), and hold at +9.7 ps at FF (release 1.0: +9.6 ps). It passed the same 28 checks as the first and failed the mutant check again (25 of 30), since the bench had not changed::
+
+    figures: ... cell_area_um2=9876.8 ... power_mw=90.69 period_ns=0.833 setup_slack_ns=0.024485 hold_slack_ns=0.009688
+    SIGNOFF FAIL qsf_slice_eco (not signed off): 28 passed; failed: mutants
+
+The bench then took four more port-level cases in ``test=throttle`` (three hosts held at once, and held hosts let go), and ``signoff run signoff/qsf_slice_eco.toml --only mutants`` on a copy with that bench caught 29 of 30 (358 s). The two survivors cannot show at the block's ports: a BISnp message bit that differs only while the slice's output valid is low, which the spine never takes, and the output valid term of the slice's busy signal, which no state reached from reset needs because a credit is out whenever it is high. The next attempt is in the RTL, so that synthesis does not build the tag select and the syndrome's last stage from three-input AO332 cells.
 
 Top on the new slice
 ~~~~~~~~~~~~~~~~~~~~
