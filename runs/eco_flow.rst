@@ -184,3 +184,25 @@ Top on the new slice
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's final reports on the kept slice's views give setup +33.4 ps, hold +10.3 ps at FF and +19.2 ps at SS, an insertion of 398.4 ps and a block skew of 95.6 ps at SS (release 1.0 views: 397.8 ps and 95.0 ps). Both abstracts equal release 1.0's byte for byte.
+
+Whole sign-off of the ECO slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third whole run on the kept layout, with the bench of cc8fabc (``signoff run signoff/qsf_slice_eco.toml --record -j 6``, 03:24 to 04:22 UTC), signed the slice off. Its figures are recorded in ``runs/signoff.csv`` as ``qsf_slice_eco``::
+
+    PASS  mutants      2 of 2 items passed, 3082 s
+            all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+            control: 95 % (at least 70), 19 of 20 caught
+    PASS  ir           2 of 2 items passed, 2844 s
+            drop/VDD: 0.633 % (at most 1), 4.43 mV at u_tracker.u_payload.u_macro
+    PASS  drc          3 of 3 items passed, 2868 s
+            note: the deck ran on 62 of the die's 306 windows
+    SIGNOFF PASS qsf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +24.5 ps at SS on the victim path and hold +9.7 ps at FF. The specification's target for that path (no worse than release 1.0's +35.5 ps) is not a sign-off goal and stays open. The frozen check found pins, their order and the outline unchanged.
+
+Sign-off on the ECO top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has not had a whole run. ``signoff run signoff/qsf_top_eco.toml --only frozen,lvs,slack,corners,electrical,clocks,sdc,constrained,exceptions`` on the top with the kept slice passed all nine checks (SIGNOFF PARTIAL), with setup +43.2 ps at SS and hold +9.8 ps at FF as in release 1.0, and the frozen check passing 22 of 22 items (netlist, placement, pins, pin order, outline and every routing layer). DRC, the bench, mutants, power and IR at the top were not run.
+

@@ -374,6 +374,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0
      - 69,090 slice at placement, 468 of them spare
      - 62.54% at placement
+   * - `eco-flow`_ (release 1.1)
+     - qsf_slice ECO, and qsf_top on it
+     - release 1.1 patches of cc8fabc
+     - slice: whole sign-off SIGNOFF PASS (29 passed); top: nine sign-off checks passed, no whole run
+     - slice +24.5 at SS, top +43.2 at SS
+     - 0
+     - slice +9.7 at FF, top +9.8 at FF
+     - 1 gcell edge at global route
+     - 0
+     - 61,493 slice at synthesis
+     - 71.91% at placement, 70.44% routed
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst

@@ -18,6 +18,26 @@ qsf_slice,setup_slack_ns,0.035529
 qsf_slice,synth_cells,53857
 qsf_slice,timed_endpoints,41174
 qsf_slice,wire_length_um,630257
+qsf_slice_eco,bench_bisnp_per_kcycle,97.5
+qsf_slice_eco,bench_idle_end_ns,9113
+qsf_slice_eco,bench_idle_start_ns,7447
+qsf_slice_eco,bench_load_end_ns,6398.3
+qsf_slice_eco,bench_load_start_ns,2399.9
+qsf_slice_eco,bench_req_to_mem_cycles,10
+qsf_slice_eco,bench_tracker_entries,48
+qsf_slice_eco,cell_area_um2,9876.75
+qsf_slice_eco,core_area_um2,26075.4
+qsf_slice_eco,die_area_um2,29725.8
+qsf_slice_eco,excepted_endpoints,0
+qsf_slice_eco,exceptions,2
+qsf_slice_eco,hold_slack_ns,0.009688
+qsf_slice_eco,period_ns,0.833
+qsf_slice_eco,power_mw,90.6898
+qsf_slice_eco,setup_slack_ns,0.024485
+qsf_slice_eco,synth_cells,61493
+qsf_slice_eco,timed_endpoints,42678
+qsf_slice_eco,wire_length_um,702299
+qsf_slice_eco,workload_rate_against_release_1_0,1
 qsf_top,bench_bisnp_per_kcycle,97.5
 qsf_top,bench_idle_end_ns,9051.4
 qsf_top,bench_idle_start_ns,7385.4
