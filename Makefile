@@ -236,7 +236,8 @@ ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
 
 # Whole sign-off, outside CI. Release 1.0 is rebuilt to its final databases,
 # which the ECO starts from, then the ECO of release 1.1 is applied and built
-# to GDS and views, the sign-off command runs whole on the ECO's slice and
+# to GDS and views, the views are read back in the tools that consume them
+# (make handoff-check-eco), the sign-off command runs whole on the ECO's slice and
 # then its top (whose levels check reads the slice's report), and then the
 # project's own target scripts run on the ECO's layouts. A failed level does
 # not stop the rest; make ends with 1 if any of them failed.
@@ -251,7 +252,8 @@ HANDOFF_JOBS ?= 4
 
 # The project's checks on the ECO's layouts and patched sources
 ECO_CHECK_VARS = CHECK_SLICE=$(ES) CHECK_TOP=$(ET) CHECK_SRC=$(ECO_SRC) CHECKS=$(ECO)/checks \
-  SLICE_SIGNOFF=$(BUILD)/signoff/qsf_slice_eco/report.json TOP_SIGNOFF=$(BUILD)/signoff/qsf_top_eco/report.json
+  SLICE_SIGNOFF=$(BUILD)/signoff/qsf_slice_eco/report.json TOP_SIGNOFF=$(BUILD)/signoff/qsf_top_eco/report.json \
+  FLOORPLAN_TARGET_ARGS=--released-outline
 
 .PHONY: signoff signoff-1.0 checks-eco
 signoff:
@@ -260,6 +262,7 @@ signoff:
 	$(MAKE) $(ES)/6_final.odb
 	$(MAKE) -j $(HANDOFF_JOBS) handoff
 	@status=0; \
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-check-eco || status=1; \
 	$(SIGNOFF) run signoff/qsf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/qsf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k -j $(CHECK_JOBS) checks $(ECO_CHECK_VARS) || status=1; \

@@ -64,7 +64,7 @@ Scripts
    * - ``floorplan_targets.py``, ``check-floorplan-targets``
      - Runs the floorplan check on the placed slice and on the top's final layout, and states slice utilization at placement and the widest channel between two slices.
      - Placed slice DEF, final top DEF, slice LEF
-     - Utilization is judged at placement, where the specification sets the start value. It is 62% within the floorplan check's tolerance of 1%.
+     - Utilization is judged at placement, where the specification sets the start value. It is 62% within the floorplan check's tolerance of 1%. On the ECO's layouts (``make signoff``, ``make checks-eco``) the slice keeps release 1.0's outline, which was sized for that start, so its utilization is stated and not judged (``--released-outline``); the channels and the floorplan check's other rules are judged as before.
      - ``bad_slice.def`` and ``bad_top.def``: the floorplan check's own cases
 
 Flat timing

@@ -220,6 +220,12 @@ eco: eco-slice eco-top
 eco-handoff: eco-slice-handoff eco-top-handoff
 handoff: eco-handoff
 
+# The ECO's hand-off views read back in the tools that consume them, as release 1.0's are
+# (scripts/handoff/handoff.mk), into a folder of their own
+.PHONY: handoff-check-eco
+handoff-check-eco:
+	$(MAKE) handoff-check HANDOFF_BUILD=$(ECO) HANDOFF_CHECK=$(ECO)/handoff_check
+
 # ---------------------------------------------------------------------------
 # Checks of the ECO's layouts in CI
 

@@ -30,6 +30,8 @@ TOP_CHAINS ?= $(CHECK_TOP)/scan_chains.json
 SLICE_SIGNOFF ?= $(BUILD)/signoff/qsf_slice/report.json
 TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top/report.json
 HOLD_PREFIX ?= hold
+# --released-outline for an ECO slice in release 1.0's outline: its utilization is stated, not judged
+FLOORPLAN_TARGET_ARGS ?=
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock \
         check-hold-buffers check-slvt check-ir check-window check-floorplan-targets check-idle-power checks-fail \
@@ -117,7 +119,7 @@ check-ir:
 
 check-floorplan-targets:
 	$(CHECK_PY)/floorplan_targets.py --slice-def $(SLICE_PLACED_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --slice-lef $(SLICE_ABSTRACT)
+	  --slice-lef $(SLICE_ABSTRACT) $(FLOORPLAN_TARGET_ARGS)
 
 # The bench, built with the window monitor bound into the spine's window unit
 WINDOW_RUNS ?= workload latency random:2 conflict
@@ -205,6 +207,8 @@ checks-fail:
 	  --log tests/cases/check_isolation_limit_8.log --log tests/cases/check_isolation_limit_1.log,isolation)
 	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
 	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef,floorplan_targets)
+	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
+	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef --released-outline,floorplan_targets_eco)
 	$(call must_miss,$(CHECK_PY)/idle_power.py --slice-netlist tests/cases/check_idle_slice.v \
 	  --top-netlist tests/cases/check_idle_top.v --sdc tests/cases/check_idle.sdc --log tests/cases/check_idle_bench.log \
 	  --load-saif tests/cases/check_idle_load.saif --idle-saif tests/cases/check_idle_idle.saif \

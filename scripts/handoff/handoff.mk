@@ -1,7 +1,11 @@
 # Read-back of the hand-off views, each in the open tool that consumes it. Included by the Makefile after
 # flow/backend.mk, which builds the views.
 
-HANDOFF_CHECK := $(BUILD)/handoff_check
+# The levels whose views are read back: release 1.0's unless make is given the ECO's (make handoff-check-eco).
+HANDOFF_BUILD ?= $(BUILD)
+HS := $(HANDOFF_BUILD)/qsf_slice
+HT := $(HANDOFF_BUILD)/qsf_top
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_PY := $(PYTHON) scripts/handoff
 HANDOFF_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # The writer and the reader are both OpenSTA on the same netlist, Liberty, SPEF and reference pins, and the
@@ -21,27 +25,27 @@ handoff_session = timeout 3600 $(1) -no_init -no_splash -exit $(2) > $(3) 2>&1 |
 # ---------------------------------------------------------------------------
 # Abstracts in OpenROAD, layouts in KLayout, Liberty views, netlists and typical SPEF in OpenSTA
 
-$(HANDOFF_CHECK)/lef.txt: $(S)/qsf_slice.lef $(T)/qsf_top.lef scripts/handoff/read_lef.tcl | $(HANDOFF_CHECK)
-	LEFS="$(S)/qsf_slice.lef $(T)/qsf_top.lef" REPORT=$@ \
+$(HANDOFF_CHECK)/lef.txt: $(HS)/qsf_slice.lef $(HT)/qsf_top.lef scripts/handoff/read_lef.tcl | $(HANDOFF_CHECK)
+	LEFS="$(HS)/qsf_slice.lef $(HT)/qsf_top.lef" REPORT=$@ \
 	  $(call handoff_session,openroad,scripts/handoff/read_lef.tcl,$(HANDOFF_CHECK)/lef.log)
 
-$(HANDOFF_CHECK)/gds_qsf_slice.txt: $(S)/final.gds scripts/handoff/read_gds.py | $(HANDOFF_CHECK)
+$(HANDOFF_CHECK)/gds_qsf_slice.txt: $(HS)/final.gds scripts/handoff/read_gds.py | $(HANDOFF_CHECK)
 	$(HANDOFF_KLAYOUT) scripts/handoff/read_gds.py --gds $< --report $@ --allow-empty '$(GDS_ALLOW_EMPTY)'
 
-$(HANDOFF_CHECK)/gds_qsf_top.txt: $(T)/final.gds scripts/handoff/read_gds.py | $(HANDOFF_CHECK)
+$(HANDOFF_CHECK)/gds_qsf_top.txt: $(HT)/final.gds scripts/handoff/read_gds.py | $(HANDOFF_CHECK)
 	$(HANDOFF_KLAYOUT) scripts/handoff/read_gds.py --gds $< --report $@ --allow-empty '$(GDS_ALLOW_EMPTY)'
 
-SLICE_VIEWS = $(S)/qsf_slice_slow.lib $(S)/qsf_slice_typical.lib $(S)/qsf_slice_fast.lib
-TOP_VIEWS = $(T)/qsf_top_slow.lib $(T)/qsf_top_typical.lib $(T)/qsf_top_fast.lib
+SLICE_VIEWS = $(HS)/qsf_slice_slow.lib $(HS)/qsf_slice_typical.lib $(HS)/qsf_slice_fast.lib
+TOP_VIEWS = $(HT)/qsf_top_slow.lib $(HT)/qsf_top_typical.lib $(HT)/qsf_top_fast.lib
 
-$(HANDOFF_CHECK)/views_qsf_slice.txt: $(SLICE_VIEWS) $(S)/6_final.v $(S)/6_final_typical.spef scripts/handoff/read_views.tcl | $(HANDOFF_CHECK)
-	LEVEL=qsf_slice NETLIST=$(S)/6_final.v SPEF=$(S)/6_final_typical.spef VIEWS="$(SLICE_VIEWS)" REPORT=$@ \
+$(HANDOFF_CHECK)/views_qsf_slice.txt: $(SLICE_VIEWS) $(HS)/6_final.v $(HS)/6_final_typical.spef scripts/handoff/read_views.tcl | $(HANDOFF_CHECK)
+	LEVEL=qsf_slice NETLIST=$(HS)/6_final.v SPEF=$(HS)/6_final_typical.spef VIEWS="$(SLICE_VIEWS)" REPORT=$@ \
 	  $(call handoff_session,sta,scripts/handoff/read_views.tcl,$(HANDOFF_CHECK)/views_qsf_slice.log)
 
-$(HANDOFF_CHECK)/views_qsf_top.txt: $(TOP_VIEWS) $(T)/6_final.v $(T)/6_final_typical.spef $(S)/qsf_slice_typical.lib \
+$(HANDOFF_CHECK)/views_qsf_top.txt: $(TOP_VIEWS) $(HT)/6_final.v $(HT)/6_final_typical.spef $(HS)/qsf_slice_typical.lib \
                                     scripts/handoff/read_views.tcl | $(HANDOFF_CHECK)
-	LEVEL=qsf_top NETLIST=$(T)/6_final.v SPEF=$(T)/6_final_typical.spef VIEWS="$(TOP_VIEWS)" \
-	  EXTRA_LIBS=$(S)/qsf_slice_typical.lib REPORT=$@ \
+	LEVEL=qsf_top NETLIST=$(HT)/6_final.v SPEF=$(HT)/6_final_typical.spef VIEWS="$(TOP_VIEWS)" \
+	  EXTRA_LIBS=$(HS)/qsf_slice_typical.lib REPORT=$@ \
 	  $(call handoff_session,sta,scripts/handoff/read_views.tcl,$(HANDOFF_CHECK)/views_qsf_top.log)
 
 HANDOFF_VIEW_REPORTS = $(HANDOFF_CHECK)/lef.txt $(HANDOFF_CHECK)/gds_qsf_slice.txt $(HANDOFF_CHECK)/gds_qsf_top.txt \
@@ -74,24 +78,24 @@ define sdc_alone
 endef
 
 SDC_ALONE_DEPS = scripts/handoff/sdc_alone.tcl scripts/handoff/level_session.tcl scripts/handoff/port_slacks.tcl
-$(HANDOFF_CHECK)/qsf_slice_%_alone.txt: $(S)/6_final_%.sdc $(S)/6_final.v $(S)/6_final_slow.spef $(SDC_ALONE_DEPS) | $(HANDOFF_CHECK)
-	$(call sdc_alone,$(S),qsf_slice,$*,,)
-$(HANDOFF_CHECK)/qsf_top_%_alone.txt: $(T)/6_final_%.sdc $(T)/6_final.v $(T)/6_final_slow.spef $(SDC_ALONE_DEPS) \
-                                      $(S)/qsf_slice_slow.lib $(S)/qsf_slice_fast.lib | $(HANDOFF_CHECK)
-	$(call sdc_alone,$(T),qsf_top,$*,$(S)/qsf_slice_slow.lib,$(S)/qsf_slice_fast.lib)
+$(HANDOFF_CHECK)/qsf_slice_%_alone.txt: $(HS)/6_final_%.sdc $(HS)/6_final.v $(HS)/6_final_slow.spef $(SDC_ALONE_DEPS) | $(HANDOFF_CHECK)
+	$(call sdc_alone,$(HS),qsf_slice,$*,,)
+$(HANDOFF_CHECK)/qsf_top_%_alone.txt: $(HT)/6_final_%.sdc $(HT)/6_final.v $(HT)/6_final_slow.spef $(SDC_ALONE_DEPS) \
+                                      $(HS)/qsf_slice_slow.lib $(HS)/qsf_slice_fast.lib | $(HANDOFF_CHECK)
+	$(call sdc_alone,$(HT),qsf_top,$*,$(HS)/qsf_slice_slow.lib,$(HS)/qsf_slice_fast.lib)
 
 SDC_ALONE_CASES := qsf_slice:func qsf_slice:shift qsf_top:func qsf_top:shift
 
 # Every file is judged, and make ends with 1 if any of them failed.
 handoff-check-sdc: $(foreach case,$(SDC_ALONE_CASES),$(HANDOFF_CHECK)/$(subst :,_,$(case))_alone.txt) \
-                   $(foreach mode,func shift,$(S)/reports/6_final_$(mode)_layout_ports.txt $(T)/reports/6_final_$(mode)_layout_ports.txt) \
+                   $(foreach mode,func shift,$(HS)/reports/6_final_$(mode)_layout_ports.txt $(HT)/reports/6_final_$(mode)_layout_ports.txt) \
                    scripts/handoff/sdc_alone.py
 	@status=0; for case in $(SDC_ALONE_CASES); do \
 	  level=$${case%%:*}; mode=$${case#*:}; \
-	  $(HANDOFF_PY)/sdc_alone.py --sdc $(BUILD)/$$level/6_final_$$mode.sdc \
-	    --log $(HANDOFF_CHECK)/$${level}_$${mode}_alone.log --flow $(BUILD)/$$level/reports/6_final_$${mode}_ports.txt \
+	  $(HANDOFF_PY)/sdc_alone.py --sdc $(HANDOFF_BUILD)/$$level/6_final_$$mode.sdc \
+	    --log $(HANDOFF_CHECK)/$${level}_$${mode}_alone.log --flow $(HANDOFF_BUILD)/$$level/reports/6_final_$${mode}_ports.txt \
 	    --alone $(HANDOFF_CHECK)/$${level}_$${mode}_alone.txt --tolerance $(SDC_TOLERANCE_PS) \
-	    --layout $(BUILD)/$$level/reports/6_final_$${mode}_layout_ports.txt || status=1; \
+	    --layout $(HANDOFF_BUILD)/$$level/reports/6_final_$${mode}_layout_ports.txt || status=1; \
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
