@@ -201,8 +201,90 @@ The third whole run on the kept layout, with the bench of cc8fabc (``signoff run
 
 Setup is +24.5 ps at SS on the victim path and hold +9.7 ps at FF. The specification's target for that path (no worse than release 1.0's +35.5 ps) is not a sign-off goal and stays open. The frozen check found pins, their order and the outline unchanged.
 
+The victim path in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The attempt in the RTL came next (session of 2026-12-25, worktree build at ``THREADS=8`` on the same release 1.0 databases). Its cause: each way's age is counted back from the allocation counter, ``age_base - stamp``, and the ages are then compared pairwise, so the path after the SEC-DED correction of the stamp runs through a 4-bit subtraction and then a 4-bit comparison. The same comparison can be made without the subtraction. A stamp above the counter has wrapped and is older than any stamp at or below it, and two stamps on the same side of the counter compare as they stand, so ``distance(v) >= distance(w)`` is ``(wrapped(v) and not wrapped(w)) or (wrapped(v) = wrapped(w) and stamp(v) <= stamp(w))``, with ``wrapped(w)`` a comparison with the counter made beside the pairwise ones. The rule was checked for every counter and pair of stamps at 4 bits (4,096 cases, none differing; a rule without the same-side term differs in 680). The rewritten ``qsf_slice_lookup`` was proved equal to the one of ``eco/rtl.patch`` as committed, registers and outputs, by Yosys (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``: 2,625 points proved in 22 s), and a copy with ``<`` in place of ``<=`` left 8 points unproven. The proof was a one-off run and is not one of the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure, same scripts, ``THREADS=8``
+     - kept RTL (``eco/rtl.patch`` of cc8fabc)
+     - comparison without the subtraction
+   * - synthesis: cells, estimated miss, latest path
+     - 61,503, 26 ps, set read to victim tag
+     - 61,156, 6 ps, ``win_req_valid`` output
+   * - placement: victim path slack, utilization
+     - +26.7 ps, 71.91%
+     - +30.7 ps, 69.38%
+   * - final stage: worst setup, victim path, hold at FF
+     - +22.4 ps (``scan_out[7]``), +22.5 ps, +10.3 ps
+     - +16.0 ps (``scan_out[7]``), +20.5 ps, +10.3 ps
+   * - routed utilization
+     - 70.44%
+     - 68.43%
+
+Release 1.0's flow has the victim path at +25.7 ps at placement and +28.0 ps at the final stage. The rewrite took the subtraction off the path (the path's cells after the syndrome are now a correction, the comparison's three majority cells, the oldest-way reduction and the tag select) and gained 4 ps at placement, which is then better than release 1.0's. It did not last through the tree and routing: at the final stage the path is 2 ps worse than with the kept RTL. The data arrive as late as before, 652 ps after the set register's output against 645 ps (release 1.0: 647 ps), and the capture flops sit on a leaf that the tree reaches 41 ps before the launching flops' leaf (release 1.0: 27.5 ps). Sign-off shows the same split on the kept layout: against release 1.0 the data take 7 ps longer after the set register, the register's output 4 ps longer and the capture clock comes 4.8 ps earlier, 11 ps in all.
+
+The rewrite is not kept, since its final layout is worse on both the worst path and the victim path, and the kept RTL's layout is the one signed off. This was the third kind of attempt on the path, after the placement repair settings and the routed ECO's settings. The target stays open in ``signoff/pending`` (``targets/qsf_slice_eco/victim_path_slack``) with its best figure, +24.5 ps at sign-off against +35.5 ps, and its cause: a clock tree that reaches the victim registers earlier, and data a few picoseconds slower through the same depth of cells in a slice 9 points fuller. A fourth attempt would move the victim registers' clock later by a delay on their leaf after the tree (useful skew), whose cost falls on the paths that start at those registers; it was not made in this release.
+
 Sign-off on the ECO top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top has not had a whole run. ``signoff run signoff/qsf_top_eco.toml --only frozen,lvs,slack,corners,electrical,clocks,sdc,constrained,exceptions`` on the top with the kept slice passed all nine checks (SIGNOFF PARTIAL), with setup +43.2 ps at SS and hold +9.8 ps at FF as in release 1.0, and the frozen check passing 22 of 22 items (netlist, placement, pins, pin order, outline and every routing layer). DRC, the bench, mutants, power and IR at the top were not run.
+``signoff run signoff/qsf_top_eco.toml --only frozen,lvs,slack,corners,electrical,clocks,sdc,constrained,exceptions`` on the top with the kept slice passed all nine checks first (SIGNOFF PARTIAL), with setup +43.2 ps at SS and hold +9.8 ps at FF as in release 1.0, and the frozen check passing 22 of 22 items (netlist, placement, pins, pin order, outline and every routing layer).
 
+The first whole run of the ECO top (``signoff run signoff/qsf_top_eco.toml -j 6 --record``, 05:50 to 07:04 UTC on 2026-12-25, 74 minutes, on the build of cc8fabc with the slice's report of the third slice run) signed it off. Its figures are recorded in ``runs/signoff.csv`` as ``qsf_top_eco``::
+
+    PASS  frozen       22 of 22 items passed, 271 s
+    PASS  mutants      2 of 2 items passed, 3581 s
+            all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+            control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 4443 s
+            note: the deck ran on 312 of the die's 1560 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS qsf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +43.2 ps at SS and hold +9.8 ps at FF, line coverage 99.72% and branch coverage 99.01%, power 373.8 mW and the workload goal 1.0 of release 1.0's rate. The three mutant survivors are in the slice's logic, as the top bench sees it through the spine: a tracker entry's snooping bit, the slice's output-valid busy term (also a survivor at the slice) and a host list's pop.
+
+Project checks on the ECO layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's checks ran on the same build (``make checks`` with the ECO's folders, as ``make checks-eco`` gives them, two at a time beside the top's sign-off run, 05:51 to 06:44 UTC), and ``check-ir`` after the top's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure on the ECO
+     - Release 1.0 (release run)
+   * - ``check-flat-timing``
+     - setup +22.44 ps at SS, hold +17.99 ps at SS and +9.66 ps at FF
+     - +29.35, +19.1, +10.02 ps
+   * - ``check-clock``
+     - insertion 386.6 ps, skew 39.7 ps in the block and 21.0 ps in a slice
+     - 386.6, 36.7, 17.9 ps
+   * - ``check-hold-buffers``
+     - 0.93% of cell area
+     - 0.98%
+   * - ``check-slvt``
+     - 20.61% of cells
+     - 19.46%
+   * - ``check-idle-power``
+     - 2.92% (3.454 mW idle against 118.225 mW)
+     - 2.4%
+   * - ``check-ir``
+     - slice 0.63%, top 1.92%, 2.55% together (VSS)
+     - 0.63%, 1.90%, 2.53%
+   * - ``check-window``
+     - 4 cycles (4,171 uncontended requests)
+     - 4 cycles
+   * - ``check-scan``, ``check-reset``
+     - 8 slice chains and 36 top chains shift; 9 control outputs known after reset
+     - passed
+   * - ``check-floorplan-targets``
+     - channels 9.82 um; slice utilization 71.91% at placement
+     - 61.77%, 9.82 um
+
+Every check passed but the floorplan targets, which failed on the slice's utilization: the check held the ECO's placement to the start value of 62% within 1%. The ECO keeps release 1.0's outline by the rule of the change, and that outline was sized for the start value, so the ECO's figure is now stated and not judged there (``--released-outline``, which ``make signoff`` and ``make checks-eco`` pass; the floorplan check's other rules and the channels are still judged, and the mode's bad case is in ``make checks-fail``). The read-back of the ECO's hand-off views (``make handoff-check-eco``, new: the release 1.0 read-back on the ECO's folders) passed on the same build, with the four hand-off SDC files standing alone in OpenSTA.

@@ -59,3 +59,25 @@ qsf_top,setup_slack_ns,0.04318
 qsf_top,synth_cells,25443
 qsf_top,timed_endpoints,30632
 qsf_top,wire_length_um,350489
+qsf_top_eco,bench_bisnp_per_kcycle,97.5
+qsf_top_eco,bench_idle_end_ns,9113
+qsf_top_eco,bench_idle_start_ns,7447
+qsf_top_eco,bench_load_end_ns,6398.3
+qsf_top_eco,bench_load_start_ns,2399.9
+qsf_top_eco,bench_req_to_mem_cycles,10
+qsf_top_eco,bench_tracker_entries,48
+qsf_top_eco,bisnp_round_trip_use,0.975
+qsf_top_eco,cell_area_um2,5086.98
+qsf_top_eco,core_area_um2,151966
+qsf_top_eco,die_area_um2,151966
+qsf_top_eco,excepted_endpoints,4
+qsf_top_eco,exceptions,6
+qsf_top_eco,hold_slack_ns,0.009765
+qsf_top_eco,max_delays_ns,0.833
+qsf_top_eco,period_ns,0.833
+qsf_top_eco,power_mw,373.822
+qsf_top_eco,setup_slack_ns,0.04318
+qsf_top_eco,synth_cells,25443
+qsf_top_eco,timed_endpoints,30632
+qsf_top_eco,wire_length_um,350489
+qsf_top_eco,workload_rate_against_release_1_0,1
