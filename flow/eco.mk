@@ -204,6 +204,11 @@ $(ET)/reports/6_final_func_layout_ports.txt: $(ET_DEPS) flow/common/final_ports.
 $(ET)/reports/6_final_shift_layout_ports.txt: $(ET_DEPS) $(TOP_SHIFT_SDC) flow/common/final_ports.tcl scripts/handoff/port_slacks.tcl
 	$(call place_and_route_in,$(ECO),top,qsf_top,common/final_ports,final_ports_shift,$(ET_VARS) $(ET_CORNER_VARS) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift)
 
+# The README's picture of the ECO slice, routed in release 1.0's floorplan
+.PHONY: eco-slice-routed-picture
+eco-slice-routed-picture: $(ES)/6_final.png
+	convert $< -resize 480x480 -colors 64 -strip doc/images/qsf_slice_eco_routed.png
+
 $(ET)/6_final.png: $(ET)/6_final.odb flow/common/picture.tcl
 	$(call picture,top,qsf_top,$(ET)/6_final.def,$@,EXTRA_LEFS=$(ES)/qsf_slice.lef)
 
