@@ -132,7 +132,7 @@ The design plan's change for release 1.1 (a slow host held to its own window) wa
      - Release 1.0 does not pass over pending lines, and only the chosen victim is searched in the CAM. Testing every way for a pending line needs seven more 48-entry search ports, and a mask test after the SEC-DED correction adds a reduction and a select to the slice's worst path (set read into victim tag).
      - serious
      - The pending clause is dropped. The per-way flags come from the captured sharer bits and the registered mask at the SEC-DED stage and lead the age comparison.
-     - the ECO slice's timing at placement and in its sign-off (set read into victim tag)
+     - the ECO slice's timing at placement and in its sign-off (set read into victim tag): +26.7 ps at placement against release 1.0's +25.7 ps, met; +24.5 ps in sign-off against +35.5 ps, missed after three kinds of attempt and listed in ``signoff/pending`` (``runs/eco_flow.rst``)
    * - R16
      - Entry 5's request for host A is withdrawn at edge w. A BIRsp from A naming entry 5 arrives at w+1, finds neither the snoop bit nor an unsent snoop, clears A's acknowledge bit and lowers A's count, and A's genuine answer after a late grant at w+2 is then dropped.
      - serious
@@ -172,7 +172,7 @@ The design plan's change for release 1.1 (a slow host held to its own window) wa
      - The flags make each pairwise comparison of the victim choice one complex-gate level longer after the age compare, on the path that had +28 to +35.5 ps at SS in release 1.0.
      - medium
      - The specification states the added level and where the flags are formed, and the ECO's timing must show the set-to-victim path no worse than in release 1.0.
-     - the ECO slice's timing at placement and in its sign-off (set read into victim tag)
+     - the ECO slice's timing at placement and in its sign-off (set read into victim tag): +26.7 ps at placement against release 1.0's +25.7 ps, met; +24.5 ps in sign-off against +35.5 ps, missed after three kinds of attempt and listed in ``signoff/pending`` (``runs/eco_flow.rst``)
    * - N6
      - The stated bound (16 headers per throttled host, two hosts) counts only the throttled hosts' own headers. Two throttled hosts with 16 parked headers each and 28 other hosts' exclusive reads that need host 0 take 60 nodes against 56, and eight uncached writes that need a slow host hold every uncached-write credit for its answer time.
      - medium

@@ -132,7 +132,7 @@ The control outputs are known from the first cycles of reset, as the four-state 
 Scan
 ----
 
-The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_in`` and ``scan_out`` belong to slice i, with 1,193 or 1,194 flops a chain, and bits 32 to 35 to the spine, with 1,785 or 1,786 flops a chain. The longest chain therefore takes 1,786 shift cycles. ``scan_en`` must be held low in function and high for the whole of a shift, which runs at 100 MHz (``shift`` mode, 10 ns). It also opens every clock gate. The chains are stitched by location, so their order follows the layout and is given in each level's ``scan_chains.json``. ASAP7's scan flop has only an inverted output, so a chain may invert, and the file says which. Every chain was shifted through in simulation on the final netlists (``make check-scan``).
+The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_in`` and ``scan_out`` belong to slice i, with 1,193 or 1,194 flops a chain in release 1.0 and 1,240 or 1,241 in release 1.1, and bits 32 to 35 to the spine, with 1,785 or 1,786 flops a chain. The longest chain therefore takes 1,786 shift cycles. ``scan_en`` must be held low in function and high for the whole of a shift, which runs at 100 MHz (``shift`` mode, 10 ns). It also opens every clock gate. The chains are stitched by location, so their order follows the layout and is given in each level's ``scan_chains.json``. ASAP7's scan flop has only an inverted output, so a chain may invert, and the file says which. Every chain was shifted through in simulation on the final netlists (``make check-scan``).
 
 Power
 -----
@@ -142,7 +142,7 @@ The top's grid has rails on M1 and M2 and straps on M5, M6 and M7 outside the sl
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database of each level, and ``make handoff-check`` reads each one back in the open tool that consumes it (``runs/handoff_views.rst``). The views are built files and are not kept in the repository.
+``make handoff`` builds every view of release 1.1 from the routed database of each level of the ECO, and ``make handoff-check-eco`` reads each one back in the open tool that consumes it. ``make handoff-1.0`` and ``make handoff-check`` do the same for release 1.0 (``runs/handoff_views.rst``). The views are built files and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +171,28 @@ Hand-off views
 
 Every top port is registered inside the block, so the Liberty arcs run through port registers only and no port path passes through an SRAM macro. The clock-to-output arcs of a view carry no derate, while its setup and hold checks carry the 5% derates of the constraints it was written from. The device must therefore apply its own 5% cell derate to the view, as the top does to the slices' views, or it times the block's outputs about 26 ps fast at SS (``runs/handoff_views.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO in the slice alone (interface specification, Release 1.1). The top's netlist, placement, routing, pins, outline, grid and abstract LEF are release 1.0's, and so is the slice's abstract LEF, so the device floorplan and its routing over and around the block stay as they are. The slice's logic, placement and routing are new, and with them every view that carries its contents or timing. The device must read again:
+
+* the slice's and the top's Liberty views at all three corners, since the top's port timing runs through the slices' ports;
+* the slice's and the top's netlists (the top's netlist is release 1.0's, but it is read with the new slice netlist), and the slice's SPEF at all three corners for flat timing;
+* the top's GDS, which holds the new slice layout, and the slice's GDS;
+* the hand-off SDC of each level and mode, written again from the same constraints on the new views;
+* the scan chains of the slice (``scan_chains.json``), whose slice chains are now 1,240 or 1,241 flops long.
+
+The ports, their timing budgets, the clock, reset, scan ports, supplies and bump array are unchanged, and so are the management registers and status pulses. A BIRsp dropped for a withdrawn snoop is counted in the existing ``STRAY_BIRSP`` register.
+
 Known limits
 ------------
 
-These hold for the released block.
+These hold for the released block, in both releases unless an item says otherwise.
 
 * A duplicate BIRsp that arrives after its entry has snooped the same host again is taken as the new answer, because the BITag carries no sequence bit. The interface specification states this as a limit.
-* Each slice asks for one window grant at a time. A host at its window limit therefore holds back that slice's snoops to every other host, and one slow host paces the snoops of the whole block (interface specification, window, slow hosts).
+* Release 1.0: each slice asks for one window grant at a time. A host at its window limit therefore holds back that slice's snoops to every other host, and one slow host paces the snoops of the whole block (interface specification, window, slow hosts). Release 1.1 removes this limit.
+* Release 1.1: a slow host is held to its own window only while the Req headers in a slice that need held hosts hold at most 40 of its 56 Req retry nodes. Beyond that the shared Req credit stops every host's requests, and the block is paced by the slow host's answers as in release 1.0 until it answers (interface specification, Outstanding requests and isolation).
+* Release 1.1: a line whose pending entry waits on a held host, but which no held host shares any more, looks clear to the victim choice, so a miss that takes it waits for the slow host although other ways were clear (interface specification, Victim choice).
+* Release 1.1: the slice's worst setup path, from the set read into the victim tag, has +24.5 ps of slack at SS in sign-off against +35.5 ps in release 1.0, and the slice's utilization in release 1.0's outline is 71.91% at placement against 61.77%. The slack meets the timing target but misses the specification's aim of no loss against release 1.0, and is listed in ``signoff/pending``. The utilization is stated and not judged, since the outline is release 1.0's.
 * The memories have typical timing views only, derated by 10%, so every timing and power figure through them is an estimate. They are black boxes in the DRC and LVS of the GDS, which the kit gives no layout for.
 * The hand-off SDC is written in OpenSTA, and each port delay counts from a register that OpenSTA clocks in that mode. OpenSTA passes no edge through a clock gate whose scan enable is held at 1, so in ``shift`` it still leaves the registers behind the gates untimed, and its shift hold figures leave those paths out. In ``func`` OpenSTA takes a reference register that ends a path at its late arrival for setup, so it reads the output budgets up to 31 ps more loosely than the layout tool does (``runs/handoff_views.rst``).

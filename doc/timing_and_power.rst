@@ -1,7 +1,127 @@
 Timing and power report
 =======================
 
-This report gives the block's timing across both levels and its standard-cell power, from the release run: ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of 38f9780, release 1.0 (``runs/release_1_0.rst``), which gave SIGNOFF PASS at both levels. The project checks of that run wrote the flat timing, clock and power reports that the figures below come from; they are equal, byte for byte, to those of the clean build of 0f9f253 (``runs/clean_signoff_run.rst``), whose final netlists are equal by md5. The split of power by level and kind (``make power-by-level``) was run on the clean build only. Every figure through the SRAM macros rests on their typical-only views with a 10% derate and is an estimate.
+This report gives the block's timing across both levels and its standard-cell power. The section Release 1.1 gives release 1.1's figures from its release run. The rest is from release 1.0's release run: ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of 38f9780 (``runs/release_1_0.rst``), which gave SIGNOFF PASS at both levels. The project checks of that run wrote the flat timing, clock and power reports that the figures below come from; they are equal, byte for byte, to those of the clean build of 0f9f253 (``runs/clean_signoff_run.rst``), whose final netlists are equal by md5. The split of power by level and kind (``make power-by-level``) was run on the clean build only. Every figure through the SRAM macros rests on their typical-only views with a 10% derate and is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO in the slice (``runs/eco_flow.rst``), and its figures come from the release 1.1 run (``runs/release_1_1.rst``): the project checks of that run on the ECO's layouts, and the sign-off command's whole runs at ``qsf_slice_eco`` and ``qsf_top_eco``. The sections after this one are release 1.0's, and hold for release 1.1 only where this section says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - slice setup at SS and hold at FF, sign-off
+     - +24.5 ps, +9.7 ps
+     - +35.5 ps, +9.6 ps
+   * - top setup at SS and hold at FF, sign-off
+     - +43.2 ps, +9.8 ps
+     - +43.2 ps, +9.8 ps
+   * - flat setup at SS, hold at SS and at FF
+     - +22.44 ps, +17.99 ps, +9.66 ps
+     - +29.35 ps, +19.1 ps, +10.02 ps
+   * - insertion delay, skew in the block, skew in a slice
+     - 386.6 ps, 39.7 ps, 21.0 ps
+     - 386.6 ps, 36.7 ps, 17.9 ps
+   * - standard-cell power, full load and idle (typical corner)
+     - 118.225 mW and 3.454 mW (2.92%)
+     - 115.083 mW and 2.759 mW (2.4%)
+   * - static IR drop, slice, top and together (VSS)
+     - 0.63%, 1.92%, 2.55%
+     - 0.63%, 1.90%, 2.53%
+
+The slice's worst setup path is still the set read into the victim tag. It has lost 11 ps against release 1.0 at sign-off, which misses the specification's aim for that path and is listed in ``signoff/pending`` (``runs/eco_flow.rst``, The victim path in the RTL). The flat crossings, worst path of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - spine to slice 0
+     - +333.07 ps
+     - +94.67 ps (from ``scan_in[6]``)
+     - +44.45 ps (from ``scan_in[2]``)
+   * - slice 0 to spine
+     - +147.72 ps
+     - +17.99 ps
+     - +9.66 ps
+   * - spine to slice 1
+     - +98.17 ps
+     - +181.82 ps
+     - +76.95 ps
+   * - slice 1 to spine
+     - +149.78 ps
+     - +57.28 ps
+     - +22.60 ps
+   * - spine to slice 2
+     - +288.36 ps (from ``scan_in[16]``)
+     - +129.64 ps (from ``scan_in[22]``)
+     - +59.32 ps
+   * - slice 2 to spine
+     - +229.39 ps
+     - +18.31 ps
+     - +10.05 ps
+   * - spine to slice 3
+     - +144.62 ps
+     - +184.81 ps
+     - +82.15 ps
+   * - slice 3 to spine
+     - +176.28 ps
+     - +42.93 ps
+     - +15.04 ps
+
+The thinnest hold crossing is now the slice's window release register (``u_window.win_rel_host``) into the spine's ``release_host`` register at slices 0 and 2, +9.66 ps and +10.05 ps at FF, where release 1.0's were the BISnp and memory outputs into the spine's FIFOs at +11.18 ps and more. The top's layout is release 1.0's, so the clock below the H-tree's root is too, and the spread lies in the slice's new placement of its port registers. The top's layout is release 1.0's, and the top's share of power (its clock, registers and logic) is too.
+
+.. list-table:: Release 1.1, power by level and kind of cell (typical corner)
+   :header-rows: 1
+
+   * - Level
+     - Kind
+     - Full load
+     - Idle
+   * - four slices
+     - clock tree and root gates
+     - 26.287 mW
+     - 0.569 mW
+   * - four slices
+     - registers
+     - 58.688 mW
+     - 0.181 mW
+   * - four slices
+     - combinational logic and buffers
+     - 21.664 mW
+     - 1.572 mW
+   * - four slices
+     - memories (estimate)
+     - 160.384 mW
+     - 5.156 mW
+   * - top (spine)
+     - clock tree, H-tree and gates
+     - 3.633 mW
+     - 0.646 mW
+   * - top (spine)
+     - registers
+     - 6.195 mW
+     - 0.459 mW
+   * - top (spine)
+     - combinational logic and buffers
+     - 1.856 mW
+     - 0.030 mW
+   * - block
+     - standard cells
+     - 118.322 mW
+     - 3.457 mW
+   * - block
+     - all, memories included
+     - 278.609 mW
+     - 8.610 mW
+
+``make power-by-level`` was run on the ECO's build of cc8fabc (``CHECK_SLICE``, ``CHECK_TOP``, ``CHECK_SRC`` and ``CHECKS`` set to the ECO's folders, as ``make checks-eco`` sets them), whose final layouts are those of the release 1.1 run byte for byte, and not in the release run itself. The parts add to 0.1 mW more than the block's own session, as in release 1.0. The slices' idle logic power rose from 1.032 to 1.572 mW and their full-load clock power from 25.094 to 26.287 mW, in slices with 9,921 registers against 9,545 and 9,877 um2 of cells against 8,843 (sign-off cell area); the session does not split leakage from switching, so the cause of the idle rise was not measured.
 
 Flat timing
 -----------

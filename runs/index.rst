@@ -377,7 +377,7 @@ figures from the whole sign-off run, which times every corner and mode.
    * - `eco-flow`_ (release 1.1)
      - qsf_slice ECO, and qsf_top on it
      - release 1.1 patches of cc8fabc
-     - slice: whole sign-off SIGNOFF PASS (29 passed); top: nine sign-off checks passed, no whole run
+     - slice: whole sign-off SIGNOFF PASS (29 passed); top: whole sign-off SIGNOFF PASS (30 passed); project checks on both passed, utilization stated
      - slice +24.5 at SS, top +43.2 at SS
      - 0
      - slice +9.7 at FF, top +9.8 at FF
@@ -385,6 +385,28 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0
      - 61,493 slice at synthesis
      - 71.91% at placement, 70.44% routed
+   * - `eco-flow`_ (victim path in the RTL)
+     - qsf_slice ECO
+     - release 1.1 patches with the age comparison rewritten (not committed as the patch)
+     - final stage, flow reports; not kept
+     - +16.0 flow (victim path +20.5; +30.7 at placement)
+     - 0
+     - +10.3 at FF, flow
+     - 1 gcell edge at global route
+     - 0
+     - 61,156 at synthesis
+     - 69.38% at placement, 68.43% routed
+   * - `release-1-1`_
+     - qsf_slice ECO and qsf_top on it
+     - fbd45cf (release 1.1 patches of cc8fabc)
+     - make signoff --release from a fresh clone: SIGNOFF PASS at both ECO levels, every project check passed
+     - slice +24.5 at SS, top +43.2 at SS, flat +22.44
+     - 0
+     - slice +9.7, top +9.8 at FF, flat +9.66
+     - 1 gcell edge at global route (slice)
+     - 0 judged markers
+     - 320,722 final
+     - 71.91% at placement (stated)
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -409,3 +431,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _release-1-0: release_1_0.rst
 .. _slow-host-isolation: slow_host_isolation.rst
 .. _eco-flow: eco_flow.rst
+.. _release-1-1: release_1_1.rst
