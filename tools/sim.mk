@@ -1,11 +1,11 @@
 # Testbench commands: Verilator builds and runs every bench run, the simulator (Poppy) runs them in four states
 
 BENCH_BUILD ?= $(BUILD)/bench
-# sources: the checkout, or the release 1.1 copy that make eco-source writes
+# sources: the checkout, or a patched copy of it
 BENCH_SRC ?= .
 B := $(BENCH_SRC)
 BENCH_THREADS ?= 2
-BENCH_PERIOD ?= 0.833
+BENCH_PERIOD ?= $(CLOCK_PERIOD_NS)
 BENCH_RTL = $(B)/rtl/qsf_pkg.sv $(sort $(wildcard $(B)/rtl/lib/*.sv)) $(sort $(wildcard $(B)/rtl/slice/*.sv)) \
             $(sort $(wildcard $(B)/rtl/spine/*.sv)) $(B)/rtl/qsf_top.sv
 BENCH_MODELS = $(B)/macros/fakeram_256x128.v $(B)/macros/fakeregfile_64x64.v $(B)/macros/fakeregfile_128x64.v $(B)/tb/qsf_tb_cells.sv
@@ -20,7 +20,7 @@ BENCH_DEPS = $(BENCH_SOURCES) $(wildcard $(B)/tb/*.svh) $(B)/tb/qsf_tb_pkg.sv
 BENCH_FAIL_LINES = BENCH FAIL|^ERROR|%Error|Assertion failed
 
 # run names: test, or test:seed. Verilator's own report lines ("- ") do not count as the last line
-BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict tracker order
+BENCH_RUNS ?= directed random:1 random:2 management errors reset deadlock latency workload conflict tracker order throttle
 BENCH_RESET_STARTS ?= 1 2 3
 
 $(BENCH_BUILD)/verilator/Vqsf_top_tb: $(BENCH_DEPS)
@@ -109,8 +109,8 @@ bench-isolation: $(ISOLATION_BUILD)/verilator/Vqsf_top_tb
 	  echo "$$verdict isolation $${name} host $$host seed $$seed ($$seconds s, see $$log)" | tee -a $(ISOLATION_BUILD)/summary.txt'
 	@! grep -q '^FAIL' $(ISOLATION_BUILD)/summary.txt
 
-# Release 1.1 review runs, in a build of their own with the tracker and slice monitors bound in.
-# Each entry is name:plusargs, with commas for spaces. A run needs the release 1.1 slice.
+# Review runs of the release 1.1 behaviour, in a build of their own with the tracker and slice monitors bound in.
+# Each entry is name:plusargs, with commas for spaces.
 REVIEW_BUILD = $(BENCH_BUILD)/review
 REVIEW_JOBS ?= 4
 REVIEW_RUNS ?= late_birsp:+test=late_birsp limit_one:+test=limit_one,+ack_age throttle:+test=throttle,+reach \
