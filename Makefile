@@ -6,6 +6,10 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# The clock of release 2.0, the 1.3 GHz grade (signoff/qsf_slice_1300.limits.toml)
+CLOCK_PERIOD_PS := 769
+CLOCK_PERIOD_NS := 0.769
+
 include tools/flow.mk
 
 .PHONY: all
@@ -166,9 +170,6 @@ include flow/backend.mk
 include scripts/handoff/handoff.mk
 include tools/equivalence.mk
 
-# Release 1.1, an ECO on the release 1.0 databases
-include flow/eco.mk
-
 # ---------------------------------------------------------------------------
 # Floorplan check
 
@@ -211,36 +212,26 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early flow-gate flow-gate-fails
-ci: ci-function check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails handoff-check-fails \
-    ci-eco
-
-# The ECO of release 1.1: its patches applied, the bench of both levels, the
-# slice placed and routed in the released floorplan, the top's reports on the
-# new slice, and the same gates as the frozen design's. The broken-netlist
-# case of the equivalence check runs on release 1.0 only (equivalence-fails),
-# since on the ECO slice it takes 13 minutes with the same script and
-# arguments; make eco-equivalence-fails runs it.
-.PHONY: ci-eco
-ci-eco: eco-model-test eco-floorplan-fails eco-function eco-check-floorplan eco-early eco-flow-gate eco-equivalence
+ci: ci-function model-test check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails \
+    handoff-check-fails
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
 MUTANT_JOBS ?= 10
 
 ci-function:
-	$(SIGNOFF) run signoff/qsf_slice.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_slice
-	$(SIGNOFF) run signoff/qsf_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_top
+	$(SIGNOFF) run signoff/qsf_slice_1300.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_slice
+	$(SIGNOFF) run signoff/qsf_top_1300.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(CI_OUT)/qsf_top
 
 ci-early: $(S)/3_3_detail.odb $(T)/3_3_detail.odb slice-views
-	$(SIGNOFF) run signoff/qsf_slice.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
-	$(SIGNOFF) run signoff/qsf_top.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early
+	$(SIGNOFF) run signoff/qsf_slice_1300.toml --early $(S)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_slice.early
+	$(SIGNOFF) run signoff/qsf_top_1300.toml --early $(T)/3_3_detail.def -j $(THREADS) --out $(CI_OUT)/qsf_top.early
 
-# Whole sign-off, outside CI. Release 1.0 is rebuilt to its final databases,
-# which the ECO starts from, then the ECO of release 1.1 is applied and built
-# to GDS and views, the views are read back in the tools that consume them
-# (make handoff-check-eco), the sign-off command runs whole on the ECO's slice and
-# then its top (whose levels check reads the slice's report), and then the
-# project's own target scripts run on the ECO's layouts. A failed level does
-# not stop the rest; make ends with 1 if any of them failed.
+# Whole sign-off, outside CI. Both levels are built to GDS and views, the
+# views are read back in the tools that consume them (make handoff-check),
+# the sign-off command runs whole on the slice and then the top (whose levels
+# check reads the slice's report), and then the project's own target scripts
+# run on the layouts. A failed level does not stop the rest; make ends with 1
+# if any of them failed.
 # The checks run three at a time once the sign-off runs are over: a flat
 # timing session takes about 7 GiB.
 # Both levels are routed one stage at a time, and the hand-off views are then built HANDOFF_JOBS rules at
@@ -250,35 +241,14 @@ SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 3
 HANDOFF_JOBS ?= 4
 
-# The project's checks on the ECO's layouts and patched sources
-ECO_CHECK_VARS = CHECK_SLICE=$(ES) CHECK_TOP=$(ET) CHECK_SRC=$(ECO_SRC) CHECKS=$(ECO)/checks \
-  SLICE_SIGNOFF=$(BUILD)/signoff/qsf_slice_eco/report.json TOP_SIGNOFF=$(BUILD)/signoff/qsf_top_eco/report.json \
-  FLOORPLAN_TARGET_ARGS=--released-outline
-
-.PHONY: signoff signoff-1.0 checks-eco
+.PHONY: signoff
 signoff:
 	$(MAKE) $(S)/6_final.odb $(T)/6_final.odb
-	$(MAKE) eco-source
-	$(MAKE) $(ES)/6_final.odb
 	$(MAKE) -j $(HANDOFF_JOBS) handoff
 	@status=0; \
-	$(MAKE) -j $(HANDOFF_JOBS) handoff-check-eco || status=1; \
-	$(SIGNOFF) run signoff/qsf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/qsf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j $(CHECK_JOBS) checks $(ECO_CHECK_VARS) || status=1; \
-	exit $$status
-
-# The project's checks alone on the ECO's layouts, after make signoff's runs
-checks-eco:
-	$(MAKE) -k -j $(CHECK_JOBS) checks $(ECO_CHECK_VARS)
-
-# Sign-off of release 1.0 as it was released: its own levels, views and checks
-signoff-1.0:
-	$(MAKE) $(S)/6_final.odb $(T)/6_final.odb
-	$(MAKE) -j $(HANDOFF_JOBS) handoff-1.0
-	@status=0; \
-	$(SIGNOFF) run signoff/qsf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/qsf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-check || status=1; \
+	$(SIGNOFF) run signoff/qsf_slice_1300.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/qsf_top_1300.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k -j $(CHECK_JOBS) checks || status=1; \
 	exit $$status
 

@@ -11,8 +11,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.769,
+      "target_ns": 0.769
     }
   ],
   "reset": {
@@ -36,7 +36,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=throttle",
       "+test=management",
       "+test=errors",
       "+test=reset",

@@ -37,7 +37,7 @@ close $out
 read_verilog $netlist
 link_design crossing
 
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [get_ports hold]

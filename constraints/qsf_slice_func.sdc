@@ -1,7 +1,7 @@
 # qsf_slice, function mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,7 +1,7 @@
 # qsf_top, function mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -60,5 +60,5 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # rst_n is the transaction layer's reset and has no timing relation to clk. It enters the two-flop synchroniser
 # in the spine, so it gets a bound of one cycle to the first stage instead of a port budget, and no hold check.
-set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 769 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

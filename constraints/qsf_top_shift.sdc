@@ -38,5 +38,5 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # rst_n is the transaction layer's reset and has no timing relation to clk. It enters the two-flop synchroniser
 # in the spine, so it gets a bound of one function cycle to the first stage instead of a port budget, and no hold check.
-set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 769 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.769,
+      "target_ns": 0.769
     }
   ],
   "reset": {
@@ -42,7 +42,8 @@
       "+test=latency",
       "+test=workload",
       "+test=conflict",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=throttle"
     ],
     "data": [
       "tests/cases"

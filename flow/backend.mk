@@ -154,7 +154,7 @@ $(T)/6_final.png: $(T)/6_final.odb flow/common/picture.tcl
 	$(call picture,top,qsf_top,$(T)/6_final.def,$@,EXTRA_LEFS=$(S)/qsf_slice.lef)
 
 .PHONY: top-stitch top-cts top-shift top-groute top-route top-eco top-final top-gds top-clock top-abstract \
-        top-views top-sdc top-handoff top-routed-picture handoff-1.0
+        top-views top-sdc top-handoff top-routed-picture handoff
 top-stitch: $(T)/3_4_stitch.odb
 top-cts: $(T)/4_1_cts.odb
 top-shift: $(T)/4_2_shift.odb
@@ -173,5 +173,5 @@ top-handoff: top-gds top-clock top-abstract top-views top-sdc $(S)/qsf_slice_typ
 top-routed-picture: $(T)/6_final.png
 	convert $< -resize 480x480 -colors 64 -strip doc/images/qsf_top_routed.png
 
-# hand-off views of both levels of release 1.0; make handoff builds the ECO's (flow/eco.mk)
-handoff-1.0: slice-handoff top-handoff
+# hand-off views of both levels
+handoff: slice-handoff top-handoff

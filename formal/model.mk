@@ -6,25 +6,36 @@ MODEL_THREADS ?= 4
 PROTOCOL_MODEL := formal/qsf_protocol.m
 PIPELINE_MODEL := formal/qsf_pipeline.m
 
-# Each switch breaks one rule and must be caught. The drain check is shown
-# with the deadlock check off, so that it is the one that fails.
-PROTOCOL_MUTANTS := OLD_WRITEBACK_RULE FORWARD_WITHOUT_WAIT HOLD_OWN_LIST LOSE_OVERFLOW_WAKE
+# The message model runs at two sizes, and the one-way size is a copy with
+# one constant set.
+ONE_WAY_MODEL := $(MODEL_DIR)/sizes/qsf_protocol_one_way.m
+
+# Each switch breaks one rule and must be caught.
+PROTOCOL_MUTANTS := FORWARD_WITHOUT_WAIT CAP_IGNORES_HELD
+ONE_WAY_MUTANTS := HOLD_OWN_LIST LOSE_OVERFLOW_WAKE RETURN_AT_ONCE OLD_CONFIRM_RULE
 PIPELINE_MUTANTS := NO_INTERLOCK NO_BYPASS KEEP_STALE_MATCH UNRESERVED_OVERFLOW
 
 .PHONY: model model-mutants
-model:
+
+$(ONE_WAY_MODEL): $(PROTOCOL_MODEL)
+	mkdir -p $(dir $@)
+	sed 's/^  ONE_WAY: false;/  ONE_WAY: true;/' $< > $@
+	grep -q '^  ONE_WAY: true;' $@
+
+model: $(ONE_WAY_MODEL)
 	mkdir -p $(MODEL_DIR)
 	THREADS=$(MODEL_THREADS) formal/check.sh $(PROTOCOL_MODEL) $(MODEL_DIR)
+	THREADS=$(MODEL_THREADS) formal/check.sh $(ONE_WAY_MODEL) $(MODEL_DIR)
 	THREADS=$(MODEL_THREADS) formal/check.sh $(PIPELINE_MODEL) $(MODEL_DIR)
 
-model-mutants:
+model-mutants: $(ONE_WAY_MODEL)
 	mkdir -p $(MODEL_DIR)
 	for switch in $(PROTOCOL_MUTANTS); do \
 	  THREADS=$(MODEL_THREADS) formal/check.sh $(PROTOCOL_MODEL) $(MODEL_DIR) $$switch || exit 1; \
 	done
-	sed 's/^  STRAY_BIRSPS: false;/  STRAY_BIRSPS: true;/' $(PROTOCOL_MODEL) > $(MODEL_DIR)/qsf_protocol_stray.m
-	THREADS=$(MODEL_THREADS) formal/check.sh $(MODEL_DIR)/qsf_protocol_stray.m $(MODEL_DIR) OLD_CONFIRM_RULE
-	THREADS=$(MODEL_THREADS) formal/check.sh $(PROTOCOL_MODEL) $(MODEL_DIR)/drain LOSE_OVERFLOW_WAKE --deadlock-detection off
+	for switch in $(ONE_WAY_MUTANTS); do \
+	  THREADS=$(MODEL_THREADS) formal/check.sh $(ONE_WAY_MODEL) $(MODEL_DIR) $$switch || exit 1; \
+	done
 	for switch in $(PIPELINE_MUTANTS); do \
 	  THREADS=$(MODEL_THREADS) formal/check.sh $(PIPELINE_MODEL) $(MODEL_DIR) $$switch || exit 1; \
 	done

@@ -6,3 +6,7 @@ CASE_FILES := $(CASE_NAMES:%=tests/cases/%.hex)
 .PHONY: model-cases
 model-cases:
 	$(PYTHON) model/qsf_cases.py tests/cases
+
+.PHONY: model-test
+model-test:
+	$(PYTHON) model/qsf_model_test.py

@@ -289,6 +289,7 @@ class Case:
         n = 0
         for sl in block.slices:
             n += len(sl.overflow)
+            n += sum(len(q) for q in sl.host_lists)
             for e in sl.entries.values():
                 n += len(e.waiters)
         return n

@@ -21,6 +21,7 @@ HOSTS = 16
 SLICES = 4
 SETS = 512
 WAYS = 8
+HOST_CAP = 2
 
 # opcodes and fields
 OP_MEM_INV, OP_MEM_RD, OP_MEM_RD_DATA, OP_MEM_CLN_EVCT, OP_MGMT = 0x0, 0x1, 0x2, 0xA, 0xF
@@ -134,6 +135,11 @@ class Way:
         self.age = 0
         self.err = 0
 
+    # Injected errors flip bits 0 and 1, which are tag bits, so the sharer bits read before
+    # correction are the stored ones.
+    def raw_sharers(self):
+        return self.sharers
+
     def key(self):
         return (self.tag, tuple(sorted(self.sharers)), self.state, self.age, self.err)
 
@@ -142,6 +148,7 @@ class Entry:
     def __init__(self, line, ack, opcode, serial):
         self.line = line
         self.ack = set(ack)
+        self.to_snoop = set(ack)
         self.opcode = opcode
         self.waiters = []
         self.serial = serial
@@ -179,6 +186,10 @@ class Slice:
         self.entry_serial = 0
         self.held = None
         self.held_groups = []
+        self.throttle_mask = set()
+        self.held_mask = set()
+        self.snoop_start = 0
+        self.host_lists = [[] for _ in range(HOSTS)]
 
     def ways(self, line):
         s = set_of(line)
@@ -221,10 +232,70 @@ class Slice:
         else:
             e = self.entries[index]
             e.ack = set(ack)
+            e.to_snoop = set(ack)
             e.opcode = opcode
-        for h in sorted(ack):
-            self.block.snoop(self.number, index, opcode, h, line)
+        self.issue()
         return index
+
+    # snoop choice from the start pointer, wrapping
+    def issue(self):
+        while True:
+            choice = None
+            for k in range(TRACKER_DEPTH):
+                index = (self.snoop_start + k) % TRACKER_DEPTH
+                if index not in self.entries:
+                    continue
+                hosts = sorted(self.entries[index].to_snoop - self.throttle_mask)
+                if hosts:
+                    choice = index, hosts[0]
+                    break
+            if choice is None:
+                return
+            index, host = choice
+            e = self.entries[index]
+            e.to_snoop.discard(host)
+            self.block.snoop(self.number, index, e.opcode, host, e.line)
+
+    # The withdrawn snoop was never sent, so it leaves the record of snoops and goes back to its
+    # to-snoop bits.
+    def withdraw(self, index, host):
+        e = self.entries.get(index)
+        if e is None or host not in e.ack or host in e.to_snoop:
+            raise RuntimeError("slice %d: no sent snoop of host %d in entry %s to withdraw" % (self.number, host, index))
+        snoop = (e.opcode, host, e.line)
+        last = len(self.block.snoops) - 1 - self.block.snoops[::-1].index(snoop)
+        del self.block.snoops[last]
+        del self.block.outstanding[(host, e.line)]
+        del self.block.owed[(host, e.line)]
+        e.to_snoop.add(host)
+        self.throttle_mask.add(host)
+        self.held_mask.add(host)
+        self.snoop_start = (index + 1) % TRACKER_DEPTH
+        self.issue()
+
+    # the mark timer reaches zero: every mark clears, and the held bits stay
+    def expire(self):
+        self.throttle_mask.clear()
+        self.issue()
+
+    def host_count(self, host):
+        return sum(1 for e in self.entries.values() if host in e.ack)
+
+    def at_cap(self, host):
+        return host in self.held_mask and self.host_count(host) >= HOST_CAP
+
+    def capped_host(self, ack):
+        for h in sorted(ack):
+            if self.at_cap(h):
+                return h
+        return None
+
+    # a request parked again on the list that it came from keeps its place at the head
+    def park(self, req, host, parked_on):
+        if host == parked_on:
+            return "parked-again"
+        self.host_lists[host].append(req)
+        return "parked"
 
     def allocate(self, ways, way_index, line, sharers, state):
         w = ways[way_index]
@@ -235,21 +306,25 @@ class Slice:
         self.counter = (self.counter + 1) % 16
         self.write(w)
 
-    def victim(self, ways):
+    def victim(self, ways, requester):
+        own_held = requester in self.held_mask
         chosen = []
         # The specification does not say whether a new way records the counter before or after
         # it steps. The two readings differ only where a way is a multiple of 16 allocations old,
         # so a case that reaches such a choice is refused.
         for shift in (0, 1):
             best = None
-            best_age = -1
+            best_key = None
             for i, w in enumerate(ways):
                 if w.err == 2:
                     continue
-                age = (self.counter - w.age - shift) % 16
-                if age > best_age:
+                sharers = w.raw_sharers()
+                own = own_held and requester in sharers
+                clear = not (sharers & self.held_mask)
+                key = (own, clear, (self.counter - w.age - shift) % 16)
+                if best_key is None or key > best_key:
                     best = i
-                    best_age = age
+                    best_key = key
             chosen.append(best)
         if chosen[0] != chosen[1] and self.block.strict:
             raise AmbiguousVictim("slice %d: the victim depends on when the allocation counter steps" % self.number)
@@ -283,8 +358,9 @@ class Slice:
         for req in group:
             self.decide(req)
 
-    def decide(self, req, replaying=None):
-        """Decides one request. Returns forward, joined, armed, rearmed, rearmed-victim or overflow."""
+    def decide(self, req, replaying=None, parked_on=None):
+        """Decides one request. Returns forward, joined, armed, rearmed, rearmed-victim, parked, parked-again
+        or overflow."""
         line = req.line
         r = req.host
         if req.cls in (WRITE_BACK, CLEAN_EVICT, BI_CONFLICT):
@@ -329,11 +405,17 @@ class Slice:
             elif req.cls == UNCACHED_WRITE:
                 snoops = set(w.sharers)
                 sharers, state = set(), INVALID
+            # record pacing
+            if r in sharers and r not in w.sharers and self.at_cap(r):
+                return self.park(req, r, parked_on)
             if snoops:
                 if replaying is not None and index == replaying:
                     self.update(ways, hit, sharers, state)
                     self.arm(index, line, snoops, opcode)
                     return "rearmed"
+                capped = self.capped_host(snoops)
+                if capped is not None:
+                    return self.park(req, capped, parked_on)
                 if self.free_index() is None:
                     self.overflow.append(req)
                     return "overflow"
@@ -350,12 +432,15 @@ class Slice:
             self.block.forward(self.number, req, None)
             return "forward"
         state = SHARED if req.cls == SHARED_READ else EXCLUSIVE
+        free_way = any(w.state == INVALID and w.err != 2 for w in ways)
+        if free_way and self.at_cap(r):
+            return self.park(req, r, parked_on)
         for i, w in enumerate(ways):
             if w.state == INVALID and w.err != 2:
                 self.allocate(ways, i, line, {r}, state)
                 self.block.forward(self.number, req, None)
                 return "forward"
-        v = self.victim(ways)
+        v = self.victim(ways, r)
         if v is None:
             raise RuntimeError("every way of a set is uncorrectable")
         vw = ways[v]
@@ -363,6 +448,8 @@ class Slice:
         vindex = self.line_entry.get(vline)
         if vindex is not None:
             if vindex == replaying:
+                if self.at_cap(r):
+                    return self.park(req, r, parked_on)
                 sharers = set(vw.sharers)
                 self.allocate(ways, v, line, {r}, state)
                 self.arm(vindex, vline, sharers, BISNP_INV)
@@ -370,6 +457,11 @@ class Slice:
                 return "rearmed-victim"
             self.entries[vindex].waiters.append(req)
             return "joined"
+        if self.at_cap(r):
+            return self.park(req, r, parked_on)
+        capped = self.capped_host(vw.sharers)
+        if capped is not None:
+            return self.park(req, capped, parked_on)
         if self.free_index() is None:
             self.overflow.append(req)
             return "overflow"
@@ -382,8 +474,11 @@ class Slice:
     def confirm(self, index, host):
         e = self.entries[index]
         e.ack.discard(host)
+        if self.host_count(host) == 0:
+            self.held_mask.discard(host)
         if not e.ack:
             self.replay(index)
+        self.replay_hosts()
 
     def replay(self, index):
         e = self.entries[index]
@@ -404,11 +499,34 @@ class Slice:
         for req in waiting:
             self.decide(req)
 
+    # Host lists replay after the entry lists and the overflow list. Lists that may replay together
+    # take turns by host number, one request each, since each list has at most one replay in the
+    # pipeline. While the overflow list holds requests every free entry is reserved for it, so a
+    # host-list replay that needs an entry finds none and joins the overflow list's tail.
+    def replay_hosts(self):
+        progress = True
+        while progress:
+            progress = False
+            for h in range(HOSTS):
+                queue = self.host_lists[h]
+                if not queue or self.at_cap(h):
+                    continue
+                req = queue[0]
+                result = self.decide(req, parked_on=h)
+                if result == "parked-again":
+                    continue
+                queue.pop(0)
+                progress = True
+
     def key(self):
         sets = tuple(sorted((s, tuple(w.key() for w in ws)) for s, ws in self.sets.items()))
         entries = tuple(sorted((e.line, tuple(sorted(e.ack)), tuple(r.serial for r in e.waiters))
                                for e in self.entries.values()))
-        return (sets, self.counter, entries, tuple(r.serial for r in self.overflow), self.inject)
+        to_snoop = tuple(sorted((i, tuple(sorted(e.to_snoop))) for i, e in self.entries.items() if e.to_snoop))
+        host_lists = tuple(tuple(r.serial for r in q) for q in self.host_lists)
+        return (sets, self.counter, entries, tuple(r.serial for r in self.overflow), self.inject,
+                tuple(sorted(self.throttle_mask)), tuple(sorted(self.held_mask)), self.snoop_start, to_snoop,
+                host_lists)
 
 
 class Block:
@@ -473,13 +591,21 @@ class Block:
         s = (bitag >> 6) & 3
         index = bitag & 0x3F
         sl = self.slices[s]
-        if (bitag >> 8) != 0 or index >= TRACKER_DEPTH or index not in sl.entries or host not in sl.entries[index].ack:
+        if (bitag >> 8) != 0 or index >= TRACKER_DEPTH or index not in sl.entries or host not in sl.entries[index].ack \
+                or host in sl.entries[index].to_snoop:
             self.stray = (self.stray + 1) & MASK32
             return False
         line = sl.entries[index].line
         del self.outstanding[(host, line)]
         sl.confirm(index, host)
         return True
+
+    # The model does not time windows, so a test withdraws snoops and expires the marks itself.
+    def withdraw(self, slice_number, index, host):
+        self.slices[slice_number].withdraw(index, host)
+
+    def expire(self, slice_number):
+        self.slices[slice_number].expire()
 
     def answer(self, host, line):
         s, index = self.outstanding[(host, line)]

@@ -170,7 +170,6 @@ class Checker:
     def __init__(self, level, def_path):
         self.level = level
         self.misses = []
-        self.released_outline = False
         self.notes = []
         self.settings = Settings(level)
         self.design = read_def(def_path)
@@ -355,11 +354,7 @@ class Checker:
         target = self.settings.number("target_utilization")
         tolerance = self.settings.number("utilization_tolerance")
         self.notes.append(f"utilization {utilization:.2f}% ({cell_area:.0f} of {free:.0f} um2 free)")
-        if self.released_outline:
-            # An ECO keeps the outline that was sized for the starting utilization, so the
-            # figure is stated here and the outline is held by the frozen check instead.
-            self.notes.append(f"utilization not judged: the outline is the released one, sized for {target}% at the start")
-        elif abs(utilization - target) > tolerance:
+        if abs(utilization - target) > tolerance:
             self.miss("utilization", f"utilization {utilization:.2f}% is not within {tolerance} of {target}%")
 
         # pins
@@ -491,13 +486,10 @@ def main():
     parser.add_argument("--level", choices=sorted(RULES), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pending", help="open-items list whose check_floorplan/LEVEL/RULE rows are not met yet")
-    parser.add_argument("--released-outline", action="store_true",
-                        help="an ECO layout in the released outline: state the utilization, do not judge it")
     args = parser.parse_args()
     try:
         pending = pending_rules(args.pending, args.level) if args.pending else {}
         checker = Checker(args.level, args.def_path)
-        checker.released_outline = args.released_outline
         if args.level == "qsf_slice":
             checker.slice()
         else:

@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 # The levels' build folders and the sources that the checks read. They point
-# at release 1.0 unless make is given the ECO's (make signoff, checks-eco).
+# at the checkout's build unless make is given others.
 CHECK_SLICE ?= $(S)
 CHECK_TOP ?= $(T)
 CHECK_SRC ?= .
@@ -27,11 +27,9 @@ SLICE_PLACED_DEF ?= $(CHECK_SLICE)/3_3_detail.def
 SLICE_ABSTRACT ?= $(CHECK_SLICE)/qsf_slice.lef
 SLICE_CHAINS ?= $(CHECK_SLICE)/scan_chains.json
 TOP_CHAINS ?= $(CHECK_TOP)/scan_chains.json
-SLICE_SIGNOFF ?= $(BUILD)/signoff/qsf_slice/report.json
-TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top/report.json
+SLICE_SIGNOFF ?= $(BUILD)/signoff/qsf_slice_1300/report.json
+TOP_SIGNOFF ?= $(BUILD)/signoff/qsf_top_1300/report.json
 HOLD_PREFIX ?= hold
-# --released-outline for an ECO slice in release 1.0's outline: its utilization is stated, not judged
-FLOORPLAN_TARGET_ARGS ?=
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock \
         check-hold-buffers check-slvt check-ir check-window check-floorplan-targets check-idle-power checks-fail \
@@ -119,7 +117,7 @@ check-ir:
 
 check-floorplan-targets:
 	$(CHECK_PY)/floorplan_targets.py --slice-def $(SLICE_PLACED_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --slice-lef $(SLICE_ABSTRACT) $(FLOORPLAN_TARGET_ARGS)
+	  --slice-lef $(SLICE_ABSTRACT)
 
 # The bench, built with the window monitor bound into the spine's window unit
 WINDOW_RUNS ?= workload latency random:2 conflict
@@ -135,7 +133,7 @@ $(CHECKS)/window/verilator/Vqsf_top_tb: $(WINDOW_SOURCES) $(BENCH_INCLUDES)
 check-window: $(CHECKS)/window/verilator/Vqsf_top_tb
 	@for run in $(WINDOW_RUNS); do \
 	  args=$$(echo $$run | sed -e 's/^/+test=/' -e 's/:/ +seed=/'); \
-	  $< $$args +period_ns=0.833 > $(CHECKS)/window/$$(echo $$run | tr ':' '_').log 2>&1; \
+	  $< $$args +period_ns=$(CLOCK_PERIOD_NS) > $(CHECKS)/window/$$(echo $$run | tr ':' '_').log 2>&1; \
 	done
 	$(CHECK_PY)/window_grant.py $(foreach run,$(WINDOW_RUNS),--log $(CHECKS)/window/$(subst :,_,$(run)).log)
 
@@ -158,7 +156,7 @@ $(CHECKS)/power/verilator/Vpower_activity_tb: $(POWER_SOURCES) $(BENCH_INCLUDES)
 check-idle-power: $(CHECKS)/power/verilator/Vpower_activity_tb
 	$(CHECK_PY)/idle_power.py --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) --sdc $(TOP_SDC) \
-	  --bench $< --period-ns 0.833 --log $(CHECKS)/power/workload.log --load-saif $(CHECKS)/power/load.saif \
+	  --bench $< --period-ns $(CLOCK_PERIOD_NS) --log $(CHECKS)/power/workload.log --load-saif $(CHECKS)/power/load.saif \
 	  --idle-saif $(CHECKS)/power/idle.saif --work $(CHECKS)/power
 
 # The same session with each level's power split by kind of cell, for the timing and power report
@@ -166,7 +164,7 @@ check-idle-power: $(CHECKS)/power/verilator/Vpower_activity_tb
 power-by-level: $(CHECKS)/power/verilator/Vpower_activity_tb
 	LEVEL_SPLIT=1 $(CHECK_PY)/idle_power.py --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) --sdc $(TOP_SDC) \
-	  --bench $< --period-ns 0.833 --log $(CHECKS)/power_levels/workload.log --load-saif $(CHECKS)/power_levels/load.saif \
+	  --bench $< --period-ns $(CLOCK_PERIOD_NS) --log $(CHECKS)/power_levels/workload.log --load-saif $(CHECKS)/power_levels/load.saif \
 	  --idle-saif $(CHECKS)/power_levels/idle.saif --work $(CHECKS)/power_levels
 	$(PYTHON) scripts/power_by_level.py --work $(CHECKS)/power_levels
 
@@ -207,8 +205,6 @@ checks-fail:
 	  --log tests/cases/check_isolation_limit_8.log --log tests/cases/check_isolation_limit_1.log,isolation)
 	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
 	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef,floorplan_targets)
-	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
-	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef --released-outline,floorplan_targets_eco)
 	$(call must_miss,$(CHECK_PY)/idle_power.py --slice-netlist tests/cases/check_idle_slice.v \
 	  --top-netlist tests/cases/check_idle_top.v --sdc tests/cases/check_idle.sdc --log tests/cases/check_idle_bench.log \
 	  --load-saif tests/cases/check_idle_load.saif --idle-saif tests/cases/check_idle_idle.saif \

@@ -125,9 +125,11 @@ module qsf_slice
   logic                              staged_inv;
   logic                              action_append;
   logic                              action_append_overflow;
+  logic                              action_append_host;
   logic [TRACKER_INDEX_BITS-1:0]     action_append_entry;
   logic                              action_pop;
   logic                              action_source_overflow;
+  logic                              action_source_host;
   logic [TRACKER_INDEX_BITS-1:0]     action_source_entry;
   logic                              action_free_node;
   logic                              action_token;
@@ -142,6 +144,7 @@ module qsf_slice
   logic [HDR_BITS-1:0]               replay_hdr;
   logic                              replay_rwd;
   logic                              replay_source_overflow;
+  logic                              replay_source_host;
   logic [TRACKER_INDEX_BITS-1:0]     replay_source_entry;
   logic [RETRY_NODE_BITS-1:0]        replay_node;
   logic                              replay_take;
@@ -166,6 +169,15 @@ module qsf_slice
   logic [LINE_KEY_BITS-1:0]          payload_line;
   logic                              release_valid;
   logic [HOST_BITS-1:0]              release_host;
+  logic [TRACKER_INDEX_BITS-1:0]     release_entry;
+
+  // withdrawals and held hosts
+  logic                              withdraw;
+  logic                              restore;
+  logic [AGE_BITS-1:0]               age_counter;
+  logic [HOSTS-1:0]                  held_mask;
+  logic [HOSTS-1:0]                  capped;
+  logic [HOSTS-1:0]                  host_replay_ok;
   logic                              window_busy;
   logic                              bisnp_busy;
   logic                              events_busy;
@@ -231,6 +243,7 @@ module qsf_slice
     .replay_hdr            (replay_hdr),
     .replay_rwd            (replay_rwd),
     .replay_source_overflow(replay_source_overflow),
+    .replay_source_host    (replay_source_host),
     .replay_source_entry   (replay_source_entry),
     .replay_node           (replay_node),
     .replay_take           (replay_take),
@@ -248,6 +261,9 @@ module qsf_slice
     .victim_match          (victim_match),
     .free_available        (free_available),
     .free_entry            (free_entry),
+    .held_mask             (held_mask),
+    .capped                (capped),
+    .age_counter           (age_counter),
     .read_valid            (read_valid),
     .read_set              (read_set),
     .capture               (capture),
@@ -281,9 +297,11 @@ module qsf_slice
     .staged_inv            (staged_inv),
     .action_append         (action_append),
     .action_append_overflow(action_append_overflow),
+    .action_append_host    (action_append_host),
     .action_append_entry   (action_append_entry),
     .action_pop            (action_pop),
     .action_source_overflow(action_source_overflow),
+    .action_source_host    (action_source_host),
     .action_source_entry   (action_source_entry),
     .action_free_node      (action_free_node),
     .action_token          (action_token),
@@ -368,6 +386,13 @@ module qsf_slice
     .unsent_host     (unsent_host),
     .payload_inv     (payload_inv),
     .payload_line    (payload_line),
+    .release_entry   (release_entry),
+    .withdraw        (withdraw),
+    .restore         (restore),
+    .age_counter     (age_counter),
+    .held_mask       (held_mask),
+    .capped          (capped),
+    .host_replay_ok  (host_replay_ok),
     .busy            (tracker_busy)
   );
 
@@ -383,9 +408,11 @@ module qsf_slice
     .action_node           (action_node),
     .action_append         (action_append),
     .action_append_overflow(action_append_overflow),
+    .action_append_host    (action_append_host),
     .action_append_entry   (action_append_entry),
     .action_pop            (action_pop),
     .action_source_overflow(action_source_overflow),
+    .action_source_host    (action_source_host),
     .action_source_entry   (action_source_entry),
     .action_free_node      (action_free_node),
     .action_token          (action_token),
@@ -395,10 +422,12 @@ module qsf_slice
     .free_now              (free_now),
     .free_available        (free_available),
     .entry_held            (entry_held),
+    .host_replay_ok        (host_replay_ok),
     .replay_valid          (replay_valid),
     .replay_hdr            (replay_hdr),
     .replay_rwd            (replay_rwd),
     .replay_source_overflow(replay_source_overflow),
+    .replay_source_host    (replay_source_host),
     .replay_source_entry   (replay_source_entry),
     .replay_node           (replay_node),
     .replay_take           (replay_take),
@@ -425,7 +454,7 @@ module qsf_slice
     .busy            (mem_busy)
   );
 
-  // snoops leave in grant order, one at a time
+  // snoops leave in grant order, one at a time; an ungranted request is withdrawn
   qsf_slice_window u_window (
     .clk          (gated_clk),
     .rst_n        (slice_rst_n),
@@ -441,8 +470,11 @@ module qsf_slice
     .unsent_valid (unsent_valid),
     .unsent_entry (unsent_entry),
     .unsent_host  (unsent_host),
+    .withdraw     (withdraw),
+    .restore      (restore),
     .release_valid(release_valid),
     .release_host (release_host),
+    .release_entry(release_entry),
     .win_req_valid(win_req_valid),
     .win_req_host (win_req_host),
     .win_grant    (win_grant),

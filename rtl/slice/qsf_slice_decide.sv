@@ -4,7 +4,9 @@
 // line, a caching miss takes a way and evicts its victim, and a request that finds no free entry
 // joins the overflow list without touching the directory. A replay of an entry's list head
 // re-arms that entry when it snoops its own line again, or evicts the entry's line when that line
-// is its victim.
+// is its victim. While a held host has two entries or more waiting on it, a request that would
+// give it a new entry, or would record it as a requester in a way that lacks it, parks on that
+// host's wait list and leaves the directory as it is.
 module qsf_slice_decide
   import qsf_pkg::*;
 (
@@ -15,6 +17,7 @@ module qsf_slice_decide
   input  logic [TAG_BITS-1:0]               tag,
   input  logic                              replay,
   input  logic                              source_overflow,
+  input  logic                              source_host,
   input  logic [TRACKER_INDEX_BITS-1:0]     source_entry,
 
   // tracker
@@ -24,6 +27,7 @@ module qsf_slice_decide
   input  logic [TRACKER_INDEX_BITS-1:0]     victim_entry,
   input  logic                              free_available,
   input  logic [TRACKER_INDEX_BITS-1:0]     free_entry,
+  input  logic [HOSTS-1:0]                  capped,
 
   // lookup
   input  logic                              hit,
@@ -50,6 +54,7 @@ module qsf_slice_decide
   output logic                              snoop_inv,
   output logic                              append,
   output logic                              append_overflow,
+  output logic                              append_host,
   output logic [TRACKER_INDEX_BITS-1:0]     append_entry,
   output logic                              pop
 );
@@ -75,6 +80,15 @@ module qsf_slice_decide
   logic                      hit_change;
   logic [ENTRY_DATA_BITS-1:0] hit_entry;
   logic [ENTRY_DATA_BITS-1:0] new_line_entry;
+  logic                      list_replay;
+  logic                      park_record;
+  logic [HOSTS-1:0]          hit_capped;
+  logic [HOSTS-1:0]          victim_capped;
+  logic [HOST_BITS-1:0]      hit_cap_host;
+  logic [HOST_BITS-1:0]      victim_cap_host;
+  logic                      stay_requester;
+  logic                      stay_hit_cap;
+  logic                      stay_victim_cap;
 
   assign meta_shared = meta == META_SHARED;
 
@@ -110,7 +124,8 @@ module qsf_slice_decide
   assign caching = request_class == CLASS_SHARED_READ || request_class == CLASS_EXCLUSIVE_READ;
   assign exclusive = state == DIR_EXCLUSIVE;
   assign owner_other = exclusive && !sharers[requester];
-  assign own_current = replay && !source_overflow && match_valid && match_entry == source_entry;
+  assign list_replay = replay && !source_overflow && !source_host;
+  assign own_current = list_replay && match_valid && match_entry == source_entry;
   assign own_pending = match_valid && !own_current;
 
   // class table on a hit
@@ -185,6 +200,32 @@ module qsf_slice_decide
     new_line_entry[DIR_AGE_LSB +: AGE_BITS] = age_counter;
   end
 
+  // Parking: the requester at its cap gains no new record, and no new entry waits on a host at
+  // its cap. A caching miss always records the requester in the way that it takes.
+  assign park_record = capped[requester] && caching
+                       && (hit ? new_sharers[requester] && !sharers[requester] : victim_valid);
+  assign hit_capped = hit_snoop & capped;
+  assign victim_capped = victim_sharers & capped;
+
+  always_comb begin
+    hit_cap_host = '0;
+    victim_cap_host = '0;
+    for (int h = HOSTS - 1; h >= 0; h--) begin
+      if (hit_capped[h]) begin
+        hit_cap_host = HOST_BITS'(h);
+      end
+      if (victim_capped[h]) begin
+        victim_cap_host = HOST_BITS'(h);
+      end
+    end
+  end
+
+  // A host-list head that parks on its own host again stays where it is. These compares stay off
+  // the free-entry and victim-entry paths into the decision register.
+  assign stay_requester = replay && source_host && source_entry == TRACKER_INDEX_BITS'(requester);
+  assign stay_hit_cap = replay && source_host && source_entry == TRACKER_INDEX_BITS'(hit_cap_host);
+  assign stay_victim_cap = replay && source_host && source_entry == TRACKER_INDEX_BITS'(victim_cap_host);
+
   // outcome
   always_comb begin
     forward = 1'b0;
@@ -200,6 +241,7 @@ module qsf_slice_decide
     snoop_inv = hit_inv;
     append = 1'b0;
     append_overflow = 1'b0;
+    append_host = 1'b0;
     append_entry = match_entry;
     pop = replay;
     if (!may_wait) begin
@@ -209,10 +251,22 @@ module qsf_slice_decide
       append = 1'b1;
     end else if (hit && hit_snoop != '0) begin
       dir_write = 1'b1;
-      if (own_current) begin
+      if (park_record) begin
+        dir_write = 1'b0;
+        append = !stay_requester;
+        append_host = !stay_requester;
+        append_entry = TRACKER_INDEX_BITS'(requester);
+        pop = replay && !stay_requester;
+      end else if (own_current) begin
         rearm = 1'b1;
         tracker_entry = source_entry;
         pop = 1'b0;
+      end else if (hit_capped != '0) begin
+        dir_write = 1'b0;
+        append = !stay_hit_cap;
+        append_host = !stay_hit_cap;
+        append_entry = TRACKER_INDEX_BITS'(hit_cap_host);
+        pop = replay && !stay_hit_cap;
       end else if (free_available) begin
         allocate = 1'b1;
         append = 1'b1;
@@ -222,6 +276,11 @@ module qsf_slice_decide
         append = 1'b1;
         append_overflow = 1'b1;
       end
+    end else if (hit && park_record) begin
+      append = !stay_requester;
+      append_host = !stay_requester;
+      append_entry = TRACKER_INDEX_BITS'(requester);
+      pop = replay && !stay_requester;
     end else if (hit) begin
       forward = 1'b1;
       dir_write = hit_change;
@@ -236,17 +295,33 @@ module qsf_slice_decide
       age_step = 1'b1;
       snoop_mask = victim_sharers;
       snoop_inv = 1'b1;
-      if (victim_evict) begin
-        if (replay && !source_overflow && victim_pending && victim_entry == source_entry) begin
+      if (victim_evict && victim_pending && !(list_replay && victim_entry == source_entry)) begin
+        forward = 1'b0;
+        dir_write = 1'b0;
+        age_step = 1'b0;
+        append = 1'b1;
+        append_entry = victim_entry;
+      end else if (park_record) begin
+        forward = 1'b0;
+        dir_write = 1'b0;
+        age_step = 1'b0;
+        append = !stay_requester;
+        append_host = !stay_requester;
+        append_entry = TRACKER_INDEX_BITS'(requester);
+        pop = replay && !stay_requester;
+      end else if (victim_evict) begin
+        if (victim_pending) begin
           rearm = 1'b1;
           use_victim_line = 1'b1;
           tracker_entry = source_entry;
-        end else if (victim_pending) begin
+        end else if (victim_capped != '0) begin
           forward = 1'b0;
           dir_write = 1'b0;
           age_step = 1'b0;
-          append = 1'b1;
-          append_entry = victim_entry;
+          append = !stay_victim_cap;
+          append_host = !stay_victim_cap;
+          append_entry = TRACKER_INDEX_BITS'(victim_cap_host);
+          pop = replay && !stay_victim_cap;
         end else if (free_available) begin
           allocate = 1'b1;
           use_victim_line = 1'b1;

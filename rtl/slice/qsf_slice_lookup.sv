@@ -1,7 +1,8 @@
 // Lookup stage: SEC-DED check of the eight captured ways, tag compares and the victim choice,
 // all registered for the decision. A way with an uncorrectable error is neither a hit nor a
-// candidate. The victim is the lowest invalid way, else the way whose age stamp is oldest counted
-// back from the allocation counter, lowest way first among equal ages.
+// candidate. The victim is the lowest invalid way, else the way with the greatest key of two flags
+// and the age: a way of a held requester's own, then a way that no held host shares, then the
+// oldest age stamp counted back from the allocation counter, lowest way first among equal keys.
 module qsf_slice_lookup
   import qsf_pkg::*;
 (
@@ -14,6 +15,8 @@ module qsf_slice_lookup
   input  logic [WAYS*ENTRY_BITS-1:0]        set_data,
   input  logic [TAG_BITS-1:0]               tag,
   input  logic [AGE_BITS-1:0]               age_base,
+  input  logic [HOST_BITS-1:0]              requester,
+  input  logic [HOSTS-1:0]                  held_mask,
 
   // registered for the decision
   output logic                              hit,
@@ -41,6 +44,10 @@ module qsf_slice_lookup
   logic [WAYS-1:0]                      oldest;
   logic [WAYS-1:0]                      chosen;
   logic [WAYS-1:0][AGE_BITS-1:0]        distance;
+  logic [WAYS-1:0][HOSTS-1:0]           raw_sharers;
+  logic [WAYS-1:0][1:0]                 flags;
+  logic [WAYS-1:0][WAYS-1:0]            flags_ahead;
+  logic [WAYS-1:0]                      contender;
   logic [TAG_BITS-1:0]                  chosen_tag;
   logic [3:0]                           corrected_count;
   logic [3:0]                           uncorrectable_count;
@@ -81,15 +88,38 @@ module qsf_slice_lookup
     end
   end
 
-  // oldest live way: it beats every other live way, ties going to the lower way
+  // Victim flags from the sharer bits as captured, before correction, and the held mask, so they
+  // are ready long before the corrected ages. A flag that a bit error spoils costs only preference.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      oldest[w] = live[w];
+      raw_sharers[w] = set_data[w*ENTRY_BITS + DIR_SHARERS_LSB +: HOSTS];
+      flags[w][1] = held_mask[requester] && raw_sharers[w][requester];
+      flags[w][0] = (raw_sharers[w] & held_mask) == '0;
+    end
+    for (int w = 0; w < WAYS; w++) begin
       for (int v = 0; v < WAYS; v++) begin
-        if (v < w && live[v] && distance[v] >= distance[w]) begin
+        flags_ahead[w][v] = flags[v] > flags[w];
+      end
+    end
+  end
+
+  // The contenders are the live ways with the greatest flags. They are known before the ages, and
+  // all carry equal flags, so the age comparison among them is release 1.0's and adds no level.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      contender[w] = live[w] && (live & flags_ahead[w]) == '0;
+    end
+  end
+
+  // oldest contender: it beats every other contender, ties going to the lower way
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      oldest[w] = contender[w];
+      for (int v = 0; v < WAYS; v++) begin
+        if (v < w && contender[v] && distance[v] >= distance[w]) begin
           oldest[w] = 1'b0;
         end
-        if (v > w && live[v] && distance[v] > distance[w]) begin
+        if (v > w && contender[v] && distance[v] > distance[w]) begin
           oldest[w] = 1'b0;
         end
       end

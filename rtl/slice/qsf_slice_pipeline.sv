@@ -27,6 +27,7 @@ module qsf_slice_pipeline
   input  logic [HDR_BITS-1:0]               replay_hdr,
   input  logic                              replay_rwd,
   input  logic                              replay_source_overflow,
+  input  logic                              replay_source_host,
   input  logic [TRACKER_INDEX_BITS-1:0]     replay_source_entry,
   input  logic [RETRY_NODE_BITS-1:0]        replay_node,
   output logic                              replay_take,
@@ -46,6 +47,11 @@ module qsf_slice_pipeline
   input  logic [TRACKER_DEPTH-1:0]          victim_match,
   input  logic                              free_available,
   input  logic [TRACKER_INDEX_BITS-1:0]     free_entry,
+
+  // held hosts and the per-host cap
+  input  logic [HOSTS-1:0]                  held_mask,
+  input  logic [HOSTS-1:0]                  capped,
+  output logic [AGE_BITS-1:0]               age_counter,
 
   // directory
   output logic                              read_valid,
@@ -83,9 +89,11 @@ module qsf_slice_pipeline
   output logic [HOSTS-1:0]                  action_mask,
   output logic                              action_append,
   output logic                              action_append_overflow,
+  output logic                              action_append_host,
   output logic [TRACKER_INDEX_BITS-1:0]     action_append_entry,
   output logic                              action_pop,
   output logic                              action_source_overflow,
+  output logic                              action_source_host,
   output logic [TRACKER_INDEX_BITS-1:0]     action_source_entry,
   output logic                              action_free_node,
   output logic                              action_token,
@@ -101,6 +109,7 @@ module qsf_slice_pipeline
     request_class_t                request_class;
     logic                          replay;
     logic                          source_overflow;
+    logic                          source_host;
     logic [TRACKER_INDEX_BITS-1:0] source_entry;
     logic [RETRY_NODE_BITS-1:0]    node;
     logic [HDR_BITS-1:0]           hdr;
@@ -125,6 +134,7 @@ module qsf_slice_pipeline
   logic                             decision_rwd;
   logic                             decision_replay;
   logic                             decision_source_overflow;
+  logic                             decision_source_host;
   logic [TRACKER_INDEX_BITS-1:0]    decision_source_entry;
   logic [RETRY_NODE_BITS-1:0]       decision_node;
   logic [HDR_BITS-1:0]              decision_hdr;
@@ -143,6 +153,7 @@ module qsf_slice_pipeline
   logic                             decision_inv;
   logic                             decision_append;
   logic                             decision_append_overflow;
+  logic                             decision_append_host;
   logic [TRACKER_INDEX_BITS-1:0]    decision_append_entry;
   logic                             decision_pop;
   logic                             decision_store;
@@ -166,7 +177,6 @@ module qsf_slice_pipeline
   logic                             rwd_ready;
   logic                             req_ready;
   logic                             replay_ready;
-  logic [AGE_BITS-1:0]              age_counter;
 
   // lookup results of the check stage
   logic                             hit;
@@ -198,6 +208,7 @@ module qsf_slice_pipeline
   logic                             next_inv;
   logic                             next_append;
   logic                             next_append_overflow;
+  logic                             next_append_host;
   logic [TRACKER_INDEX_BITS-1:0]    next_append_entry;
   logic                             next_pop;
 
@@ -276,6 +287,7 @@ module qsf_slice_pipeline
       issued.request_class = replay_class;
       issued.replay = 1'b1;
       issued.source_overflow = replay_source_overflow;
+      issued.source_host = replay_source_host;
       issued.source_entry = replay_source_entry;
       issued.node = replay_node;
       issued.hdr = replay_hdr;
@@ -348,6 +360,8 @@ module qsf_slice_pipeline
     .set_data          (set_data),
     .tag               (capture_stage.hdr[HDR_DIR_TAG_LSB +: TAG_BITS]),
     .age_base          (age_counter),
+    .requester         (capture_stage.hdr[HDR_HOST_LSB +: HOST_BITS]),
+    .held_mask         (held_mask),
     .hit               (hit),
     .hit_way           (hit_way),
     .way_sharers       (way_sharers),
@@ -390,6 +404,7 @@ module qsf_slice_pipeline
     .tag            (check_stage.hdr[HDR_DIR_TAG_LSB +: TAG_BITS]),
     .replay         (check_stage.replay),
     .source_overflow(check_stage.source_overflow),
+    .source_host    (check_stage.source_host),
     .source_entry   (check_stage.source_entry),
     .match_valid    (match_valid),
     .match_entry    (match_entry),
@@ -398,6 +413,7 @@ module qsf_slice_pipeline
     .free_available (free_available && (!overflow_waiting
                                         || (check_stage.replay && check_stage.source_overflow))),
     .free_entry     (free_entry),
+    .capped         (capped),
     .hit            (check_stage.lookup && hit),
     .hit_way        (hit_way),
     .way_sharers    (way_sharers),
@@ -420,6 +436,7 @@ module qsf_slice_pipeline
     .snoop_inv      (next_inv),
     .append         (next_append),
     .append_overflow(next_append_overflow),
+    .append_host    (next_append_host),
     .append_entry   (next_append_entry),
     .pop            (next_pop)
   );
@@ -443,6 +460,7 @@ module qsf_slice_pipeline
       decision_rwd <= check_stage.rwd;
       decision_replay <= check_stage.replay;
       decision_source_overflow <= check_stage.source_overflow;
+      decision_source_host <= check_stage.source_host;
       decision_source_entry <= check_stage.source_entry;
       decision_node <= check_stage.node;
       decision_hdr <= check_stage.hdr;
@@ -461,6 +479,7 @@ module qsf_slice_pipeline
       decision_inv <= next_inv;
       decision_append <= next_append;
       decision_append_overflow <= next_append_overflow;
+      decision_append_host <= next_append_host;
       decision_append_entry <= next_append_entry;
       decision_pop <= next_pop;
       decision_store <= next_append && !check_stage.replay;
@@ -527,15 +546,18 @@ module qsf_slice_pipeline
   assign action_mask = decision_mask;
   assign action_append = decision_append;
   assign action_append_overflow = decision_append_overflow;
+  assign action_append_host = decision_append_host;
   assign action_append_entry = decision_append_entry;
   assign action_pop = decision_pop;
   assign action_source_overflow = decision_source_overflow;
+  assign action_source_host = decision_source_host;
   assign action_source_entry = decision_source_entry;
   assign action_free_node = decision_replay && decision_pop && !decision_append;
   assign action_token = !decision_rwd && (decision_replay ? action_free_node : !decision_append);
 
   // an entry named by a held list join must stay allocated
-  assign held_reference = decision_valid && !execute && decision_append && !decision_append_overflow;
+  assign held_reference = decision_valid && !execute && decision_append && !decision_append_overflow
+                          && !decision_append_host;
   assign held_entry = decision_append_entry;
 
   assign busy = read_stage_valid || capture_stage_valid || check_stage_valid || decision_valid

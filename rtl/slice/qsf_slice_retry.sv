@@ -1,9 +1,11 @@
-// Retry queue: waiting headers in linked lists, one list per tracker entry and one overflow list.
+// Retry queue: waiting headers in linked lists, one list per tracker entry, one overflow list and
+// one wait list per host for requests parked on a held host at its cap.
 // A node is two words of the two-port macro (the 128-bit header); the links, the list heads and
 // tails and the free nodes are flops. A waiting header is stored over two cycles while the
 // pipeline holds. An entry whose BIRsps are all in replays its list head, one request at a time,
 // and while an entry is free the overflow list has the turn. The overflow head is read ahead
-// of its turn, so it can issue as soon as an entry frees.
+// of its turn, so it can issue as soon as an entry frees. A host list replays after those, once
+// its host is below its cap, and a replay that then needs an entry joins the overflow list.
 // Req credits go out only while every Req header that the spine may hold can still get a node.
 module qsf_slice_retry
   import qsf_pkg::*;
@@ -21,9 +23,11 @@ module qsf_slice_retry
   input  logic [RETRY_NODE_BITS-1:0]    action_node,
   input  logic                          action_append,
   input  logic                          action_append_overflow,
+  input  logic                          action_append_host,
   input  logic [TRACKER_INDEX_BITS-1:0] action_append_entry,
   input  logic                          action_pop,
   input  logic                          action_source_overflow,
+  input  logic                          action_source_host,
   input  logic [TRACKER_INDEX_BITS-1:0] action_source_entry,
   input  logic                          action_free_node,
   input  logic                          action_token,
@@ -35,12 +39,14 @@ module qsf_slice_retry
   input  logic [TRACKER_DEPTH-1:0]      free_now,
   input  logic                          free_available,
   output logic [TRACKER_DEPTH-1:0]      entry_held,
+  input  logic [HOSTS-1:0]              host_replay_ok,
 
   // replay candidate
   output logic                          replay_valid,
   output logic [HDR_BITS-1:0]           replay_hdr,
   output logic                          replay_rwd,
   output logic                          replay_source_overflow,
+  output logic                          replay_source_host,
   output logic [TRACKER_INDEX_BITS-1:0] replay_source_entry,
   output logic [RETRY_NODE_BITS-1:0]    replay_node,
   input  logic                          replay_take,
@@ -77,13 +83,21 @@ module qsf_slice_retry
   logic [RETRY_NODE_BITS-1:0]                          overflow_tail;
   logic                                                overflow_in_flight;
   logic [TOKEN_BITS-1:0]                               tokens;
+  logic [HOSTS-1:0]                                    host_list_nonempty;
+  logic [HOSTS-1:0][RETRY_NODE_BITS-1:0]               host_list_head;
+  logic [HOSTS-1:0][RETRY_NODE_BITS-1:0]               host_list_tail;
+  logic [HOSTS-1:0]                                    host_list_in_flight;
 
   replay_state_t                                       replay_state;
   logic [HDR_BITS/2-1:0]                               replay_low;
   logic [TRACKER_DEPTH-1:0]                            replayable;
   logic                                                pick_entry;
   logic                                                pick_overflow;
+  logic                                                pick_host;
   logic [TRACKER_INDEX_BITS-1:0]                       picked_entry;
+  logic [HOSTS-1:0]                                    host_replayable;
+  logic                                                host_ready;
+  logic [HOST_BITS-1:0]                                picked_host;
   logic                                                abandon;
   logic [RETRY_NODE_BITS-1:0]                          overflow_next;
   logic [RETRY_NODE_BITS-1:0]                          lowest_node;
@@ -92,11 +106,16 @@ module qsf_slice_retry
   logic                                                node_available;
   logic [RETRY_NODES-1:0]                              node_first;
   logic [TRACKER_DEPTH-1:0]                            replay_first;
+  logic [HOSTS-1:0]                                    host_first;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [TRACKER_DEPTH-1:0]                            pop_list;
   logic [TRACKER_DEPTH-1:0]                            append_list;
   logic [TRACKER_DEPTH-1:0]                            done_list;
+  logic [HOSTS-1:0]                                    pop_host;
+  logic [HOSTS-1:0]                                    append_host;
+  logic [HOSTS-1:0]                                    done_host;
+  logic [HOST_BITS-1:0]                                append_host_index;
   logic                                                pop_overflow;
   logic                                                append_overflow;
   logic                                                overflow_single;
@@ -114,12 +133,20 @@ module qsf_slice_retry
   // list operations of the decision register
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      pop_list[e] = execute && action_replay && action_pop && !action_source_overflow
+      pop_list[e] = execute && action_replay && action_pop && !action_source_overflow && !action_source_host
                     && action_source_entry == TRACKER_INDEX_BITS'(e);
-      append_list[e] = execute && action_append && !action_append_overflow
+      append_list[e] = execute && action_append && !action_append_overflow && !action_append_host
                        && action_append_entry == TRACKER_INDEX_BITS'(e);
-      done_list[e] = execute && action_replay && !action_source_overflow
+      done_list[e] = execute && action_replay && !action_source_overflow && !action_source_host
                      && action_source_entry == TRACKER_INDEX_BITS'(e);
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      pop_host[h] = execute && action_replay && action_pop && action_source_host
+                    && action_source_entry == TRACKER_INDEX_BITS'(h);
+      append_host[h] = execute && action_append && action_append_host
+                       && action_append_entry == TRACKER_INDEX_BITS'(h);
+      done_host[h] = execute && action_replay && action_source_host
+                     && action_source_entry == TRACKER_INDEX_BITS'(h);
     end
   end
 
@@ -132,13 +159,25 @@ module qsf_slice_retry
 
   // A decision pops at most one list, whose head is its own node, and appends to at most one.
   assign popped_link = link[action_node];
-  assign append_tail = action_append_overflow ? overflow_tail : list_tail[action_append_entry];
-  assign append_empty = action_append_overflow
-                        ? !overflow_nonempty || (pop_overflow && overflow_single)
-                        : (list_nonempty & (TRACKER_DEPTH'(1) << action_append_entry)) == '0
-                          || (action_replay && action_pop && !action_source_overflow
-                              && action_source_entry == action_append_entry
-                              && list_head[action_append_entry] == list_tail[action_append_entry]);
+  assign append_host_index = action_append_entry[HOST_BITS-1:0];
+
+  always_comb begin
+    if (action_append_overflow) begin
+      append_tail = overflow_tail;
+      append_empty = !overflow_nonempty || (pop_overflow && overflow_single);
+    end else if (action_append_host) begin
+      append_tail = host_list_tail[append_host_index];
+      append_empty = !host_list_nonempty[append_host_index]
+                     || (pop_host[append_host_index]
+                         && host_list_head[append_host_index] == host_list_tail[append_host_index]);
+    end else begin
+      append_tail = list_tail[action_append_entry];
+      append_empty = (list_nonempty & (TRACKER_DEPTH'(1) << action_append_entry)) == '0
+                     || (action_replay && action_pop && !action_source_overflow && !action_source_host
+                         && action_source_entry == action_append_entry
+                         && list_head[action_append_entry] == list_tail[action_append_entry]);
+    end
+  end
 
   // an entry stays allocated while its list holds a node or its head is being replayed
   always_comb begin
@@ -193,6 +232,43 @@ module qsf_slice_retry
         overflow_head <= action_node;
       end
       overflow_tail <= action_node;
+    end
+  end
+
+  // host wait lists
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_list_nonempty <= '0;
+      host_list_in_flight <= '0;
+    end else begin
+      for (int h = 0; h < HOSTS; h++) begin
+        if (pop_host[h] && host_list_head[h] == host_list_tail[h]) begin
+          host_list_nonempty[h] <= 1'b0;
+        end
+        if (append_host[h]) begin
+          host_list_nonempty[h] <= 1'b1;
+        end
+        if (done_host[h]) begin
+          host_list_in_flight[h] <= 1'b0;
+        end
+        if (pick_host && picked_host == HOST_BITS'(h)) begin
+          host_list_in_flight[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOSTS; h++) begin
+      if (pop_host[h]) begin
+        host_list_head[h] <= popped_link;
+      end
+      if (append_host[h]) begin
+        if (append_empty) begin
+          host_list_head[h] <= action_node;
+        end
+        host_list_tail[h] <= action_node;
+      end
     end
   end
 
@@ -287,16 +363,36 @@ module qsf_slice_retry
     .index(picked_entry)
   );
 
+  // a host list replays once its host is below its cap
+  always_comb begin
+    for (int h = 0; h < HOSTS; h++) begin
+      host_replayable[h] = host_list_nonempty[h] && !host_list_in_flight[h] && host_replay_ok[h];
+    end
+  end
+
+  qsf_slice_first #(
+    .WIDTH     (HOSTS),
+    .INDEX_BITS(HOST_BITS)
+  ) u_pick_host (
+    .bits (host_replayable),
+    .any  (host_ready),
+    .first(host_first),
+    .index(picked_host)
+  );
+
   assign pick_entry = replay_state == REPLAY_IDLE && !overflow_turn && replay_ready;
   // While the overflow head is in the pipeline the node behind it is read, because it is the
   // head once that decision has popped the list; it is offered only after that decision.
+  // Without a turn the overflow head is read ahead only when no host list may replay.
   assign pick_overflow = replay_state == REPLAY_IDLE && !pick_entry && overflow_nonempty
-                         && (!overflow_in_flight || !overflow_single);
+                         && (!overflow_in_flight || !overflow_single) && (overflow_turn || !host_ready);
+  assign pick_host = replay_state == REPLAY_IDLE && !pick_entry && !pick_overflow && !overflow_turn
+                     && host_ready;
   assign overflow_next = overflow_in_flight ? link[overflow_head] : overflow_head;
 
   // An overflow head read ahead gives way to a list that becomes ready before its turn.
   assign abandon = replay_state == REPLAY_READY && replay_source_overflow && !overflow_turn
-                   && replayable != '0;
+                   && (replayable != '0 || host_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,7 +400,7 @@ module qsf_slice_retry
     end else begin
       unique case (replay_state)
         REPLAY_IDLE: begin
-          if (pick_overflow || pick_entry) begin
+          if (pick_overflow || pick_entry || pick_host) begin
             replay_state <= REPLAY_LOW;
           end
         end
@@ -326,11 +422,18 @@ module qsf_slice_retry
   always_ff @(posedge clk) begin
     if (pick_overflow) begin
       replay_source_overflow <= 1'b1;
+      replay_source_host <= 1'b0;
       replay_node <= overflow_next;
     end else if (pick_entry) begin
       replay_source_overflow <= 1'b0;
+      replay_source_host <= 1'b0;
       replay_source_entry <= picked_entry;
       replay_node <= list_head[picked_entry];
+    end else if (pick_host) begin
+      replay_source_overflow <= 1'b0;
+      replay_source_host <= 1'b1;
+      replay_source_entry <= TRACKER_INDEX_BITS'(picked_host);
+      replay_node <= host_list_head[picked_host];
     end
     if (replay_state == REPLAY_HIGH) begin
       replay_low <= read_data;
@@ -367,6 +470,7 @@ module qsf_slice_retry
   assign req_credit_allowed = tokens < TOKEN_BITS'(RETRY_REQ_NODES);
 
   assign busy = list_nonempty != '0 || overflow_nonempty || in_flight != '0 || overflow_in_flight
+                || host_list_nonempty != '0 || host_list_in_flight != '0
                 || replay_state != REPLAY_IDLE || node_free != '1;
 
   // Checks wait until reset has acted, since a simulation may start in any
@@ -400,6 +504,12 @@ module qsf_slice_retry
         else $error("qsf_slice_retry: pop from the empty overflow list");
       assert (!(pop_overflow && overflow_head != action_node))
         else $error("qsf_slice_retry: overflow pop of a node that is not the head");
+      assert (!(pop_host != '0 && host_list_head[action_source_entry[HOST_BITS-1:0]] != action_node))
+        else $error("qsf_slice_retry: host list pop of a node that is not the head");
+      assert (!(pop_host != '0 && !host_list_nonempty[action_source_entry[HOST_BITS-1:0]]))
+        else $error("qsf_slice_retry: pop from an empty host list");
+      assert (!(execute && action_append && action_append_overflow && action_append_host))
+        else $error("qsf_slice_retry: a header joins the overflow list and a host list");
     end
   end
 

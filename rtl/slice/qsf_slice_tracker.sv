@@ -6,6 +6,8 @@
 // set interlock releases finds the entry there; a re-arm sets the masks with its decision's
 // actions. An entry is freed once it owes nothing and its retry list is empty, but never while a
 // request between its decision and its action names it.
+// The tracker also keeps each host's count of waiting entries, the throttle marks that a window
+// withdrawal sets and the held mask, which lasts until the host's count is back to zero.
 module qsf_slice_tracker
   import qsf_pkg::*;
 (
@@ -67,6 +69,15 @@ module qsf_slice_tracker
   input  logic [HOST_BITS-1:0]          unsent_host,
   output logic                          payload_inv,
   output logic [LINE_KEY_BITS-1:0]      payload_line,
+  output logic [TRACKER_INDEX_BITS-1:0] release_entry,
+
+  // withdrawals, marks and the per-host cap
+  input  logic                          withdraw,
+  input  logic                          restore,
+  input  logic [AGE_BITS-1:0]           age_counter,
+  output logic [HOSTS-1:0]              held_mask,
+  output logic [HOSTS-1:0]              capped,
+  output logic [HOSTS-1:0]              host_replay_ok,
 
   output logic                          busy
 );
@@ -89,6 +100,14 @@ module qsf_slice_tracker
   logic                          confirm;
   logic [TRACKER_DEPTH-1:0]      candidate;
   logic [TRACKER_DEPTH-1:0]      snooping;
+  logic [TRACKER_DEPTH-1:0]      snooping_after;
+  logic [TRACKER_DEPTH-1:0][HOSTS-1:0] unmarked;
+  logic                          after_any;
+  logic [TRACKER_DEPTH-1:0]      after_first;
+  logic [TRACKER_INDEX_BITS-1:0] after_entry;
+  logic                          wrap_any;
+  logic [TRACKER_DEPTH-1:0]      wrap_first;
+  logic [TRACKER_INDEX_BITS-1:0] wrap_entry;
   logic [TRACKER_DEPTH-1:0]      referenced;
   logic [TRACKER_DEPTH-1:0]      rearm_now;
   logic                          snooping_any;
@@ -107,6 +126,17 @@ module qsf_slice_tracker
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]                   payload_read;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // marks, held hosts and counts
+  logic [HOSTS-1:0]                          throttle_mask;
+  logic [6:0]                                mark_timer;
+  logic [TRACKER_INDEX_BITS-1:0]             snoop_start;
+  logic [HOSTS-1:0][TRACKER_INDEX_BITS-1:0]  host_entries;
+  logic [HOSTS-1:0]                          withdrawn_host;
+  logic [HOSTS-1:0]                          count_up;
+  logic [HOSTS-1:0]                          count_pending;
+  logic [HOSTS-1:0]                          count_empty;
+  logic                                      timer_expiry;
 
   // CAM searches; the allocation register stands in for the entry it is about to write
   always_comb begin
@@ -201,6 +231,7 @@ module qsf_slice_tracker
 
   assign release_valid = confirm;
   assign release_host = response_host;
+  assign release_entry = response_entry;
 
   // freeing
   always_comb begin
@@ -216,25 +247,42 @@ module qsf_slice_tracker
 
   assign entry_valid = valid;
 
-  // Snoop choice: lowest entry with a host to snoop, lowest host first. The payload is read as
-  // the window is asked for, so an entry waits while its re-armed opcode is still on the way.
+  // Snoop choice: the first entry at or after the start pointer, wrapping, with an unmarked host
+  // to snoop, lowest such host first. The payload is read as the window is asked for, so an entry
+  // waits while its re-armed opcode is still on the way.
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      snooping[e] = valid[e] && to_snoop[e] != '0
+      unmarked[e] = to_snoop[e] & ~throttle_mask;
+      snooping[e] = valid[e] && unmarked[e] != '0
                     && !(staged_rearm && staged_entry == TRACKER_INDEX_BITS'(e))
                     && !(alloc_valid && alloc_entry == TRACKER_INDEX_BITS'(e));
+      snooping_after[e] = snooping[e] && TRACKER_INDEX_BITS'(e) >= snoop_start;
     end
   end
 
   qsf_slice_first #(
     .WIDTH     (TRACKER_DEPTH),
     .INDEX_BITS(TRACKER_INDEX_BITS)
-  ) u_snooping (
-    .bits (snooping),
-    .any  (snooping_any),
-    .first(snooping_first),
-    .index(snooping_entry)
+  ) u_snooping_after (
+    .bits (snooping_after),
+    .any  (after_any),
+    .first(after_first),
+    .index(after_entry)
   );
+
+  qsf_slice_first #(
+    .WIDTH     (TRACKER_DEPTH),
+    .INDEX_BITS(TRACKER_INDEX_BITS)
+  ) u_snooping_wrap (
+    .bits (snooping),
+    .any  (wrap_any),
+    .first(wrap_first),
+    .index(wrap_entry)
+  );
+
+  assign snooping_any = wrap_any;
+  assign snooping_first = after_any ? after_first : wrap_first;
+  assign snooping_entry = after_any ? after_entry : wrap_entry;
 
   always_comb begin
     snooping_mask = '0;
@@ -243,6 +291,7 @@ module qsf_slice_tracker
         snooping_mask = snooping_mask | to_snoop[e];
       end
     end
+    snooping_mask = snooping_mask & ~throttle_mask;
   end
 
   qsf_slice_first #(
@@ -286,6 +335,9 @@ module qsf_slice_tracker
         if (want_taken && want_entry == TRACKER_INDEX_BITS'(e)) begin
           to_snoop[e][want_host] <= 1'b0;
         end
+        if (restore && unsent_entry == TRACKER_INDEX_BITS'(e)) begin
+          to_snoop[e][unsent_host] <= 1'b1;
+        end
         if (rearm_now[e]) begin
           ack[e] <= action_mask;
           to_snoop[e] <= action_mask;
@@ -307,6 +359,55 @@ module qsf_slice_tracker
     end
   end
 
+  // waiting entries of each host, counted as the decision register acts
+  always_comb begin
+    for (int h = 0; h < HOSTS; h++) begin
+      count_up[h] = execute && (action_allocate || action_rearm) && action_mask[h];
+      count_pending[h] = action_valid && (action_allocate || action_rearm) && action_mask[h];
+      count_empty[h] = host_entries[h] == TRACKER_INDEX_BITS'(1) && confirm_clear[h] && !count_up[h];
+      withdrawn_host[h] = withdraw && unsent_host == HOST_BITS'(h);
+      capped[h] = held_mask[h] && (host_entries[h] >= TRACKER_INDEX_BITS'(2)
+                                   || (host_entries[h] == TRACKER_INDEX_BITS'(1) && count_pending[h]));
+      host_replay_ok[h] = !held_mask[h] || host_entries[h] < TRACKER_INDEX_BITS'(2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_entries <= '0;
+      held_mask <= '0;
+    end else begin
+      for (int h = 0; h < HOSTS; h++) begin
+        host_entries[h] <= host_entries[h] + TRACKER_INDEX_BITS'(count_up[h])
+                           - TRACKER_INDEX_BITS'(confirm_clear[h]);
+      end
+      held_mask <= (held_mask & ~count_empty) | withdrawn_host;
+    end
+  end
+
+  // Throttle marks share one timer, loaded with 64 to 124 cycles from the slice's own allocation
+  // counter and entry, so that the four slices come back to a throttled host at different times.
+  assign timer_expiry = mark_timer == 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      throttle_mask <= '0;
+      mark_timer <= '0;
+      snoop_start <= '0;
+    end else begin
+      throttle_mask <= (timer_expiry ? '0 : throttle_mask) | withdrawn_host;
+      if (withdraw && (throttle_mask == '0 || timer_expiry)) begin
+        mark_timer <= {1'b1, age_counter ^ unsent_entry[AGE_BITS-1:0], 2'b00};
+      end else if (mark_timer != '0) begin
+        mark_timer <= mark_timer - 7'd1;
+      end
+      if (withdraw) begin
+        snoop_start <= unsent_entry == TRACKER_INDEX_BITS'(TRACKER_DEPTH - 1)
+                       ? '0 : unsent_entry + TRACKER_INDEX_BITS'(1);
+      end
+    end
+  end
+
   // payload: line and snoop opcode, read when the BISnp leaves
   assign payload_word = {{(64 - 1 - LINE_KEY_BITS){1'b0}}, alloc_inv, alloc_line};
 
@@ -323,7 +424,7 @@ module qsf_slice_tracker
   assign payload_inv = payload_read[LINE_KEY_BITS];
   assign payload_line = payload_read[LINE_KEY_BITS-1:0];
 
-  assign busy = valid != '0 || alloc_valid || response_valid || stat_stray_birsp;
+  assign busy = valid != '0 || alloc_valid || response_valid || stat_stray_birsp || mark_timer != '0;
 
   // Checks wait until reset has acted, since a simulation may start in any
   // state and a scan shift leaves any state too: they arm once rst_n has been
@@ -346,6 +447,18 @@ module qsf_slice_tracker
     end
   end
 
+  // entries that wait on a host, the allocations on their way to the CAM included
+  function automatic int waiting_count(input logic [HOST_BITS-1:0] host);
+    int count;
+    count = 0;
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      count = count + int'(ack[e][host]);
+    end
+    count = count + int'(staged_allocate && staged_mask[host]);
+    count = count + int'(alloc_valid && !alloc_rearm && alloc_mask[host]);
+    return count;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       for (int e = 0; e < TRACKER_DEPTH; e++) begin
@@ -358,6 +471,27 @@ module qsf_slice_tracker
         else $error("qsf_slice_tracker: re-arm of a free entry");
       assert (!(want_taken && alloc_valid && alloc_entry == want_entry))
         else $error("qsf_slice_tracker: BISnp payload read while it is written");
+      assert (!(execute && action_rearm && ack[action_entry] != '0))
+        else $error("qsf_slice_tracker: re-arm of an entry that still waits");
+      assert (!(restore && !(valid[unsent_entry] && ack[unsent_entry][unsent_host]
+                             && !to_snoop[unsent_entry][unsent_host])))
+        else $error("qsf_slice_tracker: withdrawn snoop of entry %0d returned to a bit that does not wait",
+                    unsent_entry);
+      assert (!(want_valid && throttle_mask[want_host] && want_taken))
+        else $error("qsf_slice_tracker: window request for marked host %0d", want_host);
+      assert ((throttle_mask != '0) == (mark_timer != '0))
+        else $error("qsf_slice_tracker: throttle marks without a running timer");
+      for (int h = 0; h < HOSTS; h++) begin
+        assert (!(confirm_clear[h] && !count_up[h] && host_entries[h] == '0))
+          else $error("qsf_slice_tracker: count of host %0d below zero", h);
+        assert (!(count_up[h] && !confirm_clear[h] && host_entries[h] == TRACKER_INDEX_BITS'(TRACKER_DEPTH)))
+          else $error("qsf_slice_tracker: count of host %0d above the tracker depth", h);
+        assert (!(held_mask[h] && host_entries[h] == '0))
+          else $error("qsf_slice_tracker: host %0d held with no entry waiting on it", h);
+        assert (int'(host_entries[h]) == waiting_count(HOST_BITS'(h)))
+          else $error("qsf_slice_tracker: count of host %0d is %0d, %0d entries wait on it",
+                      h, host_entries[h], waiting_count(HOST_BITS'(h)));
+      end
     end
   end
 

@@ -18,11 +18,9 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import check_floorplan  # noqa: E402
 
 
-def run_floorplan_check(level, def_path, slice_lef, released_outline=False):
+def run_floorplan_check(level, def_path, slice_lef):
     environment = dict(os.environ, SLICE_LEF=slice_lef)
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", level, "--def", def_path]
-    if released_outline:
-        command.append("--released-outline")
     result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=600)
     for line in result.stdout.splitlines():
         print(line)
@@ -36,15 +34,13 @@ def main():
     parser.add_argument("--slice-def", required=True, help="the slice as placed")
     parser.add_argument("--top-def", required=True, help="the top's final layout")
     parser.add_argument("--slice-lef", required=True)
-    parser.add_argument("--released-outline", action="store_true",
-                        help="an ECO slice in the released outline: state its utilization, do not judge it")
     args = parser.parse_args()
     try:
         entries = {name: target(name) for name in ("slice_utilization_pct", "slice_channel_um")}
         for path in (args.slice_def, args.top_def, args.slice_lef):
             if not Path(path).is_file():
                 raise Unreadable(f"missing {path}")
-        text, slice_status = run_floorplan_check("qsf_slice", args.slice_def, args.slice_lef, args.released_outline)
+        text, slice_status = run_floorplan_check("qsf_slice", args.slice_def, args.slice_lef)
         found = re.search(r"utilization (\d+(?:\.\d+)?)%", text)
         if not found:
             raise Unreadable("the floorplan check printed no utilization")
@@ -66,15 +62,7 @@ def main():
         return 2
     for pair, width in channels.items():
         print(f"floorplan_targets: channel between {pair}: {width:.2f} um")
-    if args.released_outline:
-        # The ECO keeps release 1.0's outline, which was sized for the start target, so the figure
-        # is stated beside it and not judged (README, release 1.1).
-        print(f"FIGURE slice_utilization_pct {utilization:.2f}")
-        print(f"floorplan_targets: slice_utilization_pct {utilization:.2f}% stated, not judged: "
-              f"an ECO in the released outline (target {entries['slice_utilization_pct']['limit']}%)")
-        status = 0
-    else:
-        status = verdict("floorplan_targets", "slice_utilization_pct", utilization, entries["slice_utilization_pct"], "%")
+    status = verdict("floorplan_targets", "slice_utilization_pct", utilization, entries["slice_utilization_pct"], "%")
     status |= verdict("floorplan_targets", "slice_channel_um", max(channels.values()), entries["slice_channel_um"], " um")
     if slice_status or top_status:
         print("floorplan_targets: the floorplan check found misses, listed above")

@@ -200,7 +200,7 @@ def main():
     parser.add_argument("--load-saif", required=True, help="activity of the full-load window")
     parser.add_argument("--idle-saif", required=True, help="activity of the idle window")
     parser.add_argument("--bench", help="bench built with power_activity_tb.sv, run first to write the log and both SAIF files")
-    parser.add_argument("--period-ns", type=float, default=0.833)
+    parser.add_argument("--period-ns", type=float, default=0.769)
     parser.add_argument("--work", required=True, help="folder for activity tables and power reports")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each bench run and the power session")
     args = parser.parse_args()

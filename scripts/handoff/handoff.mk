@@ -1,7 +1,7 @@
 # Read-back of the hand-off views, each in the open tool that consumes it. Included by the Makefile after
 # flow/backend.mk, which builds the views.
 
-# The levels whose views are read back: release 1.0's unless make is given the ECO's (make handoff-check-eco).
+# The levels whose views are read back: the checkout's build unless make is given another.
 HANDOFF_BUILD ?= $(BUILD)
 HS := $(HANDOFF_BUILD)/qsf_slice
 HT := $(HANDOFF_BUILD)/qsf_top
@@ -155,4 +155,4 @@ handoff-liberty-flat: $(T)/qsf_top_slow.lib $(T)/view_func.sdc $(S)/6_final.v $(
 	  $(LIBERTY_FLAT_POINT) DERATES=$(LIBERTY_FLAT_DERATES) REPORT=$(HANDOFF_CHECK)/liberty_flat_$(LIBERTY_FLAT_DERATES).txt \
 	  $(call handoff_session,sta,scripts/handoff/liberty_flat.tcl,$(HANDOFF_CHECK)/liberty_flat_$(LIBERTY_FLAT_DERATES).log)
 	$(HANDOFF_PY)/liberty_arcs.py --liberty $(T)/qsf_top_slow.lib --flat $(HANDOFF_CHECK)/liberty_flat_$(LIBERTY_FLAT_DERATES).txt \
-	  --output $(LIBERTY_FLAT_OUTPUT) --input $(LIBERTY_FLAT_INPUT) --period 833 $(LIBERTY_FLAT_POINT)
+	  --output $(LIBERTY_FLAT_OUTPUT) --input $(LIBERTY_FLAT_INPUT) --period $(CLOCK_PERIOD_PS) $(LIBERTY_FLAT_POINT)

@@ -1,19 +1,10 @@
-# Release 1.1 of the slice, an ECO on release 1.0 (flow/eco.mk)
-include = "signoff/qsf_slice.limits.toml"
-design = "designs/qsf_slice_eco.json"
+include = "signoff/qsf_slice_1300.limits.toml"
+design = "designs/qsf_slice.json"
 
 [files]
-synth = "build/eco/qsf_slice/1_synth.v"
-def = "build/eco/qsf_slice/6_final.def"
-gds = "build/eco/qsf_slice/final.gds"
-
-# The top keeps release 1.0's layout and reads the slice through its abstract,
-# so the ECO may place and route the slice's cells anew but must keep its
-# pins, their order on the edge and its outline.
-[frozen]
-start = "build/qsf_slice/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the top's layout stays as released and meets the slice at its pins and outline; the ECO changes the slice's logic and places and routes its cells anew inside the released floorplan"
+synth = "build/qsf_slice/1_synth.v"
+def = "build/qsf_slice/6_final.def"
+gds = "build/qsf_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -46,19 +37,19 @@ load_ff = 4
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["build/eco/src/macros/fakeram_256x128.v"]
+model = ["macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["build/eco/src/macros/fakeregfile_64x64.v"]
+model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["build/eco/src/macros/fakeregfile_128x64.v"]
+model = ["macros/fakeregfile_128x64.v"]
 
 # The block does not use the BIRsp opcode, and the spine routes on the upper
 # BITag bits, so the slice reads only the host and entry fields of the message.
@@ -79,12 +70,3 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 macro_mw = { fakeram_256x128 = 3.0, fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
-
-# Release 1.1 keeps release 1.0's sustained snoop rate (97.5 BISnps per 1,000
-# cycles in the slowest slice of the workload run) within 2%: with every host
-# below its limit no mark is set and the slice behaves as released.
-[[goal]]
-figure = "workload_rate_against_release_1_0"
-value = "bench_bisnp_per_kcycle / 97.5"
-min = 0.98
-max = 1.02

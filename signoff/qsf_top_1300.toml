@@ -1,4 +1,4 @@
-include = ["signoff/qsf_top.limits.toml", "flow/top/bumps.toml"]
+include = ["signoff/qsf_top_1300.limits.toml", "flow/top/bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -40,6 +40,7 @@ name = "qsf_slice"
 lef = "build/qsf_slice/qsf_slice.lef"
 gds = "build/qsf_slice/final.gds"
 lib = { slow = "build/qsf_slice/qsf_slice_slow.lib", typical = "build/qsf_slice/qsf_slice_typical.lib", fast = "build/qsf_slice/qsf_slice_fast.lib" }
+report = "build/signoff/qsf_slice_1300/report.json"
 
 # memories inside the slices
 [[macro]]
