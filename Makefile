@@ -69,6 +69,10 @@ $(S)/3_3_detail.odb: $(S)/3_2_repair.odb flow/common/detail_place.tcl $(SLICE_DE
 $(S)/view_func.sdc: $(SLICE_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# every failing setup endpoint at placement, grouped by path for the run records
+$(S)/reports/3_3_detail_endpoints.txt: $(S)/3_3_detail.odb flow/common/endpoints.tcl
+	$(call place_and_route,slice,qsf_slice,common/endpoints,3_3_endpoints,$(SLICE_VARS))
+
 $(S)/cells_by_unit.txt: $(S)/1_synth.v scripts/count_cells.py
 	$(PYTHON) scripts/count_cells.py --level qsf_slice --depth 2 $< > $@
 
@@ -76,7 +80,7 @@ $(S)/3_3_detail.png: $(S)/3_3_detail.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/3_3_detail.def,$@,EXTRA_LEFS=)
 
 .PHONY: slice slice-synth slice-floorplan slice-pins slice-macros slice-taps slice-grid slice-scan \
-        slice-global slice-repair slice-place slice-abstract slice-views slice-count slice-picture
+        slice-global slice-repair slice-place slice-abstract slice-views slice-count slice-picture slice-endpoints
 slice: slice-handoff
 slice-synth: $(S)/1_synth.v
 slice-floorplan: $(S)/2_1_floorplan.odb
@@ -92,6 +96,8 @@ slice-abstract: $(S)/qsf_slice.lef
 slice-views: $(S)/qsf_slice_slow.lib $(S)/qsf_slice_typical.lib $(S)/qsf_slice_fast.lib
 slice-count: $(S)/cells_by_unit.txt
 slice-picture: $(S)/3_3_detail.png
+slice-endpoints: $(S)/reports/3_3_detail_endpoints.txt
+	$(PYTHON) scripts/timing_groups.py $<
 
 # ---------------------------------------------------------------------------
 # Top: synthesis with the slice as a black box, floorplan and placement
@@ -136,6 +142,9 @@ $(T)/3_2_repair.odb: $(T)/3_1_global.odb flow/common/repair.tcl $(TOP_DEPS)
 $(T)/3_3_detail.odb: $(T)/3_2_repair.odb flow/common/detail_place.tcl $(TOP_DEPS)
 	$(call place_and_route,top,qsf_top,common/detail_place,3_3_detail,$(TOP_VARS))
 
+$(T)/reports/3_3_detail_endpoints.txt: $(T)/3_3_detail.odb flow/common/endpoints.tcl
+	$(call place_and_route,top,qsf_top,common/endpoints,3_3_endpoints,$(TOP_VARS))
+
 $(T)/cells_by_unit.txt: $(T)/1_synth.v scripts/count_cells.py
 	$(PYTHON) scripts/count_cells.py --level qsf_top --depth 2 $< > $@
 
@@ -147,7 +156,7 @@ flow/top/bumps.csv flow/top/bumps.toml: scripts/make_bumps.py scripts/flow_setti
 	$(PYTHON) scripts/make_bumps.py
 
 .PHONY: top top-synth top-floorplan top-pins top-macros top-taps top-grid top-scan \
-        top-global top-repair top-place top-count top-picture bumps
+        top-global top-repair top-place top-count top-picture top-endpoints bumps
 top: top-handoff
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_1_floorplan.odb
@@ -161,6 +170,8 @@ top-repair: $(T)/3_2_repair.odb
 top-place: $(T)/3_3_detail.odb
 top-picture: $(T)/3_3_detail.png
 top-count: $(T)/cells_by_unit.txt
+top-endpoints: $(T)/reports/3_3_detail_endpoints.txt
+	$(PYTHON) scripts/timing_groups.py $<
 bumps: flow/top/bumps.csv
 
 # ---------------------------------------------------------------------------
@@ -212,7 +223,7 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early flow-gate flow-gate-fails
-ci: ci-function model-test check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails \
+ci: ci-function model-test check-port-trace check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails \
     handoff-check-fails
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.

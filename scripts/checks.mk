@@ -142,6 +142,56 @@ check-isolation:
 	$(CHECK_PY)/isolation.py $(addprefix --log ,$(sort $(wildcard $(ISOLATION_BUILD)/*_seed*.log)))
 
 # ---------------------------------------------------------------------------
+# Port traces of the RTL against the reference RTL, cycle for cycle. The reference is
+# release 1.1's RTL as rolled in, so a retimed design must show the same values at the
+# block's and every slice's ports in every bench run. Each entry is name:plusargs, with
+# commas for spaces.
+
+TRACE_REF ?= b23f7eb
+TRACE = $(CHECKS)/trace
+TRACE_JOBS ?= 6
+TRACE_RUNS ?= directed:+test=directed random_1:+test=random,+seed=1 random_2:+test=random,+seed=2 \
+              management:+test=management errors:+test=errors reset:+test=reset deadlock:+test=deadlock \
+              latency:+test=latency workload:+test=workload conflict:+test=conflict tracker:+test=tracker \
+              order:+test=order throttle:+test=throttle \
+              slow_8:+test=isolation,+seed=1,+slow_host=0,+slow_delay=1920,+slow_limit=8 \
+              slow_1:+test=isolation,+seed=2,+slow_host=9,+slow_delay=480,+slow_limit=1
+TRACE_BENCH = $(MACRO_MODELS) tb/qsf_tb_cells.sv tb/qsf_top_tb.sv tb/qsf_tb_gates.sv tb/qsf_tb_tracker_monitor.sv scripts/checks/port_trace.sv
+
+$(TRACE)/reference/rtl/qsf_top.sv:
+	@rm -rf $(TRACE)/reference && mkdir -p $(TRACE)/reference
+	git archive $(TRACE_REF) rtl | tar -x -C $(TRACE)/reference
+
+# $(call trace_bench,folder,rtl root)
+define trace_bench
+	@mkdir -p $(1)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I. \
+	  --top-module qsf_top_tb --Mdir $(1) $(MACRO_MODELS) tb/qsf_tb_cells.sv \
+	  $(2)/rtl/qsf_pkg.sv $$(ls $(2)/rtl/lib/*.sv $(2)/rtl/slice/*.sv $(2)/rtl/spine/*.sv | sort) $(2)/rtl/qsf_top.sv \
+	  tb/qsf_top_tb.sv tb/qsf_tb_gates.sv tb/qsf_tb_tracker_monitor.sv scripts/checks/port_trace.sv > $(1).log 2>&1 || { tail -20 $(1).log; exit 2; }
+endef
+
+$(TRACE)/design/Vqsf_top_tb: $(CHECK_RTL) $(TRACE_BENCH) $(BENCH_INCLUDES)
+	$(call trace_bench,$(TRACE)/design,.)
+
+$(TRACE)/reference/verilator/Vqsf_top_tb: $(TRACE)/reference/rtl/qsf_top.sv $(TRACE_BENCH) $(BENCH_INCLUDES)
+	$(call trace_bench,$(TRACE)/reference/verilator,$(TRACE)/reference)
+
+.PHONY: check-port-trace
+check-port-trace: $(TRACE)/design/Vqsf_top_tb $(TRACE)/reference/verilator/Vqsf_top_tb
+	@rm -f $(TRACE)/runs/* && mkdir -p $(TRACE)/runs
+	@for run in $(TRACE_RUNS); do for side in design reference; do echo $$run:$$side; done; done | \
+	xargs -P $(TRACE_JOBS) -I RUN sh -c ' \
+	  entry=RUN; side=$${entry##*:}; run=$${entry%:*}; name=$${run%%:*}; args=$$(echo $${run#*:} | tr "," " "); \
+	  binary=$(TRACE)/design/Vqsf_top_tb; [ $$side = reference ] && binary=$(TRACE)/reference/verilator/Vqsf_top_tb; \
+	  log=$(TRACE)/runs/$${name}_$$side.log; \
+	  $$binary $$args +gate_check +period_ns=$(CLOCK_PERIOD_NS) +port_trace=$(TRACE)/runs/$${name}_$$side.trace > $$log 2>&1; \
+	  if grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS"; then echo "pass $$name $$side"; else echo "FAIL $$name $$side (see $$log)"; fi' \
+	  | tee $(TRACE)/runs/summary.txt
+	@! grep -q '^FAIL' $(TRACE)/runs/summary.txt
+	$(CHECK_PY)/port_trace.py $(foreach run,$(TRACE_RUNS),--pair $(firstword $(subst :, ,$(run))):$(TRACE)/runs/$(firstword $(subst :, ,$(run)))_design.trace:$(TRACE)/runs/$(firstword $(subst :, ,$(run)))_reference.trace)
+
+# ---------------------------------------------------------------------------
 # Idle power against full load, with the RTL's activity in each window of the workload run
 
 POWER_SOURCES = $(MACRO_MODELS) $(CHECK_SRC)/tb/qsf_tb_cells.sv $(CHECK_RTL) $(CHECK_SRC)/tb/qsf_top_tb.sv scripts/checks/power_activity_tb.sv
@@ -201,6 +251,7 @@ checks-fail:
 	$(call must_miss,$(CHECK_PY)/ir_drop.py --slice-report tests/cases/check_ir_slice.json \
 	  --top-report tests/cases/check_ir_top.json,ir_drop)
 	$(call must_miss,$(CHECK_PY)/window_grant.py --log tests/cases/check_window_bench.log,window_grant)
+	$(call must_miss,$(CHECK_PY)/port_trace.py --pair moved:tests/cases/check_trace_moved.txt:tests/cases/check_trace_reference.txt,port_trace)
 	$(call must_miss,$(CHECK_PY)/isolation.py --log tests/cases/check_isolation_on_time.log \
 	  --log tests/cases/check_isolation_limit_8.log --log tests/cases/check_isolation_limit_1.log,isolation)
 	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
