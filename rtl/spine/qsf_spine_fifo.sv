@@ -16,41 +16,44 @@ module qsf_spine_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  if (DEPTH != 1 << POINTER_BITS) begin : g_depth_check
+    $error("qsf_spine_fifo: DEPTH must be a power of two");
+  end
+
   logic [WIDTH-1:0]        entry [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   write_pointer;
+  logic [POINTER_BITS:0]   read_pointer;
+  logic [POINTER_BITS:0]   read_pointer_next;
   logic [POINTER_BITS:0]   count;
 
   // storage
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_pointer] <= push_data;
+      entry[write_pointer[POINTER_BITS-1:0]] <= push_data;
     end
   end
 
-  // pointers
+  // The pointers carry one wrap bit and the count is their difference, so a pop, which can
+  // follow a late ready at a port, only steps the read pointer to a value formed beforehand.
+  assign read_pointer_next = read_pointer + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+        read_pointer <= read_pointer_next;
       end
     end
   end
 
-  assign head_valid = count != 0;
-  assign head_data = entry[read_pointer];
+  assign count = write_pointer - read_pointer;
+  assign head_valid = write_pointer != read_pointer;
+  assign head_data = entry[read_pointer[POINTER_BITS-1:0]];
   assign full = count == (POINTER_BITS + 1)'(DEPTH);
 
   // Checks wait until reset has acted, since a simulation may start in any

@@ -32,6 +32,9 @@ module qsf_spine_memory_port
   logic [1:0]             head_full;
   logic [1:0]             grant;
   logic                   load;
+  logic [1:0]             pop;
+  logic [1:0]             pop_when_empty;
+  logic [1:0]             pop_when_ready;
   logic [HDR_BITS:0]      chosen;
   logic                   mem_uwr;
 
@@ -56,7 +59,7 @@ module qsf_spine_memory_port
       .scan_en   (scan_en),
       .push      (slice_mem_valid[i]),
       .push_data ({slice_mem_rwd[i], slice_mem_hdr[i]}),
-      .pop       (load && grant[i]),
+      .pop       (pop[i]),
       .head_valid(head_valid[i]),
       .head_data (head[i]),
       .full      (head_full[i])
@@ -96,6 +99,12 @@ module qsf_spine_memory_port
   // The output register loads whenever it is empty or transfers in this cycle, so mem_ready
   // reaches only these enables and no wide logic.
   assign load = (!mem_valid || mem_ready) && head_valid != '0;
+
+  // mem_ready arrives late in the cycle, so each FIFO's pop is formed from registered state
+  // first and mem_ready enters at the last gate.
+  assign pop_when_empty = !mem_valid ? grant & head_valid : 2'b00;
+  assign pop_when_ready = mem_valid ? grant & head_valid : 2'b00;
+  assign pop = pop_when_empty | (mem_ready ? pop_when_ready : 2'b00);
 
   qsf_spine_round_robin #(
     .N(2)
