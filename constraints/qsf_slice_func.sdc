@@ -40,18 +40,24 @@ set to_spine [get_ports {
     bisnp_valid bisnp_msg[*]
     win_req_valid win_req_host[*] win_rel_valid win_rel_host[*]
     stat_*
-    scan_out[*]
 }]
+set scan_outputs [get_ports scan_out[*]]
 
 # Port transitions match what the spine's repeaters present at the slice pins, so neither
 # side's share of a crossing hangs on the other's wire.
 set_max_transition 60 $from_spine
 set_max_transition 60 $to_spine
+set_max_transition 60 $scan_outputs
 
 # spine share of each crossing, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 450 $from_spine
+set_input_delay {*}$outside -max 445 $from_spine
 set_input_delay {*}$outside -min 0 $from_spine
-set_output_delay {*}$outside -max 550 $to_spine
+set_output_delay {*}$outside -max 515 $to_spine
 set_output_delay {*}$outside -min 0 $to_spine
+
+# Each chain tail leaves the slice later than the functional outputs and has only a short way to its next
+# flop, so it gets a smaller spine share.
+set_output_delay {*}$outside -max 440 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

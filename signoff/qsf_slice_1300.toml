@@ -19,10 +19,16 @@ sdc = ["constraints/qsf_slice_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.550]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.440]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# functional outputs, tighter than the chain tails
+[[timing.port]]
+name = ["req_credit", "rwd_credit", "mem_valid", "mem_rwd", "mem_hdr*", "bisnp_valid", "bisnp_msg*", "win_req_*", "win_rel_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
 
 [[timing.port]]
 name = "*"
