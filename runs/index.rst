@@ -407,6 +407,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0 judged markers
      - 320,722 final
      - 71.91% at placement (stated)
+   * - `slice-budgets-1300`_
+     - qsf_slice ports, flat block
+     - release 1.1 (its final layouts), with the constraints of b23f7eb
+     - flat timing at 769 ps and the slice ports split again: 445 ps in, 515 ps out, 440 ps at scan_out
+     - flat -41.56 inside the slices, crossings at least +34.17
+     - -15,173.80 flat
+     - flat +9.66 at FF (unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
@@ -432,3 +443,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _slow-host-isolation: slow_host_isolation.rst
 .. _eco-flow: eco_flow.rst
 .. _release-1-1: release_1_1.rst
+.. _slice-budgets-1300: slice_budgets_1300.rst
