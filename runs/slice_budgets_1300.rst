@@ -108,7 +108,16 @@ New split
      - 440 ps
      - -30.19 / +79.81 ps (``scan_out[7]``)
 
-``signoff/qsf_slice_1300.toml`` gives the same figures as the SDC (the ``*`` entry with 0.445 and 0.440 ns, and a tighter 0.515 ns entry for the functional outputs). ``signoff validate`` accepted it. The top's scan shares stay at 100 ps.
+``signoff/qsf_slice_1300.toml`` gives the same figures as the SDC (the ``*`` entry with 0.445 and 0.440 ns, and a tighter 0.515 ns entry for the functional outputs). An early sign-off run on release 1.1's slice DEF judged the new constraints against it::
+
+    signoff run signoff/qsf_slice_1300.toml --early $R/qsf_slice/6_final.def --out build/slice_budgets/signoff_early -j 4
+
+    PASS  exceptions   3 of 3 items passed, 333 s
+    PASS  constrained  19 of 19 items passed, 334 s
+    PASS  sdc          20 of 20 items passed, 334 s
+    SIGNOFF PARTIAL qsf_slice_1300 (not signed off): 5 passed; ...
+
+The top's scan shares stay at 100 ps.
 
 Memory ready inputs
 -------------------
@@ -127,4 +136,4 @@ Of the 304 ps, 220 ps is the port buffer and eight cells of logic, 35 ps is setu
 What was not checked
 --------------------
 
-No sign-off run was made on the new budgets. Release 1.1's slice misses 769 ps inside by 41.57 ps, so a slack run on it fails whatever the budgets say. The port slacks above come from our own session on the flow's SPEF, not from sign-off's fresh extraction, and the list form of the tighter ``[[timing.port]]`` entry was only validated, not run. Only SS setup was split. Hold was not split, as before. The first slice-alone session on the old budgets stopped with a Tcl error after ``crossing_split.tcl`` had been edited while it ran; a second session of the same script, sourced through a ``catch`` wrapper, completed and gave the old figures above.
+No full or slack sign-off run was made on the new budgets. Release 1.1's slice misses 769 ps inside by 41.57 ps, so a slack run on it fails whatever the budgets say. The port slacks above come from our own session on the flow's SPEF, not from sign-off's fresh extraction, and the early run has ideal clocks and no parasitics, so it judged the constraints only. Only SS setup was split. Hold was not split, as before. The first slice-alone session on the old budgets stopped with a Tcl error after ``crossing_split.tcl`` had been edited while it ran; a second session of the same script, sourced through a ``catch`` wrapper, completed and gave the old figures above.
