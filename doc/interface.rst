@@ -20,7 +20,7 @@ Block ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.2 GHz in function, 100 MHz in scan shift
+     - Core clock, 1.3 GHz (769 ps) in function, 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
