@@ -3,8 +3,6 @@ Quilcene-SF interface specification
 
 Quilcene-SF sits between the CXL.mem transaction layer and the memory controllers of four DDR5 channels. It records which of up to 16 hosts may cache each line, takes lines back from hosts with back-invalidate snoops (BISnp), holds requests that collide with a pending snoop, and limits the snoops that each host has outstanding. This page specifies what can be seen at the ports and registers of the block (``qsf_top``) and of its directory slice (``qsf_slice``), closely enough to build a testbench from it. Where two requests can meet on one line or resource, the outcome is given, or the order is stated to be free.
 
-The sections below describe release 1.0. Release 1.1 changes the slice alone, so that a slow host is held to its own window, and its last section gives every difference. A statement that the release 1.1 section does not change holds for both releases.
-
 All ports are synchronous to ``clk``. Every port is registered on its own side. A cycle is one period of ``clk``, and "cycle N" means the cycle that begins with rising edge N.
 
 Block ports
@@ -109,7 +107,7 @@ A sender may raise ``valid`` only while it holds a credit of that channel, and e
      - 0, granted by the host
      - (the host grants them with ``host_bisnp_credit``)
 
-The initial Req, RwD, uncached-write and BIRsp credits are returned as pulses after initialization (see Reset). The host may grant S2M credits from the first cycle in which ``host_req_credit`` is high, and holds at most 15 ungranted messages' worth (the block counts at most 15 S2M credits).
+The initial Req, RwD, uncached-write and BIRsp credits are returned as pulses after initialization (see Reset and initialization). The host may grant S2M credits from the first cycle in which ``host_req_credit`` is high, and holds at most 15 ungranted messages' worth (the block counts at most 15 S2M credits).
 
 A host sends an uncached write only while it holds both an RwD credit and an uncached-write credit, and uses one of each. Write-backs and BIConflict need only an RwD credit, so a write-back never waits behind an uncached write in the transaction layer. At most eight uncached writes are therefore inside the block, and every slice keeps eight retry nodes for them.
 
@@ -133,7 +131,7 @@ The slice is placed four times. Its inputs come from spine registers and its out
    * - control
      - ``clk``, ``rst_n``, ``wake``
      - in
-     - ``rst_n`` is the spine's synchronous reset, active low. ``wake`` opens the slice clock gate (see Clock gating)
+     - ``rst_n`` is the spine's synchronous reset, active low. ``wake`` opens the slice clock gate (see Clock gating and idle)
    * - request
      - ``req_valid``, ``req_rwd``, ``req_hdr[127:0]``
      - in
@@ -165,7 +163,7 @@ The slice is placed four times. Its inputs come from spine registers and its out
    * - window
      - ``win_req_valid``, ``win_req_host[3:0]``
      - out
-     - The slice asks for one snoop of the window of that host, and holds the request until the grant (release 1.0). After a grant in cycle g the request is ignored in cycles g and g+1, and from g+2 on it counts as a new request. In release 1.1 an ungranted request is withdrawn after eight cycles
+     - The slice asks for one snoop of the window of that host. A request that is not granted within eight cycles is withdrawn (see Window request and withdrawal). After a grant in cycle g the request is ignored in cycles g and g+1, and from g+2 on it counts as a new request
    * - window
      - ``win_grant``
      - in
@@ -408,9 +406,42 @@ The code is an extended Hamming (64,57) code whose all-zero word is valid, so th
 Allocation and victims
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A request that allocates takes the lowest-numbered invalid way. When all eight ways are valid, in release 1.0, the victim is the way with the oldest age stamp, counted modulo 16 back from the slice's allocation counter, which steps at every allocation and whose value the new way records. Among equal ages the lowest way wins. Ways with an uncorrectable error are neither hits nor candidates.
+A request that allocates takes the lowest-numbered invalid way. When all eight ways are valid, it takes a victim (see Victim choice). Ways with an uncorrectable error are neither hits nor candidates.
 
-If the victim line has no pending tracker entry, the new line takes the way at once, the victim line gets a tracker entry whose acknowledge mask is the victim's sharer vector, every victim sharer gets a BISnpInv, and the request goes on to memory without waiting for them. If the victim line has a pending entry, the request joins that entry's retry list and is replayed after the list drains to it. If no tracker entry is free, the request joins the overflow list and is replayed when an entry frees.
+If the victim line has no pending tracker entry, the new line takes the way at once, the victim line gets a tracker entry whose acknowledge mask is the victim's sharer vector, every victim sharer gets a BISnpInv, and the request goes on to memory without waiting for them. If the victim line has a pending entry, the request joins that entry's retry list and is replayed after the list drains to it. If no tracker entry is free, the request joins the overflow list and is replayed when an entry frees. A request that would make a new entry wait on a held host at its cap, or would record such a host in a way that does not record it yet, parks on that host's wait list instead (see Per-host cap and wait lists, which gives the order of these checks).
+
+Victim choice
+~~~~~~~~~~~~~
+
+The victim of a full set is chosen by two flags and the age stamp. The flags are made from the captured sharer bits of each way, before correction, and from the held mask (see Throttle marks and held hosts):
+
+* own: the requester's held bit is set and the way's sharer bit of the requester is set;
+* clear: no sharer of the way is held.
+
+The victim is the way with the greatest key {own, clear, age distance}. The age distance is the way's age stamp counted modulo 16 back from the slice's allocation counter, which steps at every allocation and whose value the new way records. Among equal keys the lowest way wins. While no host is held, every way has the same flags, and the victim is the oldest line. The choice is, in order of preference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - 1st
+     - 2nd
+     - 3rd
+     - 4th
+   * - held
+     - lowest invalid way
+     - its own oldest line
+     - oldest line with no held sharer
+     - oldest line shared by a held host
+   * - not held
+     - lowest invalid way
+     - oldest line with no held sharer
+     - oldest line shared by a held host
+     -
+
+For example, take a set of eight valid ways in which ways 0 to 5 are shared by host 3 and ways 6 and 7 by host 9. While host 3 is held, an allocation by host 9 takes the older of ways 6 and 7, and an allocation by host 3 takes the oldest of ways 0 to 5 (while host 3 is below its cap, see Per-host cap and wait lists). A flag that a bit error makes wrong changes only the preference, since the snoop mask of the victim comes from the corrected data.
+
+The flags are formed in the cycle that begins at edge 5, from the capture register and the held mask, and the victim way and its tag are registered at edge 6 with the tag compares. Written as 28 pairwise comparisons of the whole key, way i beats way j when its flags are greater, or when the flags are equal and its age is greater. That puts one complex-gate level (an AND-OR or OAI) behind every age comparison, on the path from the set read into the victim tag. The RTL avoids that level. It first marks the contenders, the live ways that no live way beats on flags alone, and then runs the plain age comparison among the contenders, with the contender bit in place of the live bit. All contenders carry the same flags, so the result is the same. The flag terms and the contender bits take two or three gate levels after the live bits, in parallel with the correction and the modulo-16 subtraction, so the late age term passes through the same gates as in an age comparison without flags.
 
 Errors
 ~~~~~~
@@ -422,10 +453,10 @@ Every lookup checks all eight ways. A way with a single-bit error is corrected f
 Tracker
 -------
 
-A tracker entry belongs to one line and holds the hosts that still owe a BIRsp (the acknowledge mask), the hosts still to be snooped, the snoop opcode and the retry list of that line. At most one entry exists for a line. The slice has ``TRACKER_DEPTH`` entries, indexed from 0.
+A tracker entry belongs to one line and holds the hosts that still owe a BIRsp (the acknowledge mask), the hosts still to be snooped, the snoop opcode and the retry list of that line. At most one entry exists for a line. The slice has ``TRACKER_DEPTH`` entries (48), indexed from 0.
 
 * A request that finds a pending entry for its line joins the tail of its retry list, unless its class never waits.
-* Each snoop of an entry needs one window grant for its target host. The entry asks for a grant, and the BISnp leaves once the grant is in and a snoop credit is free. Entries of one slice send their BISnps in grant order.
+* Each snoop of an entry needs one window grant for its target host. The entry asks for a grant (see Order of snoops), and the BISnp leaves once the grant is in and a snoop credit is free. Entries of one slice send their BISnps in grant order.
 * A BIRsp is confirmed when its tracker index is below ``TRACKER_DEPTH``, that entry is pending, the responding host's acknowledge bit is set, and the BISnp to that host has been sent. A confirmed BIRsp clears the bit and releases one snoop of that host's window. Any other BIRsp is dropped, counted in ``STRAY_BIRSP``, and releases nothing.
 * When the last acknowledge bit clears, the entry replays its retry list from the head, one request at a time, in list order, with at most one replay of an entry in the pipeline. Every replayed request is decided again on a fresh directory read, including the request whose own snoops the entry waited for, which then finds nothing more to snoop and is forwarded. A replayed request that needs a new snoop of the same line re-arms the same entry and stays at the head of the list. A replayed request whose line has another pending entry moves to the tail of that entry's list. The entry is freed when its list is empty.
 * A request that joined the list of its pending victim V, and is replayed from V's list once V's acknowledges are complete, evicts V: V's entry is re-armed with V's sharers as a victim snoop, the request takes the way and goes on, and the requests behind it stay on V's list.
@@ -443,7 +474,7 @@ Ordering on one line
 * Requests that wait for one entry are forwarded in the order in which they joined its list.
 * A write-back, clean evict or BIConflict is forwarded at its decision, so it passes requests of the same line that wait.
 * A request on the overflow list has not been decided, and later requests of its line can be decided first. Their order is free.
-* Each cycle a slice issues one header. It takes a list head whose entry has all its acknowledges first, then the overflow head when it holds a reserved entry, then, in release 1.1 only, the head of a host wait list that may replay (see Per-host cap and wait lists), and otherwise the older of its Req and RwD queue heads. A head that may not issue in that cycle (set interlock, overflow turn, or a Req head while a replay waits) lets the other one go.
+* Each cycle a slice issues one header. It takes a list head whose entry has all its acknowledges first, then the overflow head when it holds a reserved entry, then the head of a host wait list that may replay (see Per-host cap and wait lists), and otherwise the older of its Req and RwD queue heads. A head that may not issue in that cycle (set interlock, overflow turn, or a Req head while a replay waits) lets the other one go.
 * A request waits at the input register while an older request of the same set is at edges 4 to 7, so a directory read never meets an older write of its set.
 * Between the Req and RwD channels of the host ports the order is free, and so is the order between lines.
 
@@ -454,43 +485,130 @@ Window
 
 The spine counts each host's outstanding BISnps against its limit (``WINDOW_LIMIT``, 1 to 255, 8 after reset). A count rises at a grant and falls at a confirmed BIRsp. A host with a count at its limit gets no grant until a count falls. With no contention and a count below the limit, a grant reaches the slice four cycles after the slice's request register rises: slice request register, spine arbiter register, spine grant register, slice capture. The spine grants one slice a cycle, round-robin among the slices that ask for a host below its limit. An RTL assertion checks the four-cycle bound in every run. A write of zero to a limit is refused, so every slice can always make progress while hosts answer.
 
+A slice asks for one grant at a time, for the snoop that its tracker chooses (see Order of snoops), and withdraws a request that is not granted within eight cycles, so a host at its limit holds back only the snoops that need it (see Slow hosts).
+
 Slow hosts
 ~~~~~~~~~~
 
-In release 1.0 a slice asks for one window grant at a time and holds the request until it is granted. A slice whose next snoop is for a host at its limit therefore sends no BISnp to any other host until that host's count falls, and a host that answers slowly or has a small limit paces the snoops of every slice to all hosts. This is a limit of release 1.0, and its RTL keeps it. Release 1.1 removes it (see the last section). A host's window limit and its answer time, together, bound the snoop rate of the whole block, because about one snoop in 16 goes to each host when lines are spread over the hosts.
+A host that answers slowly, or has a small limit, is held to its own window. It keeps at most its limit of snoops outstanding, its own requests wait for its own answers, and the other hosts go on at their own pace. The slices do this alone, in four ways:
 
-The bench run ``test=slowhost`` (``make bench-slowhost``) measured this with the RTL at bcf75f5. It drives the workload's stream of evictions with every host's lines in every slice, and between them exclusive reads of lines that an on-time host owns. Those reads wait for one on-time BIRsp each and are the blocked requests below. Host 0 is the slow host, and every other host answers in 480 cycles with a limit of 64. Rates are BISnps to the other hosts per 1,000 cycles, summed over the four slices, in a window of 9,600 cycles.
+* A window request that is not granted within eight cycles is withdrawn. The host is then marked in a 16-bit throttle mask for a time that depends on the slice's own traffic, and held in a 16-bit held mask until no tracker entry of the slice waits on it.
+* The snoop choice passes over marked hosts and starts from the entry after the last withdrawn one.
+* The victim choice prefers lines that no held host shares, and a held host's own allocation takes one of its own lines.
+* While a held host has two or more entries waiting on it in the slice, a decision that would make a new entry wait on it, or that would record it in a way that does not record it yet, parks the request on a retry list of that host's own.
+
+The marks, the held bits, the flags and the wait lists steer only the order of snoops, the choice of victim and where a request waits. The count and the limit in the spine alone decide a grant, so a stale or wrong mark costs time and never breaks the window or the protocol. For a host below its limit and without contention the grant reaches the slice four cycles after the request register rises, as above. Requests that need the throttled host itself, such as an exclusive read of a line that it shares, still wait for its answers. Isolation holds up to a bound on the requests that wait (see Outstanding requests and isolation).
+
+The bench run ``test=isolation`` (``make bench-isolation``, judged by ``make check-isolation``) runs closed-loop hosts to steady state with host 0 or host 9 slow, answering in 1,920 cycles at a limit of 8 or in 480 cycles at a limit of 1. Against the all-on-time run, the other hosts keep 1.003 to 1.026 of their snoop rate, their blocked reads wait 0.93 to 1.00 times as long, and the slow host runs at 0.90 to 0.95 of its limit over its answer time. The run record *Slow host isolation, release 1.0 and release 1.1* gives the settings, the targets and every run.
+
+Window request and withdrawal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window loop has one register on each side and none in the top: the slice request register, the spine arbiter register, the spine grant register and the slice capture register. Take a request raised at edge r, so ``win_req_valid`` is high from cycle r. With no contention the spine grants in cycle r+1, ``win_grant`` is high in cycle r+2 and the slice captures it at edge r+3. With four slices asking for hosts below their limits the round robin grants it at the latest in cycle r+4, and the slice captures it at edge r+6 at the latest.
+
+If no grant has been captured in cycles r to r+7, the request is withdrawn at edge w = r+8, so ``win_req_valid`` is low from cycle w. We chose eight cycles because it is one cycle more than the worst capture of a host below its limit, so only a host at its limit is ever withdrawn. The eight cycles count from the first cycle that the spine takes as a new request. If ``win_req_valid`` stays high across a grant in cycle g, that is cycle g+2 (see Slice ports), and r is g+2. The slice lowers its request after every grant, so its r is always a rising edge.
+
+The spine saw the request in its arbiter register up to cycle w, so a grant can still be at the slice port in cycles w-1, w and w+1, and be captured at edge w, w+1 or w+2. At most one grant arrives, because the spine masks a slice's request for the three cycles after a grant. Cycles w, w+1 and w+2 are the late-grant cycles. In them the slice:
+
+* raises no window request, so the earliest new request rises at edge w+3;
+* keeps the withdrawn snoop unsent, with its entry and host, so a BIRsp from that host naming that entry is dropped and counted in ``STRAY_BIRSP`` and releases nothing;
+* sends a grant that is captured in one of these cycles to the withdrawn snoop, which then leaves as any granted snoop does.
+
+A captured late grant ends the late-grant cycles, and the slice goes on as after any other grant, so its next request rises three cycles or more after the grant was at the port. If no grant was captured in the late-grant cycles, the snoop is returned to the to-snoop bits of its entry at edge w+3. From cycle w+3 a BIRsp for it finds its to-snoop bit set and is again dropped and counted, so there is no cycle in which such a BIRsp is confirmed. The entry cannot be freed or re-armed in between, because its acknowledge bit for that host stays set throughout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Host 0
-     - Rate, other hosts
-     - Rate, host 0
-     - Blocked reads, mean (cycles)
-     - Blocked reads, worst (cycles)
-   * - On time (480 cycles, limit 64)
-     - 359.0
-     - 22.3
-     - 1,042
-     - 1,172
-   * - Answers in 1,920 cycles, limit 64
-     - 307.5
-     - 19.2
-     - 1,159
-     - 1,284
-   * - Answers in 1,920 cycles, limit 8
-     - 71.0
-     - 4.2
-     - 4,695
-     - 7,540
-   * - Answers in 480 cycles, limit 1
-     - 28.4
-     - 2.1
-     - 12,803
-     - 15,219
+   * - Cycle
+     - ``win_req_valid``
+     - Grant at the port
+     - Slice
+   * - r to r+7
+     - high
+     - possible from r+2
+     - a grant captured at r+3 to r+7 ends the request
+   * - w = r+8
+     - low
+     - possible
+     - withdrawn, host marked and held, late-grant cycle 1
+   * - w+1
+     - low
+     - possible
+     - late-grant cycle 2
+   * - w+2
+     - low
+     - none
+     - late-grant cycle 3 (last possible capture)
+   * - w+3
+     - may rise
+     - none
+     - snoop back in its to-snoop bits unless it was granted
 
-With a limit of 64, a slow host does not reach its limit, and it costs the others about 14% of their rate through the tracker entries that wait for it. Once it is at its limit, host 0 runs at exactly its limit over its answer time (8 in 1,920 cycles, or 1 in 480), and the other hosts get 14 to 17 snoops for each of its snoops. The run record *Slow host and the window* gives the commands and the reading of these figures.
+Throttle marks and held hosts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice keeps a registered 16-bit throttle mask, bit h for host h, and one 7-bit mark timer. A withdrawal at edge w sets the bit of the withdrawn host at edge w. If no mark was set in cycle w-1, or the timer reaches zero at edge w, the timer loads at edge w with the mark time, 64 + 4 x (a XOR e) cycles, where a is the slice's allocation counter (the 4-bit counter that stamps the ages) and e the low four bits of the withdrawn entry's index, both in cycle w-1. The mark time is therefore 64 to 124 cycles. A withdrawal while other marks are set adds its bit and leaves the timer running. The timer counts down once a cycle, and at the edge at which it reaches zero every bit of the mask clears, except a bit that a withdrawal sets at that same edge, which starts a new time. Reset clears the mask and the timer. Nothing else clears a mark: a late grant, a confirmed BIRsp of the host and a new window limit leave it set.
+
+The time is at least 64 cycles because every withdrawal keeps the slice's single window request busy for eleven cycles (eight of request and three late-grant cycles), and a shorter time would spend more than a sixth of that path on a host at its limit. It depends on the slice's own allocations and entries so that the four slices come back to a throttled host at different times, and no slice keeps winning its freed count. A confirmed BIRsp does not clear the mark, because that would hand each freed count to the slice whose snoop was answered. We keep one timer for all marks, so a mark set while others are running lasts only until they expire. That costs at most an early poll, and saves fifteen timers.
+
+The slice also keeps a 16-bit held mask. A withdrawal sets the host's held bit together with its mark. The held bit clears at the edge at which the host's count of waiting entries (see Per-host cap and wait lists) reaches zero, and at reset, and never when the timer expires. The throttle mask and its timer steer only the snoop choice. The held mask steers the cap, the parking and the victim flags. We keep the two apart because a mark lapses every 64 to 124 cycles so that the slice polls the host again, and a cap that lapsed with it would let new entries for the slow host pile up in every gap. A host is held from its first withdrawal until its last entry in the slice has all its BIRsps.
+
+The slice root gate stays open while any mark is set, so the timer counts every cycle and ``stat_idle`` is low while a mark is set. A held host always has an entry in the slice, which keeps the gate open too.
+
+Order of snoops
+~~~~~~~~~~~~~~~
+
+The snoop choice passes over marked hosts and starts from a rotating point. The slice keeps a 6-bit start pointer, zero after reset, which each withdrawal sets to the entry after the withdrawn one (entry 0 after entry ``TRACKER_DEPTH`` - 1). In each cycle the tracker takes the first entry at or after the pointer, wrapping, that has a to-snoop host whose mark is clear, and that entry's lowest such host. Within an entry, marked hosts are passed over and the others are asked for in host order, and an entry whose to-snoop hosts are all marked is passed over. When every to-snoop host of every entry is marked, the slice raises no window request until the timer expires and clears the marks. Asking for a marked host at once would make the slices poll it at fixed offsets again.
+
+Without withdrawals the pointer stays at zero, and the order is lowest index first. With many hosts at their limit (every host throttled, or the reset limit of 8 under full load) each withdrawal takes eleven cycles of the window path, so a lowest-index choice that restarts at every expiry of the timer polls only the hosts of the first seven to twelve entries, and the snoops of the other hosts' entries are never asked for. With the pointer, an entry whose host stays unmarked is asked for within ``TRACKER_DEPTH`` withdrawals.
+
+The choice is registered before the request is raised, and no request is raised in the cycle of a withdrawal, so a request never rises for a host whose mark was set at the edge before. There is no age order among entries, since the tracker holds no age state.
+
+Per-host cap and wait lists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice counts, for every host h, the entries waiting on h: the valid tracker entries whose acknowledge bit h is set, whether the snoop is sent, still to be sent or withdrawn. The count rises as the decision register acts on an allocation or a re-arm whose acknowledge mask holds h, and falls when a confirmed BIRsp clears the bit. A host is at its cap while its held bit is set and its count is two or more, counting the decision in the decision register. We chose two because eight, the reset window limit, spread over four slices is two, and because sixteen capped hosts then hold at most 32 of the 48 entries.
+
+While host h is at its cap, two kinds of decision park on h's wait list:
+
+* A decision that would take a new tracker entry, for its own line's snoops or for its victim, whose acknowledge mask holds h. This caps the entries of other hosts' requests that would wait on h. When the mask holds several hosts at their cap, the request parks on the lowest of them.
+* A decision that would record h in a way that does not record it yet, whatever the victim: a shared or exclusive read by h that misses and allocates a way, a shared read by h that hits and adds h, and an exclusive read by h of a line that h does not share. This paces the host's new directory records by its own answers, as well as its entries, since every line that it adds must in time be evicted with a snoop to it.
+
+A parked request leaves the directory unchanged. A re-arm takes no new entry, so only the record rule (check 3 below) can park it. The checks at a decision come in this order:
+
+#. The line has a pending entry: join its list.
+#. The victim has a pending entry: join its list.
+#. The request would record its held requester at its cap: park on the requester's list.
+#. The new entry would wait on a host at its cap: park on that host's list.
+#. No entry is free: join the overflow list.
+#. Otherwise allocate, or go on as the class table gives.
+
+A host's wait list may replay while its held bit is clear or its count is below two. Parked requests wait until their host's count falls below two, which a confirmed BIRsp of that host brings about even while the entry that it answers still waits on other hosts, and the expiry of a mark does not wake them. The retry queue replays one list at a time, in this order of priority: the lowest entry whose list waits and whose acknowledges are all in, then the overflow list when a free entry is reserved for it, then the lowest-numbered host list that may replay. A host list may replay while the overflow list holds requests. Its replay then finds no free entry, since free entries are reserved for the overflow list, so a replay that needs a new entry joins the tail of the overflow list, as any replay that finds no entry does. Parked requests therefore take freed entries in turn with the others, and a replay that needs no entry goes on at once. At most one replay of a host list is in the pipeline. A replayed request is decided again on a fresh directory read. If it parks on the same host again it stays at the head of that list. If it parks on another host it moves to the tail of that host's list. Otherwise it leaves the list. A wait list blocks no other host's list and no entry list.
+
+Outstanding requests and isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parked request, like every waiting Req header, holds one of the slice's 56 Req retry nodes (the 64 less the eight kept for uncached writes), and the slice returns a Req credit only while a node is free for every Req header that the spine can send it. Isolation holds in a slice while the Req headers there that need held hosts, their own and other hosts', hold at most 40 nodes, leaving 16 for the other hosts' waits and the slice's credit loop. A host's headers may all go to one slice, and other hosts' exclusive reads of lines that a held host shares count too, so the bound is on the sum.
+
+Beyond the bound the Req credit, which all hosts share, ends isolation. When waiting headers take the last nodes of a slice, that slice returns no Req credit. The spine's Req ingress FIFO is in order for all hosts, so the first header for that slice stops every host's Req headers, and the whole block is paced by the slow host's answers. RwD headers keep their own queue, credits and nodes, so write-backs, BIConflict and BIRsps still flow, and the block recovers as the slow host answers. Clean evictions are Req headers and wait with the others.
+
+The block-wide uncached-write credits end isolation in the same way. An uncached write to a line that a held host shares waits for that host's answer and keeps its credit until it is transferred to memory, so eight such writes stop every host's uncached writes for the slow host's answer time.
+
+A line whose pending entry waits on a held host, but which no held host shares any more (after another host's exclusive read of it, for example), looks clear to the victim choice, because the directory has no spare bit to mark it. A miss that takes it as victim joins that entry's list and waits for the slow host, although other ways were clear. Such lines are at most the capped entries of the slice, so this is rare, and it is a known limit.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+* A withdrawal and a late grant: the grant is captured in a late-grant cycle and the snoop leaves as granted. The host's mark and held bit stay set.
+* A BIRsp and a withdrawal: a BIRsp for the withdrawn snoop is dropped and counted in every cycle from the withdrawal until the snoop is sent. A BIRsp of the same host for another entry's sent snoop is confirmed as usual, releases one count and leaves the mark set.
+* Two slices withdrawing for one host, in the same cycle or not: each marks the host in its own mask with its own time. Which slice wins the next freed count is free.
+* A withdrawal and a confirmed BIRsp of the withdrawn host in the same cycle: both take effect.
+* A count that rises and falls in the same cycle: both apply. The held bit clears only if the count is zero after both.
+* A mark that expires while the host is held: the held bit, the cap and the parking stay, and only the snoop choice may ask for the host again.
+* A held bit that clears while requests of its host are parked: the list may replay, and new requests of that host are no longer parked and can pass the parked ones. Their order is free, since parked requests are undecided.
+* A held bit set or cleared between a request's lookup and its decision: the victim uses the held mask of the cycle after edge 5, and the parking uses the held mask and counts of the decision cycle. Either order is free.
+* A window limit rewritten while marks are set: the marks run out on their timer. The spine applies the new limit to the next grant.
+* A reset during a withdrawal or a late-grant cycle: the reset clears the request, the late-grant state, both masks, the timer, the start pointer, the counts and the wait lists in the slice, and the grant registers in the spine, so nothing of the withdrawal is left. A scan shift leaves any state, and function restarts only through a reset.
 
 Management
 ----------
@@ -570,253 +688,10 @@ Counters are 32 bits and wrap. A write to a read-only register, a write of zero 
 
 The slice is ``line[1:0]`` XOR the parity of ``line[45:2]`` masked by ``HASH0`` (bit 0) and ``HASH1`` (bit 1). The hash locks when the enable is first set after reset, and stays locked until the next reset, so a line recorded in one slice is never looked up in another. While the enable is clear, the spine drops every header that is not a management packet, returns its credit and counts it in ``DROPPED``. BIRsps are routed whether the block is enabled or not. A management packet that sets the enable takes effect for every header that leaves the Req or RwD ingress FIFO after the response has been sent.
 
-Reset and initialization
-------------------------
+Slice registers
+---------------
 
-The block has one clock domain and one reset, ``rst_n``. It is also the transaction layer's reset, and hosts see a link reset with it, so no header, BIRsp or credit from before a reset arrives after it. A reset discards every directory entry, tracker entry, queued request, credit and count, and returns every register to its reset value.
-
-``rst_n`` must be held low for at least 16 cycles. It is synchronized by two flops in the spine and reaches every register through one more stage in the spine and one in each slice. After ``rst_n`` rises, every slice writes its directory to zero, which takes 256 cycles. Until reset has ended and every slice has initialized, no credit is returned, no valid is raised, and every input valid is ignored. Then the block returns its initial credits, and a header sent in the first cycle after the first ``host_req_credit`` pulse is accepted. A reset that arrives mid-traffic ends every transfer at once: an output valid can stay high for at most three cycles after ``rst_n`` falls, because of the synchronizer and the reset stage. The memory controllers and hosts are reset with the block.
-
-Since the block has a single clock, there is no transfer between clocks for a reset to cut.
-
-Clock gating and idle
----------------------
-
-Each slice gates its own clock behind one root gate. The gate closes when the slice has no queued request, no tracker entry, no pending output and every credit home, and is held open during reset and initialization. The spine raises ``wake`` to all slices in the cycle after any host valid input is high, and while either ingress FIFO, the BIRsp FIFO or the dispatch register holds a header, so a slice always has its gate open in the cycle in which its input register loads. Clock gating changes no port behaviour and no latency.
-
-Spine clock gates
-~~~~~~~~~~~~~~~~~
-
-The spine gates its own registers by unit, with seven gates. Their enables hold in releases 1.0 and 1.1 alike, because the spine does not change. Each enable is high in every cycle in which the spine's reset stage is asserted, and otherwise exactly while one of the conditions below holds. The ingress port registers and the S2M credit register run on the free clock, so no arrival is missed while a gate is closed. A stuck-at-1 fault on an enable changes no port, only power, so the testbench checks each enable directly (``u_clock_gate.enable`` of the instance named in the table) through a monitor bound into the spine. The sign-off command's own bench may not reach inside the design, so only the project's bench builds carry that monitor.
-
-The closing times count from the last event of the kind named, and assume that the event that follows it (a dispatch, a send or a transfer) is not held back. In the table, c is the last cycle in which ``host_req_valid`` or ``host_rwd_valid`` is high, b the last cycle in which ``host_birsp_valid`` is high, k the last cycle in which ``host_bisnp_credit`` is high, and s the last cycle in which any slice raises a status pulse (``stat_ecc_injected``, ``stat_ecc_corrected``, ``stat_ecc_uncorrectable`` or ``stat_stray_birsp``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group (instance in ``u_spine``)
-     - Enable high while
-     - Low at the latest from
-   * - Req ingress FIFO (``u_ingress.u_req``)
-     - the port register holds a header, or the FIFO stores one
-     - cycle c+2, or the cycle after the last stored header leaves
-   * - RwD ingress FIFO (``u_ingress.u_rwd``)
-     - as the Req FIFO, for RwD headers
-     - as the Req FIFO
-   * - dispatch (``u_dispatch``)
-     - a header is at the head of either FIFO, the dispatch register holds a header for a slice, a header is being dropped, or any slice returns a Req or RwD credit
-     - cycle c+3, and the cycle after the last ``req_credit`` or ``rwd_credit`` pulse of any slice
-   * - response router (``u_router``)
-     - the BIRsp port register holds a BIRsp, the router register holds one for a slice, or a stray pulse is registered
-     - cycle b+3
-   * - management (``u_management``)
-     - a header (of any opcode) is at the head of the Req FIFO, the management queue holds a packet, a response waits for the egress, a header is being dropped, the router reports a stray BIRsp, any slice raises a status pulse, or the registered copy of a slice's corrected, uncorrectable or stray pulse is set
-     - cycle c+3, cycle b+3, cycle s+2, and the cycle after the egress takes the last management response
-   * - window (``u_window``)
-     - any slice raises ``win_req_valid`` or ``win_rel_valid``, the arbiter register holds a request or a release, or a grant is in the grant register or in either of the two cycles after it
-     - cycle v+5, where v is the last cycle in which any slice's ``win_req_valid`` is high, and cycle l+2, where l is the last cycle in which any slice's ``win_rel_valid`` is high
-   * - egress (``u_egress``)
-     - the S2M credit register holds a credit, any slice raises ``bisnp_valid``, a BISnp waits in the egress queue of a slice, a management response waits, or ``host_bisnp_valid`` is high
-     - cycle k+2, and the cycle after the last cycle in which ``host_bisnp_valid`` is high
-   * - memory port 0 and 1 (``u_memory0``, ``u_memory1``)
-     - either slice of the pair raises ``mem_valid``, a header waits in the port's buffer, ``memN_valid`` is high, or an uncached write was transferred in the cycle before
-     - two cycles after the last transfer on ``memN``
-
-The requirement that the testbench checks is therefore, for example: on an initialized block with no host header since cycle c, no BIRsp since cycle b, no S2M credit since cycle k, no management response waiting and no slice status pulse since cycle s, the management enable is low in every cycle from the latest of c+3, b+3 and s+2. With no slice window request since cycle v and no slice window release since cycle l, the window enable is low in every cycle from the later of v+5 and l+2. A window gate that stays open while every slice is idle, or a management gate that stays open on an idle block, is a fault. In release 1.0 a slice holds its window request until it is granted, so the window gate stays open while any slice waits for a host at its limit. In release 1.1 a withdrawn request lets the window gate close while the slices wait for their marks to clear (see Release 1.1).
-
-Latency
--------
-
-On an idle, enabled block, a Req header valid at the host port in cycle 0 that needs no snoop and no wait is valid on its memory port in cycle 10, with ``memN_ready`` high. The limit is 11. The count is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Register
-   * - 1
-     - ingress register at the north edge
-   * - 2
-     - decode, hash and dispatch register
-   * - 3
-     - slice input register, macro address driven
-   * - 4
-     - macro read, CAM search with its bypass, set interlock
-   * - 5
-     - 512 read bits captured
-   * - 6
-     - SEC-DED check and eight tag compares
-   * - 7
-     - hit or victim selection, decision
-   * - 8
-     - directory write, allocation register, slice memory output register
-   * - 9
-     - spine memory arbiter register
-   * - 10
-     - memory output register at the south edge
-
-A BISnp whose entry is allocated at a decision in cycle 7 reaches the S2M port no earlier than its window grant allows. The sustained snoop rate goal is 95% of ``TRACKER_DEPTH`` snoops per 480 cycles in every slice, with one sharer for every evicted line and every BISnp answered 480 cycles after it leaves the S2M port.
-
-Release 1.1: a slow host is held to its own window
---------------------------------------------------
-
-Release 1.1 changes the slice alone. In release 1.0 a slice asks for one window grant at a time and holds the request until it is granted, so a host at its limit paces every slice (see Slow hosts). In release 1.1 a host that is slow, or has a small limit, keeps at most its limit of snoops outstanding, its own requests wait for its own answers, and the other hosts go on at their own pace. Everything in this section holds for release 1.1 only. The sections above describe release 1.0, and they hold for release 1.1 too except where this section says otherwise. The spine, the top and every port are as released.
-
-The slice makes these changes:
-
-* A window request that is not granted within eight cycles is withdrawn. The host is then marked in a 16-bit throttle mask for a time that depends on the slice's own traffic, and held in a 16-bit held mask until no tracker entry of the slice waits on it.
-* The snoop choice passes over marked hosts and starts from the entry after the last withdrawn one.
-* The victim choice prefers lines that no held host shares, and a held host's own allocation takes one of its own lines.
-* While a held host has two or more entries waiting on it in the slice, a decision that would make a new entry wait on it, or that would record it in a way that does not record it yet, parks the request on a retry list of that host's own.
-
-The marks, the held bits, the flags and the wait lists steer only the order of snoops, the choice of victim and where a request waits. The count and the limit in the spine alone decide a grant, so a stale or wrong mark costs time and never breaks the window or the protocol. For a host below its limit and without contention the grant still reaches the slice four cycles after the request register rises. Requests that need the throttled host itself, such as an exclusive read of a line that it shares, still wait for its answers.
-
-Window request and withdrawal
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The window loop has one register on each side and none in the top: the slice request register, the spine arbiter register, the spine grant register and the slice capture register. Take a request raised at edge r, so ``win_req_valid`` is high from cycle r. With no contention the spine grants in cycle r+1, ``win_grant`` is high in cycle r+2 and the slice captures it at edge r+3. With four slices asking for hosts below their limits the round robin grants it at the latest in cycle r+4, and the slice captures it at edge r+6 at the latest.
-
-If no grant has been captured in cycles r to r+7, the request is withdrawn at edge w = r+8, so ``win_req_valid`` is low from cycle w. We chose eight cycles because it is one cycle more than the worst capture of a host below its limit, so only a host at its limit is ever withdrawn. The eight cycles count from the first cycle that the spine takes as a new request. If ``win_req_valid`` stays high across a grant in cycle g, that is cycle g+2 (see Slice ports), and r is g+2. The slice of this release lowers its request after every grant, so its r is always a rising edge.
-
-The spine saw the request in its arbiter register up to cycle w, so a grant can still be at the slice port in cycles w-1, w and w+1, and be captured at edge w, w+1 or w+2. At most one grant arrives, because the spine masks a slice's request for the three cycles after a grant. Cycles w, w+1 and w+2 are the late-grant cycles. In them the slice:
-
-* raises no window request, so the earliest new request rises at edge w+3;
-* keeps the withdrawn snoop unsent, with its entry and host, so a BIRsp from that host naming that entry is dropped and counted in ``STRAY_BIRSP`` and releases nothing;
-* sends a grant that is captured in one of these cycles to the withdrawn snoop, which then leaves as a granted snoop exactly as in release 1.0.
-
-A captured late grant ends the late-grant cycles, and the slice goes on as after any grant in release 1.0, so its next request rises three cycles or more after the grant was at the port. If no grant was captured in the late-grant cycles, the snoop is returned to the to-snoop bits of its entry at edge w+3. From cycle w+3 a BIRsp for it finds its to-snoop bit set and is again dropped and counted, so there is no cycle in which such a BIRsp is confirmed. The entry cannot be freed or re-armed in between, because its acknowledge bit for that host stays set throughout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - ``win_req_valid``
-     - Grant at the port
-     - Slice
-   * - r to r+7
-     - high
-     - possible from r+2
-     - a grant captured at r+3 to r+7 ends the request as in release 1.0
-   * - w = r+8
-     - low
-     - possible
-     - withdrawn, host marked and held, late-grant cycle 1
-   * - w+1
-     - low
-     - possible
-     - late-grant cycle 2
-   * - w+2
-     - low
-     - none
-     - late-grant cycle 3 (last possible capture)
-   * - w+3
-     - may rise
-     - none
-     - snoop back in its to-snoop bits unless it was granted
-
-Throttle marks and held hosts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each slice keeps a registered 16-bit throttle mask, bit h for host h, and one 7-bit mark timer. A withdrawal at edge w sets the bit of the withdrawn host at edge w. If no mark was set in cycle w-1, or the timer reaches zero at edge w, the timer loads at edge w with the mark time, 64 + 4 x (a XOR e) cycles, where a is the slice's allocation counter (the 4-bit counter that stamps the ages) and e the low four bits of the withdrawn entry's index, both in cycle w-1. The mark time is therefore 64 to 124 cycles. A withdrawal while other marks are set adds its bit and leaves the timer running. The timer counts down once a cycle, and at the edge at which it reaches zero every bit of the mask clears, except a bit that a withdrawal sets at that same edge, which starts a new time. Reset clears the mask and the timer. Nothing else clears a mark: a late grant, a confirmed BIRsp of the host and a new window limit leave it set.
-
-The time is at least 64 cycles because every withdrawal keeps the slice's single window request busy for eleven cycles (eight of request and three late-grant cycles), and a shorter time would spend more than a sixth of that path on a host at its limit. It depends on the slice's own allocations and entries so that the four slices come back to a throttled host at different times, and no slice keeps winning its freed count. A confirmed BIRsp does not clear the mark, because that would hand each freed count to the slice whose snoop was answered. We keep one timer for all marks, so a mark set while others are running lasts only until they expire. That costs at most an early poll, and saves fifteen timers.
-
-The slice also keeps a 16-bit held mask. A withdrawal sets the host's held bit together with its mark. The held bit clears at the edge at which the host's count of waiting entries (see Per-host cap and wait lists) reaches zero, and at reset, and never when the timer expires. The throttle mask and its timer steer only the snoop choice. The held mask steers the cap, the parking and the victim flags. We keep the two apart because a mark lapses every 64 to 124 cycles so that the slice polls the host again, and a cap that lapsed with it would let new entries for the slow host pile up in every gap. A host is held from its first withdrawal until its last entry in the slice has all its BIRsps.
-
-The slice root gate stays open while any mark is set, so the timer counts every cycle and ``stat_idle`` is low while a mark is set. A held host always has an entry in the slice, which keeps the gate open too.
-
-Order of snoops
-~~~~~~~~~~~~~~~
-
-The snoop choice passes over marked hosts and starts from a rotating point. The slice keeps a 6-bit start pointer, zero after reset, which each withdrawal sets to the entry after the withdrawn one (entry 0 after entry ``TRACKER_DEPTH`` - 1). In each cycle the tracker takes the first entry at or after the pointer, wrapping, that has a to-snoop host whose mark is clear, and that entry's lowest such host. Within an entry, marked hosts are passed over and the others are asked for in host order, and an entry whose to-snoop hosts are all marked is passed over. When every to-snoop host of every entry is marked, the slice raises no window request until the timer expires and clears the marks. Asking for a marked host at once would make the slices poll it at fixed offsets again.
-
-Without withdrawals the pointer stays at zero, and the order is release 1.0's lowest index. This departs from the lowest-index order that the design plan keeps. With many hosts at their limit (every host throttled, or the reset limit of 8 under full load) each withdrawal takes eleven cycles of the window path, so a lowest-index choice that restarts at every expiry of the timer polls only the hosts of the first seven to twelve entries, and the snoops of the other hosts' entries are never asked for. With the pointer, an entry whose host stays unmarked is asked for within ``TRACKER_DEPTH`` withdrawals.
-
-The choice is registered before the request is raised, and no request is raised in the cycle of a withdrawal, so a request never rises for a host whose mark was set at the edge before. There is no age order among entries, since the tracker holds no age state.
-
-Victim choice
-~~~~~~~~~~~~~
-
-As in release 1.0, a request that allocates takes the lowest invalid way, and a way with an uncorrectable error is neither a hit nor a candidate. When all eight ways are valid, release 1.1 puts two flags in front of the age comparison. They are made from the captured sharer bits of each way, before correction, and from the held mask:
-
-* own: the requester's held bit is set and the way's sharer bit of the requester is set;
-* clear: no sharer of the way is held.
-
-The victim is the way with the greatest key {own, clear, age distance}, where the age distance is counted back from the allocation counter as in release 1.0, and the lowest way wins among equal keys. The choice is therefore, in order of preference:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requester
-     - 1st
-     - 2nd
-     - 3rd
-     - 4th
-   * - held
-     - lowest invalid way
-     - its own oldest line
-     - oldest line with no held sharer
-     - oldest line shared by a held host
-   * - not held
-     - lowest invalid way
-     - oldest line with no held sharer
-     - oldest line shared by a held host
-     -
-
-For example, take a set of eight valid ways in which ways 0 to 5 are shared by host 3 and ways 6 and 7 by host 9. While host 3 is held, an allocation by host 9 takes the older of ways 6 and 7, and an allocation by host 3 takes the oldest of ways 0 to 5 (while host 3 is below its cap, see below). A flag that a bit error makes wrong changes only the preference, since the snoop mask of the victim comes from the corrected data. A victim with a pending entry joins that entry's list, as in release 1.0.
-
-The flags are formed in the cycle that begins at edge 5, from the capture register and the held mask, and the victim way and its tag are registered at edge 6 with the tag compares, as in release 1.0. The path from the set read into the victim tag is the slice's worst, with 28 to 35.5 ps of slack at the slow corner in release 1.0, and the ECO's timing must show it no worse than that. Written as 28 pairwise comparisons of the whole key, way i beats way j when its flags are greater, or when the flags are equal and its age is greater, which puts one complex-gate level (an AND-OR or OAI) behind every age comparison. The RTL avoids that level. It first marks the contenders, the live ways that no live way beats on flags alone, and then runs release 1.0's age comparison among the contenders, with the contender bit where release 1.0 has the live bit. All contenders carry the same flags, so the result is the same. The flag terms and the contender bits take two or three gate levels after the live bits, in parallel with the correction and the modulo-16 subtraction, so the late age term passes through exactly the gates that it passes in release 1.0.
-
-Per-host cap and wait lists
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The slice counts, for every host h, the entries waiting on h: the valid tracker entries whose acknowledge bit h is set, whether the snoop is sent, still to be sent or withdrawn. The count rises as the decision register acts on an allocation or a re-arm whose acknowledge mask holds h, and falls when a confirmed BIRsp clears the bit. A host is at its cap while its held bit is set and its count is two or more, counting the decision in the decision register. We chose two because eight, the reset window limit, spread over four slices is two, and because sixteen capped hosts then hold at most 32 of the 48 entries.
-
-While host h is at its cap, two kinds of decision park on h's wait list:
-
-* A decision that would take a new tracker entry, for its own line's snoops or for its victim, whose acknowledge mask holds h. This caps the entries of other hosts' requests that would wait on h. When the mask holds several hosts at their cap, the request parks on the lowest of them.
-* A decision that would record h in a way that does not record it yet, whatever the victim: a shared or exclusive read by h that misses and allocates a way, a shared read by h that hits and adds h, and an exclusive read by h of a line that h does not share. This paces the host's new directory records by its own answers, as well as its entries, since every line that it adds must in time be evicted with a snoop to it.
-
-A parked request leaves the directory unchanged. A re-arm takes no new entry, so only the record rule (check 3 below) can park it. The checks at a decision come in this order:
-
-#. The line has a pending entry: join its list (release 1.0).
-#. The victim has a pending entry: join its list (release 1.0).
-#. The request would record its held requester at its cap: park on the requester's list.
-#. The new entry would wait on a host at its cap: park on that host's list.
-#. No entry is free: join the overflow list (release 1.0).
-#. Otherwise allocate, or go on as in release 1.0.
-
-A host's wait list may replay while its held bit is clear or its count is below two. Parked requests wait until their host's count falls below two, which a confirmed BIRsp of that host brings about even while the entry that it answers still waits on other hosts, and the expiry of a mark does not wake them. The retry queue replays one list at a time, in this order of priority: the lowest entry whose list waits and whose acknowledges are all in, then the overflow list when a free entry is reserved for it, then the lowest-numbered host list that may replay. A host list may replay while the overflow list holds requests. Its replay then finds no free entry, since free entries are reserved for the overflow list, so a replay that needs a new entry joins the tail of the overflow list, as any replay that finds no entry does. Parked requests therefore take freed entries in turn with the others, and a replay that needs no entry goes on at once. At most one replay of a host list is in the pipeline. A replayed request is decided again on a fresh directory read. If it parks on the same host again it stays at the head of that list. If it parks on another host it moves to the tail of that host's list. Otherwise it leaves the list. A wait list blocks no other host's list and no entry list.
-
-Outstanding requests and isolation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A parked request, like every waiting Req header, holds one of the slice's 56 Req retry nodes, and the slice returns a Req credit only while a node is free for every Req header that the spine can send it. The eight nodes kept for uncached writes are unchanged. Isolation holds in a slice while the Req headers there that need held hosts, their own and other hosts', hold at most 40 nodes, leaving 16 for the other hosts' waits and the slice's credit loop. A host's headers may all go to one slice, and other hosts' exclusive reads of lines that a held host shares count too, so the bound is on the sum.
-
-Beyond the bound the Req credit, which all hosts share, ends isolation. When waiting headers take the last nodes of a slice, that slice returns no Req credit. The spine's Req ingress FIFO is in order for all hosts, so the first header for that slice stops every host's Req headers, and the block is paced by the slow host's answers as in release 1.0. RwD headers keep their own queue, credits and nodes, so write-backs, BIConflict and BIRsps still flow, and the block recovers as the slow host answers. Clean evictions are Req headers and wait with the others.
-
-The block-wide uncached-write credits end isolation in the same way. An uncached write to a line that a held host shares waits for that host's answer and keeps its credit until it is transferred to memory, so eight such writes stop every host's uncached writes for the slow host's answer time.
-
-A line whose pending entry waits on a held host, but which no held host shares any more (after another host's exclusive read of it, for example), looks clear to the victim choice, because the directory has no spare bit to mark it. A miss that takes it as victim joins that entry's list and waits for the slow host, although other ways were clear. Such lines are at most the capped entries of the slice, so this is rare, and it is a limit of release 1.1.
-
-Meeting requests
-~~~~~~~~~~~~~~~~
-
-* A withdrawal and a late grant: the grant is captured in a late-grant cycle and the snoop leaves as granted. The host's mark and held bit stay set.
-* A BIRsp and a withdrawal: a BIRsp for the withdrawn snoop is dropped and counted in every cycle from the withdrawal until the snoop is sent. A BIRsp of the same host for another entry's sent snoop is confirmed as usual, releases one count and leaves the mark set.
-* Two slices withdrawing for one host, in the same cycle or not: each marks the host in its own mask with its own time. Which slice wins the next freed count is free.
-* A withdrawal and a confirmed BIRsp of the withdrawn host in the same cycle: both take effect.
-* A count that rises and falls in the same cycle: both apply. The held bit clears only if the count is zero after both.
-* A mark that expires while the host is held: the held bit, the cap and the parking stay, and only the snoop choice may ask for the host again.
-* A held bit that clears while requests of its host are parked: the list may replay, and new requests of that host are no longer parked and can pass the parked ones. Their order is free, since parked requests are undecided.
-* A held bit set or cleared between a request's lookup and its decision: the victim uses the held mask of the cycle after edge 5, and the parking uses the held mask and counts of the decision cycle. Either order is free.
-* A window limit rewritten while marks are set: the marks run out on their timer. The spine applies the new limit to the next grant as in release 1.0.
-* A reset during a withdrawal or a late-grant cycle: the reset clears the request, the late-grant state, both masks, the timer, the start pointer, the counts and the wait lists in the slice, and the grant registers in the spine, so nothing of the withdrawal is left. A scan shift leaves any state, and function restarts only through a reset, as in release 1.0.
-
-Registers and counters
-~~~~~~~~~~~~~~~~~~~~~~
-
-The slice adds these registers. The names are those of the slice RTL.
+Each slice keeps these registers for the window request, the marks, the held hosts and the wait lists. The names are those of the slice RTL.
 
 .. list-table::
    :header-rows: 1
@@ -868,20 +743,139 @@ The slice adds these registers. The names are those of the slice RTL.
    * - park flag in the decision register
      - 1
      - none
-     - the request joins a host list, whose number is in the list field of release 1.0
+     - the request joins a host list, whose number is in the field that otherwise names the entry list to join
 
-That is 376 flops in each slice. The withdrawn snoop's entry and host stay in the existing request registers of the window unit. The flags need no register, since they are made and used in the cycle after edge 5. The cell count and the utilization are taken from the change's own synthesis and placement.
+That is 376 flops in each slice. The withdrawn snoop's entry and host stay in the request registers of the window unit. The flags need no register, since they are made and used in the cycle after edge 5.
 
-Release 1.1 adds no management register and no status pulse, because the slice's status ports and the spine are as released. A BIRsp dropped for a withdrawn snoop is counted in ``STRAY_BIRSP`` through the existing ``stat_stray_birsp`` pulse. The testbench reads the registers above by their hierarchical names.
+None of these registers can be read through management, and none has a status pulse of its own. A BIRsp dropped for a withdrawn snoop is counted in ``STRAY_BIRSP`` through the ``stat_stray_birsp`` pulse. The testbench reads the registers above by their hierarchical names.
 
-What does not change
-~~~~~~~~~~~~~~~~~~~~
+Reset and initialization
+------------------------
 
-* Every port of the block and of the slice, with its width, timing and protocol.
-* The spine and the top, with every register and clock gate above.
-* The four-cycle request-to-grant bound for a host below its limit without contention.
-* The window count, the limits 1 to 255 with 8 after reset, and the refusal of a zero limit.
-* The ten-register latency from host port to memory port, and its limit of 11 cycles.
-* The tracker depth of 48, the 64 retry nodes with eight kept for uncached writes, and the six-entry slice queues.
-* The directory format, the SEC-DED code, the classes and the ordering rules on one line.
-* The snoop rate goal of 95% of ``TRACKER_DEPTH`` snoops per 480 cycles in every slice.
+The block has one clock domain and one reset, ``rst_n``. It is also the transaction layer's reset, and hosts see a link reset with it, so no header, BIRsp or credit from before a reset arrives after it. A reset discards every directory entry, tracker entry, queued request, credit and count, and returns every register to its reset value.
+
+``rst_n`` must be held low for at least 16 cycles. It is synchronized by two flops in the spine and reaches every register through one more stage in the spine and one in each slice. After ``rst_n`` rises, every slice writes its directory to zero, which takes 256 cycles. Until reset has ended and every slice has initialized, no credit is returned, no valid is raised, and every input valid is ignored. Then the block returns its initial credits, and a header sent in the first cycle after the first ``host_req_credit`` pulse is accepted. A reset that arrives mid-traffic ends every transfer at once: an output valid can stay high for at most three cycles after ``rst_n`` falls, because of the synchronizer and the reset stage. The memory controllers and hosts are reset with the block.
+
+Since the block has a single clock, there is no transfer between clocks for a reset to cut.
+
+Clock gating and idle
+---------------------
+
+Each slice gates its own clock behind one root gate. The gate closes when the slice has no queued request, no tracker entry, no pending output, no throttle mark set and every credit home, and is held open during reset and initialization. The spine raises ``wake`` to all slices in the cycle after any host valid input is high, and while either ingress FIFO, the BIRsp FIFO or the dispatch register holds a header, so a slice always has its gate open in the cycle in which its input register loads. Clock gating changes no port behaviour and no latency.
+
+Spine clock gates
+~~~~~~~~~~~~~~~~~
+
+The spine gates its own registers by unit, with seven gates. Each enable is high in every cycle in which the spine's reset stage is asserted, and otherwise exactly while one of the conditions below holds. The ingress port registers and the S2M credit register run on the free clock, so no arrival is missed while a gate is closed. A stuck-at-1 fault on an enable changes no port, only power, so the testbench checks each enable directly (``u_clock_gate.enable`` of the instance named in the table) through a monitor bound into the spine. The sign-off command's own bench may not reach inside the design, so only the project's bench builds carry that monitor.
+
+The closing times count from the last event of the kind named, and assume that the event that follows it (a dispatch, a send or a transfer) is not held back. In the table, c is the last cycle in which ``host_req_valid`` or ``host_rwd_valid`` is high, b the last cycle in which ``host_birsp_valid`` is high, k the last cycle in which ``host_bisnp_credit`` is high, and s the last cycle in which any slice raises a status pulse (``stat_ecc_injected``, ``stat_ecc_corrected``, ``stat_ecc_uncorrectable`` or ``stat_stray_birsp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (instance in ``u_spine``)
+     - Enable high while
+     - Low at the latest from
+   * - Req ingress FIFO (``u_ingress.u_req``)
+     - the port register holds a header, or the FIFO stores one
+     - cycle c+2, or the cycle after the last stored header leaves
+   * - RwD ingress FIFO (``u_ingress.u_rwd``)
+     - as the Req FIFO, for RwD headers
+     - as the Req FIFO
+   * - dispatch (``u_dispatch``)
+     - a header is at the head of either FIFO, the dispatch register holds a header for a slice, a header is being dropped, or any slice returns a Req or RwD credit
+     - cycle c+3, and the cycle after the last ``req_credit`` or ``rwd_credit`` pulse of any slice
+   * - response router (``u_router``)
+     - the BIRsp port register holds a BIRsp, the router register holds one for a slice, or a stray pulse is registered
+     - cycle b+3
+   * - management (``u_management``)
+     - a header (of any opcode) is at the head of the Req FIFO, the management queue holds a packet, a response waits for the egress, a header is being dropped, the router reports a stray BIRsp, any slice raises a status pulse, or the registered copy of a slice's corrected, uncorrectable or stray pulse is set
+     - cycle c+3, cycle b+3, cycle s+2, and the cycle after the egress takes the last management response
+   * - window (``u_window``)
+     - any slice raises ``win_req_valid`` or ``win_rel_valid``, the arbiter register holds a request or a release, or a grant is in the grant register or in either of the two cycles after it
+     - cycle v+5, where v is the last cycle in which any slice's ``win_req_valid`` is high, and cycle l+2, where l is the last cycle in which any slice's ``win_rel_valid`` is high
+   * - egress (``u_egress``)
+     - the S2M credit register holds a credit, any slice raises ``bisnp_valid``, a BISnp waits in the egress queue of a slice, a management response waits, or ``host_bisnp_valid`` is high
+     - cycle k+2, and the cycle after the last cycle in which ``host_bisnp_valid`` is high
+   * - memory port 0 and 1 (``u_memory0``, ``u_memory1``)
+     - either slice of the pair raises ``mem_valid``, a header waits in the port's buffer, ``memN_valid`` is high, or an uncached write was transferred in the cycle before
+     - two cycles after the last transfer on ``memN``
+
+The requirement that the testbench checks is therefore, for example: on an initialized block with no host header since cycle c, no BIRsp since cycle b, no S2M credit since cycle k, no management response waiting and no slice status pulse since cycle s, the management enable is low in every cycle from the latest of c+3, b+3 and s+2. With no slice window request since cycle v and no slice window release since cycle l, the window enable is low in every cycle from the later of v+5 and l+2. A window gate that stays open while every slice is idle, or a management gate that stays open on an idle block, is a fault. A withdrawn request lets the window gate close while the slices wait for their marks to clear (see Window request and withdrawal).
+
+Latency
+-------
+
+On an idle, enabled block, a Req header valid at the host port in cycle 0 that needs no snoop and no wait is valid on its memory port in cycle 10, with ``memN_ready`` high. The limit is 11. The count is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - ingress register at the north edge
+   * - 2
+     - decode, hash and dispatch register
+   * - 3
+     - slice input register, macro address driven
+   * - 4
+     - macro read, CAM search with its bypass, set interlock
+   * - 5
+     - 512 read bits captured
+   * - 6
+     - SEC-DED check and eight tag compares
+   * - 7
+     - hit or victim selection, decision
+   * - 8
+     - directory write, allocation register, slice memory output register
+   * - 9
+     - spine memory arbiter register
+   * - 10
+     - memory output register at the south edge
+
+A BISnp whose entry is allocated at a decision in cycle 7 reaches the S2M port no earlier than its window grant allows. The sustained snoop rate goal is 95% of ``TRACKER_DEPTH`` snoops per 480 cycles in every slice, with one sharer for every evicted line and every BISnp answered 480 cycles after it leaves the S2M port.
+
+History
+-------
+
+Release 1.0 is commit 38f9780 and release 1.1 is commit fbd45cf. Both ran at 1.2 GHz (833 ps).
+
+In release 1.0 a slice asked for one window grant at a time and held the request until it was granted. A slice whose next snoop was for a host at its limit therefore sent no BISnp to any other host until that host's count fell, and a host that answered slowly or had a small limit paced the snoops of every slice to all hosts. A host's window limit and its answer time, together, bounded the snoop rate of the whole block, because about one snoop in 16 goes to each host when lines are spread over the hosts. The window gate stayed open while any slice waited for a host at its limit. Release 1.0 had no throttle marks, held bits or host wait lists. Its snoop choice took the lowest entry with a host to snoop, and that entry's lowest host. Its victim in a full set was the way with the oldest age stamp, counted modulo 16 back from the allocation counter, and among equal ages the lowest way won.
+
+The bench run ``test=slowhost`` (``make bench-slowhost``) measured this on release 1.0's RTL, frozen at bcf75f5. It drives the workload's stream of evictions with every host's lines in every slice, and between them exclusive reads of lines that an on-time host owns. Those reads wait for one on-time BIRsp each and are the blocked requests below. Host 0 is the slow host, and every other host answers in 480 cycles with a limit of 64. Rates are BISnps to the other hosts per 1,000 cycles, summed over the four slices, in a window of 9,600 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host 0
+     - Rate, other hosts
+     - Rate, host 0
+     - Blocked reads, mean (cycles)
+     - Blocked reads, worst (cycles)
+   * - On time (480 cycles, limit 64)
+     - 359.0
+     - 22.3
+     - 1,042
+     - 1,172
+   * - Answers in 1,920 cycles, limit 64
+     - 307.5
+     - 19.2
+     - 1,159
+     - 1,284
+   * - Answers in 1,920 cycles, limit 8
+     - 71.0
+     - 4.2
+     - 4,695
+     - 7,540
+   * - Answers in 480 cycles, limit 1
+     - 28.4
+     - 2.1
+     - 12,803
+     - 15,219
+
+With a limit of 64, a slow host does not reach its limit, and it costs the others about 14% of their rate through the tracker entries that wait for it. Once it is at its limit, host 0 runs at exactly its limit over its answer time (8 in 1,920 cycles, or 1 in 480), and the other hosts get 14 to 17 snoops for each of its snoops. The run record *Slow host and the window* gives the commands and the reading of these figures.
+
+Release 1.1 held a slow host to its own window. It changed the slice alone and kept the spine, the top, every port and every management register of release 1.0. It added the withdrawal with its late-grant cycles, the throttle marks and the held mask, the rotating snoop start, the victim flags, and the per-host cap with its wait lists, 376 flops in each slice. It also asked that the path from the set read into the victim tag, the slice's worst, keep the 28 to 35.5 ps of slack at the slow corner that it had in release 1.0.
+
+Release 2.0 keeps release 1.1's function and runs at 769 ps (1.3 GHz).
