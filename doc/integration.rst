@@ -174,7 +174,7 @@ Every top port is registered inside the block, so the Liberty arcs run through p
 Release 1.1
 -----------
 
-Release 1.1 is an ECO in the slice alone (interface specification, Release 1.1). The top's netlist, placement, routing, pins, outline, grid and abstract LEF are release 1.0's, and so is the slice's abstract LEF, so the device floorplan and its routing over and around the block stay as they are. The slice's logic, placement and routing are new, and with them every view that carries its contents or timing. The device must read again:
+Release 1.1 is an ECO in the slice alone (interface specification, History). The top's netlist, placement, routing, pins, outline, grid and abstract LEF are release 1.0's, and so is the slice's abstract LEF, so the device floorplan and its routing over and around the block stay as they are. The slice's logic, placement and routing are new, and with them every view that carries its contents or timing. The device must read again:
 
 * the slice's and the top's Liberty views at all three corners, since the top's port timing runs through the slices' ports;
 * the slice's and the top's netlists (the top's netlist is release 1.0's, but it is read with the new slice netlist), and the slice's SPEF at all three corners for flat timing;

@@ -218,10 +218,10 @@ Known weakness
 
 A duplicate BIRsp cannot be told from a genuine one. If it arrives after the same entry has snooped the same host again, it is confirmed as the answer to the new snoop, and the real answer is then dropped and counted. Both models deliver only strays that name no sent snoop of their host. Closing this would need a sequence bit in the BITag.
 
-Release 1.1 message model
--------------------------
+Message model with held hosts
+-----------------------------
 
-Release 1.1 changes how a slice asks for window grants, which snoop it asks for next, which victim it takes and where a request waits (interface specification, Release 1.1). The message model of release 1.1 is the formal patch of the ECO. The build applies it with the RTL and testbench patches to its copy of the tree, where it replaces ``formal/qsf_protocol.m`` and ``formal/model.mk``, and ``make model`` in that copy runs it at two sizes. The release 1.0 models above stay in the frozen tree as they are.
+Release 1.1 changed how a slice asks for window grants, which snoop it asks for next, which victim it takes and where a request waits (interface specification, Window and Victim choice). Its message model is now ``formal/qsf_protocol.m`` itself, and ``make model`` runs it at two sizes. The release 1.0 model described above is kept at release 1.0's commit.
 
 We could not check every release 1.1 rule at one size within the five-minute limit, so the model has a constant ``ONE_WAY`` that selects one of two sizes. ``formal/model.mk`` makes the one-way copy with that constant set, and runs both.
 

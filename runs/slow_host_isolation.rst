@@ -6,7 +6,7 @@ Release 1.1 must hold a slow host to its own window. We measure that with a new 
 The run
 -------
 
-Every host keeps at most 16 requests outstanding (``+outstanding``, the bound for a throttled host in the specification, Release 1.1). A host's stream reads fresh lines in 64 sets of each slice, chosen by a hash of the seed, the host and the request number, so lines of different hosts share every set and each host sends the same lines in every setting of one seed. Every eighth request of an on-time host is an exclusive read of a probe line that another on-time host owns (16 probe lines in each slice). It waits for exactly one on-time BIRsp, and these are the blocked reads.
+Every host keeps at most 16 requests outstanding (``+outstanding``, the bound for a throttled host in release 1.1's specification at fbd45cf, section Release 1.1). A host's stream reads fresh lines in 64 sets of each slice, chosen by a hash of the seed, the host and the request number, so lines of different hosts share every set and each host sends the same lines in every setting of one seed. Every eighth request of an on-time host is an exclusive read of a probe line that another on-time host owns (16 probe lines in each slice). It waits for exactly one on-time BIRsp, and these are the blocked reads.
 
 All hosts answer in 480 cycles with a limit of 64 for 10,000 cycles. Then the slow host gets its limit and answer time, the run waits 100,000 cycles, and it measures in windows of 20,000 cycles until two windows in a row agree within 5% on both snoop rates and on the blocked reads' mean latency, with at least 100 blocked reads in the two. After 20 windows it fails. The figures are taken over the last two windows, and a blocked read counts in the window in which it reaches memory. Tracker occupancy comes from a monitor bound into each slice's tracker (the valid entries and their acknowledge bits), which only the isolation build carries.
 

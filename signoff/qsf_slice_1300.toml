@@ -62,7 +62,7 @@ model = ["macros/fakeregfile_128x64.v"]
 [[allow]]
 what = "unread_input"
 names = ["birsp_msg[0]", "birsp_msg[1]", "birsp_msg[2]", "birsp_msg[3]", "birsp_msg[14]", "birsp_msg[15]", "birsp_msg[16]", "birsp_msg[17]", "birsp_msg[18]", "birsp_msg[19]", "birsp_msg[20]", "birsp_msg[21]", "birsp_msg[22]", "birsp_msg[23]", "birsp_msg[24]", "birsp_msg[25]", "birsp_msg[26]", "birsp_msg[27]", "birsp_msg[28]", "birsp_msg[29]", "birsp_msg[30]", "birsp_msg[31]"]
-reason = "the BIRsp opcode (bits 3:0) is not used by the block (interface specification, BIRsp format); the spine routes on BITag bits 15:14, drops a BIRsp with bits 19:16 set, and passes bits 31:20 as zero; the slice reads the host and entry fields only"
+reason = "the BIRsp opcode (bits 3:0) is not used by the block (interface specification, BIRsp); the spine routes on BITag bits 15:14, drops a BIRsp with bits 19:16 set, and passes bits 31:20 as zero; the slice reads the host and entry fields only"
 
 [[inserted]]
 hold = { scan_en = 0 }
