@@ -643,9 +643,9 @@ On an idle, enabled block, a Req header valid at the host port in cycle 0 that n
    * - 4
      - macro read, CAM search with its bypass, set interlock
    * - 5
-     - 512 read bits captured
+     - 512 read bits captured, with the SEC-DED syndrome of each way
    * - 6
-     - SEC-DED check and eight tag compares
+     - SEC-DED correction, eight tag compares and the victim choice
    * - 7
      - hit or victim selection, decision
    * - 8
@@ -654,6 +654,8 @@ On an idle, enabled block, a Req header valid at the host port in cycle 0 that n
      - spine memory arbiter register
    * - 10
      - memory output register at the south edge
+
+The syndromes are formed from the macro outputs in the cycle that ends at edge 5 and are registered beside the read bits, seven bits a way (the six Hamming bits and the overall parity). The cycle that follows then holds only the correction, the tag compares and the victim choice, which is the slice's longest path. The partner of a written way is still taken from the read bits as captured, so its error stays as it was read.
 
 A BISnp whose entry is allocated at a decision in cycle 7 reaches the S2M port no earlier than its window grant allows. The sustained snoop rate goal is 95% of ``TRACKER_DEPTH`` snoops per 480 cycles in every slice, with one sharer for every evicted line and every BISnp answered 480 cycles after it leaves the S2M port.
 

@@ -85,10 +85,10 @@ Latency is counted from port to port. A Req header valid at the host port in cyc
      - macro read, CAM search with its bypass, set interlock
      - slice, directory columns and tracker
    * - 5
-     - 512 read bits captured
+     - 512 read bits and their SEC-DED syndromes captured
      - slice, pin-side channels of the columns
    * - 6
-     - SEC-DED check and eight tag compares
+     - SEC-DED correction, eight tag compares and the victim choice
      - slice, beside the columns
    * - 7
      - hit or victim selection, decision
@@ -435,4 +435,4 @@ The specification names five risks. This is how the design handles each of them.
 * A request must see a tracker entry allocated in the cycle before it, so the CAM match and its bypass share one cycle beside the directory macros. The CAM sits near the ports and the input register that drives it, while the macro address runs to the columns in the same cycle. The bypass compares the allocation register, a flop, rather than the decision logic, and the match is registered at edge 4 and carried to the decision at edge 7.
 * Hold between spine and slice flops is where the H-tree, idle clock control and OCV meet. The spine is balanced to the slices' insertion, the wake and credit flops run on the ungated branch, and crossing paths are fixed at the receiving flop and checked at the fast corner with the 8 ps hold uncertainty.
 * The spine's own logic hangs off the trunk at another depth than the slices. It takes a tap at the root of the same depth as the slice branches, and its tree is balanced to the slices' insertion delay.
-* The full-set read fans 512 bits into compare and victim selection next to the macros. The 512 bits are captured in the channels beside the columns, checked and compared in the next cycle, and the selection has a cycle of its own, so the wide bus travels only from a column to its channel.
+* The full-set read fans 512 bits into compare and victim selection next to the macros. The 512 bits are captured with their syndromes in the channels beside the columns, corrected and compared in the next cycle, and the selection has a cycle of its own, so the wide bus travels only from a column to its channel.

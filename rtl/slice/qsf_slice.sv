@@ -77,6 +77,7 @@ module qsf_slice
   logic [SET_BITS-1:0]               read_set;
   logic                              capture;
   logic [WAYS*ENTRY_BITS-1:0]        set_data;
+  logic [WAYS-1:0][CHECK_BITS-1:0]   set_syndrome;
   logic                              write_valid;
   logic [SET_BITS-1:0]               write_set;
   logic [2:0]                        write_way;
@@ -268,6 +269,7 @@ module qsf_slice
     .read_set              (read_set),
     .capture               (capture),
     .set_data              (set_data),
+    .set_syndrome          (set_syndrome),
     .write_valid           (write_valid),
     .write_set             (write_set),
     .write_way             (write_way),
@@ -320,6 +322,7 @@ module qsf_slice
     .read_set         (read_set),
     .capture          (capture),
     .set_data         (set_data),
+    .set_syndrome     (set_syndrome),
     .write_valid      (write_valid),
     .write_set        (write_set),
     .write_way        (write_way),

@@ -1,6 +1,7 @@
 // Directory store: eight single-port macros in two banks, a set per bank word of four macros.
 // A lookup reads the four macros of the set's bank and the whole set is captured in the next
-// cycle, or later while the pipeline holds, because no macro is enabled while it holds. An
+// cycle with the SEC-DED syndrome of each way, or later while the pipeline holds, because no
+// macro is enabled while it holds. An
 // update writes one macro word: the new way, encoded here, beside its partner exactly as read.
 // Initialization writes zeros to every word of all eight macros.
 module qsf_slice_directory
@@ -19,6 +20,7 @@ module qsf_slice_directory
   input  logic [SET_BITS-1:0]     read_set,
   input  logic                    capture,
   output logic [WAYS*ENTRY_BITS-1:0] set_data,
+  output logic [WAYS-1:0][CHECK_BITS-1:0] set_syndrome,
 
   // update of one way
   input  logic                    write_valid,
@@ -46,6 +48,8 @@ module qsf_slice_directory
   logic [1:0][MACROS_PER_BANK-1:0] macro_write;
   logic [1:0][7:0]                macro_address;
   logic [2*ENTRY_BITS-1:0]        macro_data;
+  logic [WAYS*ENTRY_BITS-1:0]     read_data;
+  logic [WAYS-1:0][CHECK_BITS-1:0] read_syndrome;
 
   // Injection stays spent until the armed level is seen low, because the spine clears it
   // only after our pulse has crossed back.
@@ -122,9 +126,22 @@ module qsf_slice_directory
     end
   end
 
+  assign read_data = read_word[read_bank];
+
+  // The syndromes are formed from the macro outputs and captured with the set, because the
+  // stage after the capture register is the slice's longest and this one has time to spare.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      read_syndrome[w][5:0] = secded_hamming(read_data[w*ENTRY_BITS +: ENTRY_DATA_BITS])
+                              ^ read_data[w*ENTRY_BITS + DIR_CHECK_LSB +: 6];
+      read_syndrome[w][6] = ^read_data[w*ENTRY_BITS +: ENTRY_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
-      set_data <= read_word[read_bank];
+      set_data <= read_data;
+      set_syndrome <= read_syndrome;
     end
   end
 

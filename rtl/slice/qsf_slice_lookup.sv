@@ -1,4 +1,4 @@
-// Lookup stage: SEC-DED check of the eight captured ways, tag compares and the victim choice,
+// Lookup stage: SEC-DED correction of the eight captured ways, tag compares and the victim choice,
 // all registered for the decision. A way with an uncorrectable error is neither a hit nor a
 // candidate. The victim is the lowest invalid way, else the way with the greatest key of two flags
 // and the age: a way of a held requester's own, then a way that no held host shares, then the
@@ -13,6 +13,7 @@ module qsf_slice_lookup
   input  logic                              advance,
   input  logic                              lookup,
   input  logic [WAYS*ENTRY_BITS-1:0]        set_data,
+  input  logic [WAYS-1:0][CHECK_BITS-1:0]   set_syndrome,
   input  logic [TAG_BITS-1:0]               tag,
   input  logic [AGE_BITS-1:0]               age_base,
   input  logic [HOST_BITS-1:0]              requester,
@@ -55,6 +56,7 @@ module qsf_slice_lookup
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     qsf_slice_secded_check u_check (
       .word         (set_data[w*ENTRY_BITS +: ENTRY_BITS]),
+      .syndrome     (set_syndrome[w]),
       .data         (entry[w]),
       .corrected    (corrected[w]),
       .uncorrectable(uncorrectable[w])
