@@ -1,8 +1,8 @@
 // Directory store: eight single-port macros in two banks, a set per bank word of four macros.
 // A lookup reads the four macros of the set's bank and the whole set is captured in the next
 // cycle with the SEC-DED syndrome of each way, or later while the pipeline holds, because no
-// macro is enabled while it holds. An
-// update writes one macro word: the new way, encoded here, beside its partner exactly as read.
+// macro is enabled while it holds. An update writes one macro word: the new way, encoded here,
+// beside its partner exactly as read.
 // Initialization writes zeros to every word of all eight macros.
 module qsf_slice_directory
   import qsf_pkg::*;
