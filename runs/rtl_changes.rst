@@ -80,3 +80,53 @@ RTL freeze
 
 RTL freeze is declared at bcf75f5. The whole sign-off runs of both levels
 recorded in ``first-full-pass`` ran on this RTL.
+
+Release 2.0: SEC-DED syndrome ahead of the capture register
+-----------------------------------------------------------
+
+At 769 ps the slice's worst group was the path from the set capture register into the victim registers of the lookup stage. The placement trial on the rolled-in RTL (``make slice-place slice-endpoints THREADS=4`` at 2e545bc, current outline) had 144 failing endpoints, 48 of them in this group::
+
+   -30.6  u_directory.set_data[472]$_DFFE_PP_ -> u_pipeline.u_lookup.victim_tag[7]$_DFFE_PP_
+
+Its path left the capture flop at 60.5 ps and spent 167 ps in five XOR levels of the syndrome before the correction, the age comparison, the oldest-way reduction and the tag select reached the flop at 755.7 ps. The syndrome depends on the read word alone, so we now form it from the macro outputs after the bank select and register it with the set (``set_syndrome``, the six Hamming bits and the overall parity of each way, 56 flops). The lookup stage keeps the correction, the tag compares and the victim choice. The partner of a written way still comes from the set as captured, and no cycle moves at any port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement at SS, ideal clock
+     - Before (2e545bc)
+     - After (700bc95)
+   * - set capture to victim: failing endpoints, WNS, TNS
+     - 48, -30.6 ps, -838.1 ps
+     - 0, +34.3 ps, 0
+   * - lookup registers to the decision register, worst
+     - -7.4 ps (``victim_tag[32]`` to ``decision_append``)
+     - +35.1 ps
+   * - ``check_match`` to ``decision_partner``, worst
+     - -2.8 ps
+     - +41.0 ps
+   * - macros to the capture registers, worst
+     - not in the report
+     - +23.7 ps (``rd_out[48]`` to ``set_syndrome[34]``)
+   * - whole slice: failing endpoints, WNS, TNS
+     - 144, -30.6 ps, -1,434.6 ps
+     - 0, +10.5 ps, 0
+   * - cells and registers at synthesis, utilization at placement
+     - 61,819 and 9,921, 70.08%
+     - 59,656 and 9,977, 69.26%
+
+The decision stage has no RTL change of its own. Its paths run from ``victim_tag`` through a fanout tree to the 48 victim compares of the tracker and on through the decision, and they gained 42 ps in the new netlist through the same logic, where the fanout tree and the compares came out faster. That gain is a result of the new placement and not a fix. The tracker and ingress groups, which are not part of this change, also passed in that run. The slice's worst path after the change is ``u_tracker.response_host[2]`` to ``u_retry.overflow_turn`` at +10.5 ps. The syndrome's own stage shows only +23.7 ps because placement repair left its XOR chain of eight cells at low-leakage threshold, with nothing to repair.
+
+What was run on 700bc95: ``make check-port-trace TRACE_JOBS=4`` (all 15 runs equal to release 1.1's RTL at every port in every cycle), ``make bench`` (13 runs pass), ``make model-test``, and ``signoff run`` with ``--only lock,design,bench,coverage,mutants -j 4`` on ``qsf_slice_1300`` and ``qsf_top_1300``. Both passed every check run. Coverage is 100% of lines and 99.01% of branches at the slice, and 99.72% and 99.01% at the top. The mutants caught 28 of 30 and 19 of 20 at the slice, and 27 of 30 and 17 of 20 at the top. One survivor of each draw is in the changed correction::
+
+   slice, survivor 22 (all): rtl/slice/qsf_slice_secded_check.sv:22: bit 1 of a constant inverted in
+   'syndrome[5:0] == secded_column(i)', in the logic of u_pipeline.u_lookup.g_way[5].u_check.data
+   top, survivor 9 (all): rtl/slice/qsf_slice_secded_check.sv:22: 'syndrome[5:0] == secded_column(i)'
+   stuck at 0 in 'parity_error && syndrome[5:0] == secded_column(i)', in the logic of
+   u_slice0.u_pipeline.u_lookup.g_way[2].u_check.data
+
+The first moves the decode of data bit 27 in way 5 from syndrome 34 to 32, and the second never corrects data bit 15 (syndrome 21) of way 2, both in the tag. More runs of the held bench cannot reach either, because error injection flips only bits 0 and 1 of a way. The case is kept as ``tests/patches/ecc_sweep.patch``, which ``make bench-patches`` applies to a copy of the testbench and runs with the design's RTL and with release 1.1's. The run ``test=ecc_sweep`` flips one stored bit at a time through the macro models, in each data and check bit of the eight ways of one set of slice 0, and the next exclusive read of that way's line must snoop exactly its owner, which the bench's own checks judge. It passed on both RTLs (28,346 cycles, 480 BISnps). On a copy of the RTL whose decode of data bit 27 answers syndrome 32 in every way, the slice survivor's change, the run failed at the first planted error in that bit::
+
+   BENCH FAIL cycle 2017: exclusive read of line 0000000fa094 by host 1 forwarded while host 2 holds it
+
+The age bits are left out, since their correction shows only in a victim choice, so a survivor there would need a victim case. Both survivors stay open until the case reaches the held bench.

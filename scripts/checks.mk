@@ -192,6 +192,26 @@ check-port-trace: $(TRACE)/design/Vqsf_top_tb $(TRACE)/reference/verilator/Vqsf_
 	$(CHECK_PY)/port_trace.py $(foreach run,$(TRACE_RUNS),--pair $(firstword $(subst :, ,$(run))):$(TRACE)/runs/$(firstword $(subst :, ,$(run)))_design.trace:$(TRACE)/runs/$(firstword $(subst :, ,$(run)))_reference.trace)
 
 # ---------------------------------------------------------------------------
+# Bench cases that the held testbench cannot reach, kept as patches of it. Each patch is applied
+# to a copy of tb/, never to tb/ itself, and its runs must pass with the design's RTL and with the
+# reference RTL. PATCH_RTL names another RTL folder for the design side.
+
+BENCH_PATCHES ?= tests/patches/ecc_sweep.patch
+BENCH_PATCH_RUNS ?= ecc_sweep
+PATCHED = $(CHECKS)/patched
+PATCH_RTL ?= rtl
+
+.PHONY: bench-patches
+bench-patches: $(TRACE)/reference/rtl/qsf_top.sv
+	@for side in design reference; do \
+	  src=$(PATCHED)/$$side/src; rtl=$(PATCH_RTL); [ $$side = reference ] && rtl=$(TRACE)/reference/rtl; \
+	  rm -rf $$src && mkdir -p $$src && cp -r tb macros $$src/ && cp -r $$rtl $$src/rtl || exit 2; \
+	  for patch in $(BENCH_PATCHES); do patch -s -d $$src -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 2; done; \
+	  echo "$$side: $(BENCH_PATCH_RUNS)"; \
+	  $(MAKE) --no-print-directory bench BENCH_SRC=$$src BENCH_BUILD=$(PATCHED)/$$side BENCH_RUNS="$(BENCH_PATCH_RUNS)" || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
 # Idle power against full load, with the RTL's activity in each window of the workload run
 
 POWER_SOURCES = $(MACRO_MODELS) $(CHECK_SRC)/tb/qsf_tb_cells.sv $(CHECK_RTL) $(CHECK_SRC)/tb/qsf_top_tb.sv scripts/checks/power_activity_tb.sv
