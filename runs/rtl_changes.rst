@@ -117,7 +117,7 @@ Its path left the capture flop at 60.5 ps and spent 167 ps in five XOR levels of
 
 The decision stage has no RTL change of its own. Its paths run from ``victim_tag`` through a fanout tree to the 48 victim compares of the tracker and on through the decision, and they gained 42 ps in the new netlist through the same logic, where the fanout tree and the compares came out faster. That gain is a result of the new placement and not a fix. The tracker and ingress groups, which are not part of this change, also passed in that run. The slice's worst path after the change is ``u_tracker.response_host[2]`` to ``u_retry.overflow_turn`` at +10.5 ps. The syndrome's own stage shows only +23.7 ps because placement repair left its XOR chain of eight cells at low-leakage threshold, with nothing to repair.
 
-What was run on 700bc95: ``make check-port-trace TRACE_JOBS=4`` (all 15 runs equal to release 1.1's RTL at every port in every cycle), ``make bench`` (13 runs pass), ``make model-test``, and ``signoff run`` with ``--only lock,design,bench,coverage,mutants -j 4`` on ``qsf_slice_1300`` and ``qsf_top_1300``. Both passed every check run. Coverage is 100% of lines and 99.01% of branches at the slice, and 99.72% and 99.01% at the top. The mutants caught 28 of 30 and 19 of 20 at the slice, and 27 of 30 and 17 of 20 at the top. One survivor of each draw is in the changed correction::
+What was run on 700bc95: ``make check-port-trace TRACE_JOBS=4`` (all 15 runs equal to release 1.1's RTL at every port in every cycle), ``make bench`` (13 runs pass), ``make model-test``, and ``signoff run`` with ``--only lock,design,bench,coverage,mutants -j 4`` on ``qsf_slice_1300`` and ``qsf_top_1300``. Both passed every check run. ``make bench-isolation`` and ``make check-isolation`` passed all 18 runs with release 1.1's figures (others' rate 1.003 to 1.026, blocked latency 0.93 to 1.00, own rate 0.90 to 0.95, lowest share 0.21). Coverage is 100% of lines and 99.01% of branches at the slice, and 99.72% and 99.01% at the top. The mutants caught 28 of 30 and 19 of 20 at the slice, and 27 of 30 and 17 of 20 at the top. One survivor of each draw is in the changed correction::
 
    slice, survivor 22 (all): rtl/slice/qsf_slice_secded_check.sv:22: bit 1 of a constant inverted in
    'syndrome[5:0] == secded_column(i)', in the logic of u_pipeline.u_lookup.g_way[5].u_check.data
