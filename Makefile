@@ -49,7 +49,7 @@ $(S)/2_3_macros.odb: $(S)/2_2_pins.odb flow/slice/macros.tcl $(SLICE_DEPS)
 $(S)/2_4_taps.odb: $(S)/2_3_macros.odb flow/slice/taps.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,slice/taps,2_4_taps,$(SLICE_VARS))
 
-$(S)/2_5_grid.odb: $(S)/2_4_taps.odb flow/slice/grid.tcl $(SLICE_DEPS)
+$(S)/2_5_grid.odb: $(S)/2_4_taps.odb flow/slice/grid.tcl flow/common/spares.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,slice/grid,2_5_grid,$(SLICE_VARS))
 
 $(S)/2_6_scan.odb: $(S)/2_5_grid.odb flow/common/scan.tcl flow/common/scan_swap.tcl $(SLICE_DEPS)
@@ -121,7 +121,7 @@ $(T)/2_3_macros.odb: $(T)/2_2_pins.odb flow/top/macros.tcl $(TOP_DEPS)
 $(T)/2_4_taps.odb: $(T)/2_3_macros.odb flow/top/taps.tcl $(TOP_DEPS)
 	$(call place_and_route,top,qsf_top,top/taps,2_4_taps,$(TOP_VARS))
 
-$(T)/2_5_grid.odb: $(T)/2_4_taps.odb flow/top/grid.tcl flow/top/bumps.csv $(TOP_DEPS)
+$(T)/2_5_grid.odb: $(T)/2_4_taps.odb flow/top/grid.tcl flow/common/spares.tcl flow/top/bumps.csv $(TOP_DEPS)
 	$(call place_and_route,top,qsf_top,top/grid,2_5_grid,$(TOP_VARS))
 
 $(T)/2_6_scan.odb: $(T)/2_5_grid.odb flow/common/scan.tcl flow/common/scan_swap.tcl $(TOP_DEPS)
@@ -212,7 +212,7 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early flow-gate flow-gate-fails
-ci: ci-function model-test check-floorplan-fails check-floorplan ci-early flow-gate-fails flow-gate equivalence equivalence-fails \
+ci: ci-function model-test check-floorplan-fails check-floorplan ci-early flow-gate-fails spares-fails flow-gate equivalence equivalence-fails \
     handoff-check-fails
 
 # Mutant runs repeat the bench for every mutant, so they take more cores.
@@ -264,7 +264,7 @@ slice-routed-picture: $(S)/6_final.png
 # wiring fault; the gate reads slack and router violations against the open list.
 FLOW_GATE = $(PYTHON) scripts/flow_gate.py --pending signoff/pending
 
-flow-gate: $(S)/6_final.odb $(T)/6_final.odb
+flow-gate: $(S)/6_final.odb $(T)/6_final.odb $(S)/reports/6_final_spares.txt $(T)/reports/6_final_spares.txt
 	$(FLOW_GATE) --level qsf_slice --slack $(S)/reports/6_final_slack.txt --drc $(S)/reports/5_3_eco_drc.rpt
 	$(FLOW_GATE) --level qsf_top --slack $(T)/reports/6_final_slack.txt --drc $(T)/reports/5_3_eco_drc.rpt
 

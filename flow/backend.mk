@@ -5,12 +5,23 @@ include tools/backend.mk
 
 BACKEND_COMMON := flow/common/corners.tcl flow/common/cts.tcl
 
+# Every spare cell that the grid stage placed (reports/2_5_spares.txt, from
+# flow/common/spares.tcl) is a component of the final DEF; exit 1 otherwise,
+# and on an empty or missing list. Arguments: the list, then the DEF.
+COUNT_SPARES = count_spares() { test -s "$$1" || { echo "spares: $$1 is missing or empty"; return 1; }; awk 'FNR == NR { if ($$1 !~ /^\#/ && NF == 3) { kind[$$1] = $$3; listed[$$3]++; total++ } next } \
+  /^COMPONENTS / { on = 1; next } /^END COMPONENTS/ { on = 0 } \
+  on && $$1 == "-" && ($$2 in kind) && !($$2 in seen) { seen[$$2] = 1; found[kind[$$2]]++; count++ } \
+  END { for (name in kind) if (!(name in seen) && shown++ < 5) print "spares: missing " name; \
+        printf "spares: %d of %d in %s: %d of %d ties, %d of %d gates, %d of %d flops\n", count, total, FILENAME, \
+          found["tie"], listed["tie"], found["gate"], listed["gate"], found["flop"], listed["flop"]; \
+        exit (total == 0 || count != total) }' "$$1" "$$2"; }; count_spares
+
 # ---------------------------------------------------------------------------
 # Slice
 
 SLICE_SHIFT_SDC ?= constraints/qsf_slice_shift.sdc
 
-$(S)/3_4_stitch.odb: $(S)/3_3_detail.odb flow/slice/stitch.tcl flow/common/scan_stitch.tcl $(SLICE_DEPS)
+$(S)/3_4_stitch.odb: $(S)/3_3_detail.odb flow/slice/stitch.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,slice/stitch,3_4_stitch,$(SLICE_VARS))
 
 $(S)/4_1_cts.odb: $(S)/3_4_stitch.odb flow/slice/cts.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
@@ -36,6 +47,11 @@ $(S)/5_3_eco.odb: $(S)/5_2_route.odb flow/common/eco.tcl flow/common/route_check
 $(S)/6_final.odb: $(S)/5_3_eco.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(SLICE_DEPS)
 	$(call place_and_route,slice,qsf_slice,common/final,6_final,$(SLICE_VARS))
 	@grep -h -E "^(route|scan:)" $(S)/6_final.log || true
+
+$(S)/reports/2_5_spares.txt: $(S)/2_5_grid.odb
+$(S)/reports/6_final_spares.txt: $(S)/6_final.odb $(S)/reports/2_5_spares.txt
+	@$(COUNT_SPARES) $(S)/reports/2_5_spares.txt $(S)/6_final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@cat $@.tmp && mv $@.tmp $@
 
 $(S)/scan_chains.json $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef $(S)/6_final_typical.spef $(S)/6_final_fast.spef: $(S)/6_final.odb
 
@@ -69,6 +85,16 @@ $(S)/reports/6_final_shift_layout_ports.txt: $(S)/6_final.odb $(SLICE_SHIFT_SDC)
 $(S)/6_final.png: $(S)/6_final.odb flow/common/picture.tcl
 	$(call picture,slice,qsf_slice,$(S)/6_final.def,$@,EXTRA_LEFS=)
 
+# The count must reject a final layout that lost a spare: here the slice's
+# with its first spare flop taken out.
+.PHONY: spares-fails
+spares-fails: $(S)/6_final.odb $(S)/reports/2_5_spares.txt
+	@mkdir -p $(BUILD)/ci
+	@awk '!done && /^ *- spare_[0-9]+_f1 / { done = 1; next } { print }' $(S)/6_final.def > $(BUILD)/ci/spare_lost.def
+	@if $(COUNT_SPARES) $(S)/reports/2_5_spares.txt $(BUILD)/ci/spare_lost.def; then \
+	  echo "the spare count passed $(BUILD)/ci/spare_lost.def, which lost a spare"; exit 1; \
+	else echo "$(BUILD)/ci/spare_lost.def rejected, as it must be"; fi
+
 .PHONY: slice-stitch slice-cts slice-shift slice-groute slice-route slice-eco slice-final slice-gds slice-sdc slice-handoff
 slice-stitch: $(S)/3_4_stitch.odb
 slice-cts: $(S)/4_1_cts.odb
@@ -79,7 +105,7 @@ slice-eco: $(S)/5_3_eco.odb
 slice-final: $(S)/6_final.odb
 slice-gds: $(S)/final.gds
 slice-sdc: $(S)/6_final_func.sdc $(S)/6_final_shift.sdc
-slice-handoff: slice-gds slice-views slice-abstract slice-sdc $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef \
+slice-handoff: $(S)/reports/6_final_spares.txt slice-gds slice-views slice-abstract slice-sdc $(S)/6_final.v $(S)/6_final.sdc $(S)/6_final_slow.spef \
   $(S)/6_final_typical.spef $(S)/6_final_fast.spef $(S)/scan_chains.json
 
 # ---------------------------------------------------------------------------
@@ -89,7 +115,7 @@ TOP_SHIFT_SDC ?= constraints/qsf_top_shift.sdc
 TOP_CORNER_VARS = EXTRA_LIBS_SLOW=$(S)/qsf_slice_slow.lib EXTRA_LIBS_FAST=$(S)/qsf_slice_fast.lib
 TOP_BACKEND_DEPS = $(TOP_DEPS) $(S)/qsf_slice_fast.lib
 
-$(T)/3_4_stitch.odb: $(T)/3_3_detail.odb flow/top/stitch.tcl flow/common/scan_stitch.tcl $(TOP_DEPS)
+$(T)/3_4_stitch.odb: $(T)/3_3_detail.odb flow/top/stitch.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl $(TOP_DEPS)
 	$(call place_and_route,top,qsf_top,top/stitch,3_4_stitch,$(TOP_VARS))
 
 $(T)/4_1_cts.odb: $(T)/3_4_stitch.odb flow/top/cts.tcl flow/top/htree.tcl flow/top/block_clock.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
@@ -114,6 +140,11 @@ $(T)/5_3_eco.odb: $(T)/5_2_route.odb flow/common/eco.tcl flow/common/route_check
 $(T)/6_final.odb: $(T)/5_3_eco.odb flow/common/final.tcl flow/common/route_checks.tcl flow/common/scan_stitch.tcl $(BACKEND_COMMON) $(TOP_BACKEND_DEPS)
 	$(call place_and_route,top,qsf_top,common/final,6_final,$(TOP_VARS) $(TOP_CORNER_VARS))
 	@grep -h -E "^(route|scan:)" $(T)/6_final.log || true
+
+$(T)/reports/2_5_spares.txt: $(T)/2_5_grid.odb
+$(T)/reports/6_final_spares.txt: $(T)/6_final.odb $(T)/reports/2_5_spares.txt
+	@$(COUNT_SPARES) $(T)/reports/2_5_spares.txt $(T)/6_final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@cat $@.tmp && mv $@.tmp $@
 
 $(T)/scan_chains.json $(T)/6_final.v $(T)/6_final.sdc $(T)/6_final_slow.spef $(T)/6_final_typical.spef $(T)/6_final_fast.spef: $(T)/6_final.odb
 
@@ -167,7 +198,7 @@ top-clock: $(T)/reports/6_final_block_clock.txt
 top-abstract: $(T)/qsf_top.lef
 top-views: $(T)/qsf_top_slow.lib $(T)/qsf_top_typical.lib $(T)/qsf_top_fast.lib
 top-sdc: $(T)/6_final_func.sdc $(T)/6_final_shift.sdc
-top-handoff: top-gds top-clock top-abstract top-views top-sdc $(S)/qsf_slice_typical.lib $(T)/6_final.v $(T)/6_final.sdc \
+top-handoff: $(T)/reports/6_final_spares.txt top-gds top-clock top-abstract top-views top-sdc $(S)/qsf_slice_typical.lib $(T)/6_final.v $(T)/6_final.sdc \
   $(T)/6_final_slow.spef $(T)/6_final_typical.spef $(T)/6_final_fast.spef $(T)/scan_chains.json
 
 top-routed-picture: $(T)/6_final.png

@@ -23,6 +23,15 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# spare islands on a grid over the core, with the floorplan
+source $flow_dir/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+place_spare_islands [list [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}] $spare_columns $spare_rows]] \
+  $stage_dir/reports/2_5_spares.txt
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

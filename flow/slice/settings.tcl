@@ -69,6 +69,13 @@ set m6_pitch 4.32
 set m6_offset 1.504
 set macro_m5_offset 0.8
 
+# spare islands (flow/common/spares.tcl): a grid of columns by rows over the
+# core; the flops take the clock behind the root gate, where the slice's
+# registers are
+set spare_columns 6
+set spare_rows 6
+set spare_clock_pin u_control.u_root_gate.u_icg/GCLK
+
 # placement
 set place_density 0.68
 

@@ -1,12 +1,14 @@
 source [file dirname [info script]]/../common/stage.tcl
 open_stage 3_3_detail
 source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/spares.tcl
 
 # eight chains from the east edge, 3 um strips
 set chain_bits {0 1 2 3 4 5 6 7}
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+  # spare flops keep their inputs on their tie cells, out of the chains
+  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]] && ![is_spare $inst]} {
     lappend flops $inst
   }
 }

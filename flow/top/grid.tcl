@@ -56,6 +56,27 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "grid: $sites bump sites on the M9 straps, no pads drawn"
 
+# spare islands on a grid over the spine, from the south edge to the north,
+# clear of the slices' halo
+source $flow_dir/common/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set west_edge {}
+set east_edge {}
+foreach inst [macros_of $slice_master] {
+  set box [$inst getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    lappend west_edge [$box xMax]
+  } else {
+    lappend east_edge [$box xMin]
+  }
+}
+set spine_x0 [expr {[tcl::mathfunc::max {*}$west_edge] / double($dbu) + $slice_halo}]
+set spine_x1 [expr {[tcl::mathfunc::min {*}$east_edge] / double($dbu) - $slice_halo}]
+place_spare_islands [list [list $spine_x0 [expr {[$die yMin] / double($dbu)}] $spine_x1 [expr {[$die yMax] / double($dbu)}] \
+  $spare_columns $spare_rows]] $stage_dir/reports/2_5_spares.txt
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -84,6 +84,13 @@ set bump_origin_vdd {22.0 16.0}
 set bump_origin_vss {47.0 41.0}
 set bump_file flow/top/bumps.csv
 
+# spare islands (flow/common/spares.tcl): a grid of columns by rows over the
+# spine; the flops take the clock port's net, which the H-tree hangs on the
+# spine's free tap with the port registers
+set spare_columns 2
+set spare_rows 12
+set spare_clock_pin {}
+
 # placement
 set place_density 0.60
 
