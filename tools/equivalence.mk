@@ -18,7 +18,13 @@ EQ_LIBS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SL
 # Scan is held off, and its outputs, which the RTL ties to zero, are left out
 # of both designs.
 EQ_ARGS = --lib $(EQ_LIBS) --clock clk --constant scan_en=0 --drop-output scan_out \
-          --wall $(EQ_WALL) --threads $(EQ_THREADS)
+          --wall $(EQ_WALL) --threads $(EQ_THREADS) $(EQ_SPARE_ARGS)
+
+# Both levels carry spare-cell islands from the floorplan on (flow/common/spares.tcl):
+# flops with their inputs on tie cells and their outputs open, which the RTL lacks
+# and no output reads, so the proof takes them as they are. They are counted in
+# the summary, and the check fails if the netlist holds none.
+EQ_SPARE_ARGS ?= --spare-prefix spare_
 
 # The slice's ingress queues of six entries and its retry lists of 48 read past
 # their ends, which the RTL leaves as x, so an x of the reference may take any

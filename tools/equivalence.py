@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -35,6 +36,8 @@ def parse_args():
     parser.add_argument("--invert-data", metavar="REGEX",
                         help="break the netlist at this register's data pin")
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
+    parser.add_argument("--spare-prefix", metavar="PREFIX",
+                        help="the layout's spare registers start so: they are counted, and must be there")
     return parser.parse_args()
 
 
@@ -56,6 +59,21 @@ def quoted_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+SPARE_REGISTER = r"^\s*((?:SDF|DFF)\w+)\s+\\?({prefix}\S*)\s*\("
+
+
+def spare_registers(netlist, prefix):
+    """Registers of the netlist whose instance name starts with prefix."""
+    pattern = re.compile(SPARE_REGISTER.format(prefix=re.escape(prefix)))
+    found = []
+    with open(netlist) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match:
+                found.append(match.group(2))
+    return found
+
+
 def main():
     args = parse_args()
 
@@ -67,6 +85,16 @@ def main():
     if not (Path(args.stages) / "hints.lec").is_file():
         fail(f"no hints.lec in {args.stages}")
     netlist = Path(args.netlist).resolve()
+
+    # Spare flops are placed with the floorplan for a later fix in metal: their
+    # inputs are on tie cells and their outputs open, so no output reads them,
+    # and the RTL has no such register. In mode replace with registers free, a
+    # register that no output reads changes no output and is proved as it is,
+    # so the job needs no key for them (the key 'unread: spare' is refused in
+    # this mode). They are counted, and a flag with none in the netlist fails.
+    spares = spare_registers(netlist, args.spare_prefix) if args.spare_prefix else []
+    if args.spare_prefix and not spares:
+        fail(f"no register named {args.spare_prefix}* in {netlist}, where the layout places spare islands")
     stages = Path(args.stages).resolve()
     rtl = [str(Path(name).resolve()) for name in args.rtl]
     libs = [str(Path(name).resolve()) for name in args.lib]
@@ -156,6 +184,8 @@ def main():
         f"verdict: {verdict}",
         f"wall: {wall:.0f} s",
         f"golden_x: {args.golden_x} ({len(x_findings)} x findings in the reference)",
+        f"spare registers: {len(spares)} named {args.spare_prefix}*, read by no output" if spares
+        else "spare registers: none",
         f"detail: {verdict_line or why}",
     ]
     (work / "out/summary.txt").write_text("\n".join(summary) + "\n")
