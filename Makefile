@@ -179,15 +179,17 @@ check-floorplan: $(S)/3_3_detail.odb $(T)/3_3_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --level qsf_slice --def $(S)/3_3_detail.def --pending signoff/pending
 	SLICE_LEF=$(S)/qsf_slice.lef $(PYTHON) scripts/check_floorplan.py --level qsf_top --def $(T)/3_3_detail.def --pending signoff/pending
 
-# Each bad case must be caught: a miss, not a crash or a pass.
-BAD_CASES := qsf_slice:tests/cases/bad_slice.def qsf_top:tests/cases/bad_top.def
+# Each bad case must be caught: a miss, not a crash or a pass, and a miss of
+# every rule that the case names (else check_floorplan.py ends with 3).
+BAD_CASES := qsf_slice:tests/cases/bad_slice.def:placement,layers,scan,macros,channels,halos,taps,spares,utilization,pins \
+  qsf_top:tests/cases/bad_top.def:layers,scan,slices,channels,keep-out,taps,spares,pins
 
 check-floorplan-fails:
 	@for case in $(BAD_CASES); do \
-	  level=$${case%%:*}; def=$${case#*:}; \
-	  SLICE_LEF=tests/cases/slice_outline.lef $(PYTHON) scripts/check_floorplan.py --level $$level --def $$def; \
+	  level=$${case%%:*}; rest=$${case#*:}; def=$${rest%%:*}; rules=$${rest#*:}; \
+	  SLICE_LEF=tests/cases/slice_outline.lef $(PYTHON) scripts/check_floorplan.py --level $$level --def $$def --must-miss $$rules; \
 	  status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "$$def rejected, as it must be"; \
+	  if [ $$status -eq 1 ]; then echo "$$def rejected on each of $$rules, as it must be"; \
 	  else echo "check_floorplan.py ended with $$status on $$def, not 1"; exit 1; fi; \
 	done
 

@@ -32,6 +32,12 @@ RULES = {
 ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
            "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
+# spare islands of flow/common/spares.tcl: spare_NN_tie feeds the gates
+# spare_NN_gK, spare_NN_flop_tie the flops spare_NN_fK
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"^spare_(\d+)_(tie|flop_tie|g\d+|f\d+)$")
+SCAN_FLOP = re.compile(r"^SDFH")
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -59,11 +65,13 @@ def read_lef(path, masters):
         elif words[0] == "SIZE":
             current["size"] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
-            pin = current["pins"].setdefault(words[1], {"use": "SIGNAL", "rects": []})
+            pin = current["pins"].setdefault(words[1], {"use": "SIGNAL", "direction": "INPUT", "rects": []})
         elif words[0] == "OBS":
             in_obs = True
         elif words[0] == "USE" and pin is not None:
             pin["use"] = words[1]
+        elif words[0] == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
         elif words[0] == "RECT" and pin is not None and not in_obs:
             pin["rects"].append(tuple(float(word) for word in words[1:5]))
         elif words[0] == "END" and len(words) > 1:
@@ -121,6 +129,17 @@ def read_def(path):
             y = int(found.group(3)) / scale
             pin.update(placed=True, x=x, y=y, layers=sorted({shape[0] for shape in shapes}))
         design["pins"].append(pin)
+    # pins of the spare cells, by net (NETS is read only for them)
+    design["spare_pins"] = {}
+    connection = re.compile(r"\( (\S+) (\S+) \)")
+    for statement in def_statements(text, "NETS"):
+        words = statement.split()
+        if words[0] != "-" or len(words) < 2:
+            raise Unreadable(f"{path}: unread net: {statement[:60]}")
+        for instance, pin in connection.findall(statement):
+            instance = instance.replace("\\", "")
+            if instance.startswith(SPARE_PREFIX):
+                design["spare_pins"][(instance, pin)] = words[1].replace("\\", "")
     return design
 
 
@@ -249,6 +268,56 @@ class Checker:
             if inside:
                 self.miss("halos", f"{len(inside)} cells inside the {halo} um halo of {macro['name']}, first {inside[0]}")
 
+    def spares(self):
+        """Spare islands as the settings give them: each one a tie cell and gates,
+        a tie cell and scan flops, all fixed, every input but a clock on the
+        island's tie net, and each flop's clock on a net of its own kind."""
+        expected = int(self.settings.number("spare_columns") * self.settings.number("spare_rows"))
+        islands = {}
+        for component in self.design["components"]:
+            if not component["name"].startswith(SPARE_PREFIX):
+                continue
+            found = SPARE_NAME.match(component["name"])
+            if not found:
+                self.miss("spares", f"{component['name']} is not named as a spare of an island")
+                continue
+            islands.setdefault(found.group(1), []).append((found.group(2), component))
+        if len(islands) != expected:
+            self.miss("spares", f"{len(islands)} spare islands, the settings have {expected}")
+        nets = self.design["spare_pins"]
+        counts = {"tie": 0, "gate": 0, "flop": 0}
+        for number, members in sorted(islands.items()):
+            island = f"spare_{number}"
+            kinds = {"tie": 0, "flop_tie": 0, "gate": 0, "flop": 0}
+            for role, component in members:
+                kind = {"t": "tie", "f": "flop", "g": "gate"}[role[0]] if role != "flop_tie" else "flop_tie"
+                kinds[kind] += 1
+                counts["tie" if kind == "flop_tie" else kind] += 1
+                if not component["placed"] or component["status"] != "FIXED":
+                    self.miss("spares", f"{component['name']} is not fixed in place")
+                if kind == "flop" and not SCAN_FLOP.match(component["master"]):
+                    self.miss("spares", f"{component['name']} is {component['master']}, not a scan flop")
+                if kind in ("tie", "flop_tie"):
+                    continue
+                tie_net = nets.get((f"{island}_{'tie' if kind == 'gate' else 'flop_tie'}", "L"))
+                master = self.masters.get(component["master"])
+                if master is None:
+                    raise Unreadable(f"no LEF for master {component['master']}")
+                for pin_name, pin in master["pins"].items():
+                    if pin["use"] not in ("SIGNAL", "CLOCK") or pin["direction"] != "INPUT":
+                        continue
+                    net = nets.get((component["name"], pin_name))
+                    if pin_name == "CLK":
+                        if net is None or net == tie_net:
+                            self.miss("spares", f"{component['name']}/CLK is not on a clock net")
+                    elif net is None or net != tie_net:
+                        self.miss("spares", f"{component['name']}/{pin_name} is not on the tie net of {island}")
+            if not kinds["tie"] or not kinds["gate"] or not kinds["flop_tie"] or not kinds["flop"]:
+                self.miss("spares", f"{island} lacks a part: {kinds['tie']} gate tie, {kinds['gate']} gates,"
+                          f" {kinds['flop_tie']} flop tie, {kinds['flop']} flops")
+        self.notes.append(f"spares: {len(islands)} islands, {counts['gate']} gates, {counts['flop']} flops,"
+                          f" {counts['tie']} tie cells")
+
     def signal_pins(self):
         pins = {pin["name"]: pin for pin in self.design["pins"] if pin["use"] not in ("POWER", "GROUND")}
         for pin in pins.values():
@@ -319,7 +388,7 @@ class Checker:
             if west and east:
                 channel = east["box"][0] - west["box"][2] - 2 * halo
                 if channel < self.settings.number("directory_channel") - 0.06:
-                    self.miss("macros", f"channel east of column {column} is {channel:.2f} um")
+                    self.miss("channels", f"channel east of column {column} is {channel:.2f} um")
 
         # register files
         for kind, end in (("payload", "north"), ("retry", "south")):
@@ -337,6 +406,7 @@ class Checker:
                 self.miss("macros", f"{macro['name']} is not in the logic region east of the directory")
         self.halos(macros, halo)
         self.taps()
+        self.spares()
 
         # utilization over the core less macros and halos
         core = self.die
@@ -354,6 +424,13 @@ class Checker:
         target = self.settings.number("target_utilization")
         tolerance = self.settings.number("utilization_tolerance")
         self.notes.append(f"utilization {utilization:.2f}% ({cell_area:.0f} of {free:.0f} um2 free)")
+        # The outline that this cell area would fill to the target, grown in
+        # width only, with the macros and their halos where they are.
+        site_width = self.settings.numbers("site_size")[0]
+        height = y1 - y0
+        sites = round((cell_area * 100.0 / target + macro_area + halo_area) / height / site_width)
+        self.notes.append(f"outline for {target}% at this cell area: {sites} sites, {sites * site_width:.3f} x {height:.3f} um"
+                          f" ({sites * site_width * height:.0f} um2), against {self.settings.text('core_sites')} sites now")
         if abs(utilization - target) > tolerance:
             self.miss("utilization", f"utilization {utilization:.2f}% is not within {tolerance} of {target}%")
 
@@ -439,6 +516,7 @@ class Checker:
         if outside:
             self.miss("keep-out", f"{len(outside)} cells lie outside the spine and edge strips, first {outside[0]}")
         self.taps()
+        self.spares()
         for part in slices.values():
             inside = [c["name"] for c in self.placed if not c["block"] and overlap_area(c["box"], part["box"]) > 0]
             if inside:
@@ -486,6 +564,8 @@ def main():
     parser.add_argument("--level", choices=sorted(RULES), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pending", help="open-items list whose check_floorplan/LEVEL/RULE rows are not met yet")
+    parser.add_argument("--must-miss", default="", metavar="RULE,...",
+                        help="for a bad case: each rule named must be missed, else the exit status is 3")
     args = parser.parse_args()
     try:
         pending = pending_rules(args.pending, args.level) if args.pending else {}
@@ -510,6 +590,11 @@ def main():
     for rule in sorted(set(pending) - {rule for rule, _ in checker.misses}):
         print(f"check_floorplan: {args.level}: MISS listed rule {rule} holds; remove its row")
         failed += 1
+    wanted = [rule for rule in args.must_miss.split(",") if rule]
+    unexercised = [rule for rule in wanted if rule not in {rule for rule, _ in checker.misses}]
+    if unexercised:
+        print(f"check_floorplan: {args.level}: the bad case {args.def_path} leaves rules unmissed: {', '.join(unexercised)}")
+        return 3
     if failed:
         print(f"check_floorplan: {args.level}: {failed} misses in {args.def_path}")
         return 1
