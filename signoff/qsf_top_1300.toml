@@ -72,6 +72,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# Spare-cell islands, inserted with the floorplan for a later fix in metal alone
+[[inserted]]
+stage = "layout"
+reason = "spare-cell islands are placed with the floorplan (flow/common/spares.tcl) so that a later metal-only fix can add logic and state: each island holds a tie cell and twelve gates, and a tie cell and two scan flops outside the scan chains; every input but a flop's clock is on its island's tie cell, every output is open, and the flops are clocked from the clock port, which the H-tree hangs on the spine's free tap with the port registers; neither the RTL nor the synthesized netlist has them, no output reads them, and their names all start with spare_"
+
 [power]
 mode = "func"
 workload = "test=workload"
