@@ -261,17 +261,46 @@ The width follows from the utilization. The specification asks for slices to sta
    core area          14,520 + 11,751 + 3,647                  = 29,918 um2
    width              29,918 / 176.04                          = 169.95 um
 
-At 60,000 cells of 0.15 um2 the slice would be 170 um wide. The 0.15 um2 a cell is an estimate that includes scan flops, the clock tree and repair buffers, so the outline was fixed from the placed area instead. The placed slice holds 8,853 um2 of standard cells (the run record of the tracker depth, from the placement of ``make ci``), which needs 8,853 / 0.62 = 14,279 um2 of free area, so the slice is 168.86 um wide (3,127 sites of 0.054 um) and 176.04 um tall. It is set again from the placed area before the RTL is frozen.
+At 60,000 cells of 0.15 um2 the slice would be 170 um wide. The 0.15 um2 a cell is an estimate that includes scan flops, the clock tree and repair buffers, so the outline is fixed from the placed area instead. Release 1.0 placed 8,853 um2 of standard cells (the run record of the tracker depth, from the placement of ``make ci``), which needed 8,853 / 0.62 = 14,279 um2 of free area, so its slice was 168.86 um wide (3,127 sites of 0.054 um) and 176.04 um tall, 29,726 um2.
 
-Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8) = 100.9 um of the width. The remaining 69 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker. Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
+The halos as drawn take 3,695 um2, not the 3,647 above: the register files stand 2.016 um off the north and south edges, so their halos lie inside the core as well. The floorplan check counts them so, and the figures below use its count.
+
+Release 2.0 (1.3 GHz, 769 ps) sets the width again from the area that placement at 769 ps gives, since the faster clock adds repair buffers. The slice grows in width only: its height, the macro columns, the pin spans and their order stay as they are, and the two register files keep their distance from the pin edge, so the added width goes to the region between the directory columns and the register files. With the macros and their halos fixed, the free area is a linear function of the width, and the width for 62% follows from one placed area:
+
+.. code-block:: text
+
+   A        standard cells, taps and spare cells at placement   (the floorplan check at 3_3_detail)
+   M        macros                                              = 11,750.8 um2
+   H        their 2 um halos, as drawn                          =  3,695.3 um2
+   h        652 rows of 0.27 um                                 =    176.04 um
+   sites    (A / 0.62 + M + H) / h / 0.054, to a whole site
+
+The floorplan check prints this width, in sites, beside the utilization of every placed slice ("outline for 62.0% at this cell area"). To set the outline again, at RTL freeze or after any change of the slice's logic: run ``make slice-place THREADS=4``, read that line, put its sites into ``core_sites`` of the slice settings, the register files' x at 133.0 um plus the growth over 168.858 um, and ``2 x sites + 1112`` and the slice's sites into the top settings; move the top's M7 straps by the growth modulo their 10.8 um pitch (the top settings give the rule); regenerate the bumps (``make bumps``); and place again until the utilization is within the check's one point. Repair at placement varies the area by about 40 um2 from one outline to the next (0.25 of a point), so one or two rounds settle it.
+
+At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_DEPTH`` 48), with the spare-cell islands below, the rounds of ``make slice-place THREADS=4`` gave these figures: the first at b23f7eb, the second on the flow of e0f7360 with 3,338 sites and the register files at x 144.394 um, the third at e0f7360 (the run record of the slice outline at 1.3 GHz holds the runs):
+
+.. code-block:: text
+
+   release 1.0's outline, 3,127 sites    A = 10,006.9 um2, no spares yet   70.08%
+     with the islands' 74.5 um2 and       (10,095 / 0.62 + 15,446.1) / 176.04 / 0.054    = 3,338 sites
+     about 14 um2 of taps for the wider rows, A = 10,095 um2
+   3,338 sites                           A = 10,033.7 um2                  61.61%   next: 3,327 sites
+   3,327 sites                           A =  9,993.6 um2                  61.76%   next: 3,320 sites
+
+The last step (7 sites, 0.38 um) lies within the spread of the repair, so the slice stays at 3,327 sites: 179.658 um by 176.04 um, 31,627 um2, 61.76% at placement (release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). Its growth over release 1.0's outline is 10.8 um, one pitch of the top's M7 straps, which therefore keep their places against the slices' pin edges. It is set again from the placed area when the RTL is frozen.
+
+Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8) = 100.9 um of the width. The remaining 78.8 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.86 um from the pin edge (x 143.8 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
 Die outline and spine
 ~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   width    168.86 + 60.05 + 168.86           = 397.8 um
-   height   10 + 176.04 + 10 + 176.04 + 10    = 382.1 um
+   width    179.658 + 60.048 + 179.658        = 419.364 um   (7,766 sites)
+   height   10 + 176.04 + 10 + 176.04 + 10    = 382.05 um    (1,415 rows)
+   area     419.364 x 382.05                  = 160,218 um2
+
+Release 1.0's die was 397.764 um by 382.05 um (151,966 um2). The slices keep their corners, their 10 um channels and the 60 um spine between their pin edges, so the spine, its pins and the clock trunk move east with the west slices' growth and are otherwise as they were.
 
 The north and south slices on each side are 10 um apart, which is within the 10 um that the specification allows for a plain channel. Strips of 10 um along the north and south edges hold the port registers.
 
@@ -304,12 +333,41 @@ We plan for about 1,200 to leave room for the spine's smaller control signals. M
 Pins
 ~~~~
 
-The 468 pins of the north edge (the clock, reset, 393 host pins and 73 scan pins) sit over the spine on M5 and M7. Over 60 um, one pin on every third track gives 416 sites on M5 and 312 on M7, 728 in all. The clock enters at the centre of the north edge. The 131 pins of each memory port sit on the south edge, port 0 under the west half of the spine and port 1 under the east half, each in 30 um, where the same rule gives 364 sites.
+The 468 pins of the north edge (the clock, reset, 393 host pins and 73 scan pins) sit over the spine on M5 and M7, each group in a span counted from the spine's west edge (x 179.658 um), in the same order as in release 1.0. Over 60 um, one pin on every third track gives 416 sites on M5 and 312 on M7, 728 in all. The clock enters at the centre of the north edge. The 131 pins of each memory port sit on the south edge, port 0 under the west half of the spine and port 1 under the east half, each in 30 um, where the same rule gives 364 sites.
 
 Layers
 ~~~~~~
 
 Slices route on M1 to M6 and bring their power out on M6. The top routes signals on M1 to M7 and uses only M7 over the slices. M8 and M9 carry power only. Inside the spine the clock tree uses M7 and M6, and over the slices it uses nothing but M7.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare-cell islands from the floorplan on, so that a later fix in metal alone can add logic and state. An island is one stretch of a row: a tie cell and twelve gates (two INVx2, a BUFx4, two NAND2, two NOR2, an AOI22, an OAI22, an AO21, an XOR2 and a MAJ), then a second tie cell and two scan flops (SDFHx1). Every input but a flop's clock is on the island's tie cell, every output is open, and the island is 7.67 um long (2.07 um2). The flops are scan flops, so that the scan swap passes them by, and they stay out of the chains with their scan input and enable tied low. They take their clock from the level's own tree: in the slice from the root clock gate, where the slice's registers are, and at the top from the clock port, which the H-tree hangs on the spine's free tap with the port registers. The tree builder places their leaf buffers with the other registers', so a fix finds a clocked register in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Gates
+     - Flops
+     - Tie cells
+     - Area
+   * - slice, a grid of 6 by 6 over the core
+     - 36
+     - 432
+     - 72
+     - 72
+     - 74.5 um2
+   * - top, a grid of 2 by 12 over the spine
+     - 24
+     - 288
+     - 48
+     - 48
+     - 49.7 um2
+
+The islands are placed in the grid stage, fixed, each at the row piece nearest to its grid point with room for it, before any logic is placed, so placement flows the logic around them; the slice's utilization above counts them. Gates and tie cells are dont_touch, so that no repair sizes, buffers or removes them. The flops are not, since the tree builder connects their clock pins. The final stage of each level is followed by a count of every spare in the final DEF against the list that the grid stage wrote, which fails if one is missing; ``make THREADS=4`` at e0f7360 found all 576 of the slice and all 384 of the top in their final layouts. The equivalence check counts the spare flops and proves the rest as it is, since no output reads them, and both sign-off configurations declare them as inserted at layout, with that reason.
 
 Window loop and snoop rate
 --------------------------
@@ -330,14 +388,14 @@ Clocking
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the centre of the north edge and runs on M7 down the middle of the spine to the root at its centre, 191 um below the edge. From the root the H-tree branches on M7 north and south to the heights of the slice clock pins, then on M6 east and west to the pins. With the slices 10 um from the edges and from each other and the clock pin at mid-height, the pins are at 98.0 um and 284.1 um, and the root at 191.0 um.
+``clk`` enters at the centre of the north edge (x 209.682 um in the release 2.0 outline) and runs on M7 down the middle of the spine to the root at its centre, 191 um below the edge. From the root the H-tree branches on M7 north and south to the heights of the slice clock pins, then on M6 east and west to the pins. With the slices 10 um from the edges and from each other and the clock pin at mid-height, the pins are at 98.0 um and 284.1 um, and the root at 191.0 um.
 
 .. code-block:: text
 
    root to north pins   284.06 - 191.04   = 93.0 um on M7, then 30 um on M6
    root to south pins   191.04 -  98.02   = 93.0 um on M7, then 30 um on M6
 
-All four branches are therefore of the same length and buffer depth. The east slices are mirrored, and their branches are mirror images of the west ones. Each slice builds its own tree from its pin through one root clock gate.
+All four branches are therefore of the same length and buffer depth. The H-tree script takes the trunk from the clock pin and the branches from the slices' clock pins, so the wider outline moves it east with the spine and leaves its lengths as they were: the slices' growth lies on their far side from the spine. The east slices are mirrored, and their branches are mirror images of the west ones. Each slice builds its own tree from its pin through one root clock gate.
 
 The spine's registers take a tap at the root of the same depth as the four branches, and the spine's tree is balanced to the slices' insertion delay. A path between the spine and a slice then sees only local skew. The port registers in the north and south strips are balanced to the same mean.
 
@@ -394,7 +452,7 @@ The specification allows a static IR drop of 3% on each rail. Because the drops 
      - 3%
      - 18.9 mV
 
-The top grid is fed from a modeled bump array for each rail at a 50 um pitch, with 16 um pads on M9, which gives about 8 by 7 bumps per rail over the die. M8 and M9 carry the top grid, which reaches the slices' M6 power pins through M7. Each 256x128 macro is counted at 3 mW and each two-port macro at 1.5 mW at full activity, 27 mW per slice and 108 mW for the block. These are estimates from the specification, not from the macro views. The standard-cell power for the analysis comes from the activity of the sustained workload.
+The top grid is fed from a modeled bump array for each rail at a 50 um pitch, with 16 um pads on M9, which gives 8 by 8 VDD and 8 by 7 VSS bumps over the release 2.0 die (``scripts/make_bumps.py`` writes them from the top settings). M8 and M9 carry the top grid, which reaches the slices' M6 power pins through M7. Each 256x128 macro is counted at 3 mW and each two-port macro at 1.5 mW at full activity, 27 mW per slice and 108 mW for the block. These are estimates from the specification, not from the macro views. The standard-cell power for the analysis comes from the activity of the sustained workload.
 
 Modes and scan
 --------------
