@@ -4,8 +4,8 @@
 set top qsf_slice
 set synth_effort medium
 
-# floorplan: 3127 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
-set core_sites 3127
+# floorplan: 3327 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
+set core_sites 3327
 set core_rows 652
 set target_utilization 62.0
 set utilization_tolerance 1.0
@@ -50,10 +50,10 @@ set register_pin_reach 6.0
 set register_pin_density 40.0
 set directory_bank_y {90.048 2.016}
 set payload_master fakeregfile_64x64
-set payload_location {133.0 146.016}
+set payload_location {143.8 146.016}
 set payload_orient MY
 set retry_master fakeregfile_128x64
-set retry_location {133.0 2.016}
+set retry_location {143.8 2.016}
 set retry_orient MY
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
@@ -68,6 +68,13 @@ set m6_spacing 0.096
 set m6_pitch 4.32
 set m6_offset 1.504
 set macro_m5_offset 0.8
+
+# spare islands (flow/common/spares.tcl): a grid of columns by rows over the
+# core; the flops take the clock behind the root gate, where the slice's
+# registers are
+set spare_columns 6
+set spare_rows 6
+set spare_clock_pin u_control.u_root_gate.u_icg/GCLK
 
 # placement
 set place_density 0.68
