@@ -54,6 +54,8 @@ module qsf_slice_ingress
   logic [OWED_BITS-1:0] req_owed;
   logic [OWED_BITS-1:0] rwd_owed;
   logic                 rwd_credit_sent;
+  logic [OWED_BITS-1:0] req_owed_left;
+  logic [OWED_BITS-1:0] rwd_owed_left;
 
   // input register
   always_ff @(posedge gated_clk) begin
@@ -117,6 +119,10 @@ module qsf_slice_ingress
   assign req_credit_sent = init_done && req_owed != '0 && req_credit_allowed;
   assign rwd_credit_sent = init_done && rwd_owed != '0;
 
+  // The take of this cycle comes late, so it selects between two counts made from registers.
+  assign req_owed_left = req_owed - OWED_BITS'(req_credit_sent);
+  assign rwd_owed_left = rwd_owed - OWED_BITS'(rwd_credit_sent);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_owed <= OWED_BITS'(SLICE_QUEUE_DEPTH);
@@ -124,8 +130,8 @@ module qsf_slice_ingress
       req_credit <= 1'b0;
       rwd_credit <= 1'b0;
     end else begin
-      req_owed <= req_owed + OWED_BITS'(req_take) - OWED_BITS'(req_credit_sent);
-      rwd_owed <= rwd_owed + OWED_BITS'(rwd_take) - OWED_BITS'(rwd_credit_sent);
+      req_owed <= req_take ? req_owed_left + 1'b1 : req_owed_left;
+      rwd_owed <= rwd_take ? rwd_owed_left + 1'b1 : rwd_owed_left;
       req_credit <= req_credit_sent;
       rwd_credit <= rwd_credit_sent;
     end

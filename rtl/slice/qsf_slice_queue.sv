@@ -1,4 +1,7 @@
-// Header queue of the slice, a circular buffer in flops.
+// Header queue of the slice: a head register in front of a circular buffer in flops.
+// The head is offered straight from its register, so a reader sees neither the occupancy count nor
+// the read pointer. The buffer holds the DEPTH - 1 headers behind the head and refills the head
+// register as the head leaves, or a push lands there when the buffer is empty.
 module qsf_slice_queue #(
   parameter int DEPTH = 6,
   parameter int WIDTH = 128
@@ -13,38 +16,62 @@ module qsf_slice_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int REST = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(REST);
 
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [POINTER_BITS-1:0]     read_pointer;
-  logic [POINTER_BITS-1:0]     write_pointer;
-  logic [POINTER_BITS:0]       count;
+  logic [REST-1:0][WIDTH-1:0] entries;
+  logic [POINTER_BITS-1:0]    read_pointer;
+  logic [POINTER_BITS-1:0]    write_pointer;
+  logic [POINTER_BITS:0]      count;
+  logic                       rest_valid;
+  logic                       head_open;
+  logic                       head_load;
+  logic                       rest_push;
+  logic                       rest_pop;
 
-  // pointers and occupancy
+  // head register
+  assign rest_valid = count != '0;
+  assign head_open = !head_valid || pop;
+  assign head_load = head_open && (rest_valid || push);
+  assign rest_pop = head_open && rest_valid;
+  assign rest_push = push && !(head_open && !rest_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_open) begin
+      head_valid <= rest_valid || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= rest_valid ? entries[read_pointer] : push_data;
+    end
+  end
+
+  // buffer pointers and occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (rest_push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(REST - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      if (rest_pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(REST - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      count <= count + (POINTER_BITS + 1)'(rest_push) - (POINTER_BITS + 1)'(rest_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (rest_push) begin
       entries[write_pointer] <= push_data;
     end
   end
-
-  assign head_valid = count != '0;
-  assign head_data = entries[read_pointer];
 
   // Checks wait until reset has acted, since a simulation may start in any
   // state and a scan shift leaves any state too: they arm once rst_n has been
@@ -69,10 +96,12 @@ module qsf_slice_queue #(
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
-      assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)))
+      assert (!(rest_push && !rest_pop && count == (POINTER_BITS + 1)'(REST)))
         else $error("qsf_slice_queue: push into a full queue");
-      assert (!(pop && count == '0))
+      assert (!(pop && !head_valid))
         else $error("qsf_slice_queue: pop from an empty queue");
+      assert (!(!head_valid && rest_valid))
+        else $error("qsf_slice_queue: headers behind an empty head register");
     end
   end
 
