@@ -1,11 +1,13 @@
 // Retry queue: waiting headers in linked lists, one list per tracker entry, one overflow list and
 // one wait list per host for requests parked on a held host at its cap.
 // A node is two words of the two-port macro (the 128-bit header); the links, the list heads and
-// tails and the free nodes are flops. A waiting header is stored over two cycles while the
-// pipeline holds. An entry whose BIRsps are all in replays its list head, one request at a time,
-// and while an entry is free the overflow list has the turn. The overflow head is read ahead
-// of its turn, so it can issue as soon as an entry frees. A host list replays after those, once
-// its host is below its cap, and a replay that then needs an entry joins the overflow list.
+// tails and the free nodes are flops. The word read first holds every field that issue decodes, so
+// a replay drives the tracker search and the set interlock from a register. A waiting header is
+// stored over two cycles while the pipeline holds. An entry whose BIRsps are all in replays its
+// list head, one request at a time, and while an entry is free the overflow list has the turn.
+// The overflow head is read ahead of its turn, so it can issue as soon as an entry frees. A host
+// list replays after those, once its host is below its cap, and a replay that then needs an entry
+// joins the overflow list.
 // Req credits go out only while every Req header that the spine may hold can still get a node.
 module qsf_slice_retry
   import qsf_pkg::*;
@@ -62,6 +64,8 @@ module qsf_slice_retry
 
   localparam int TOKEN_BITS = RETRY_NODE_BITS + 1;
   localparam int ADDRESS_BITS = RETRY_NODE_BITS + 1;
+  localparam int HDR_SWAP_LSB = HDR_TAG_LSB;
+  localparam int HDR_SWAP_BITS = HDR_KEY_LSB + LINE_KEY_BITS - HDR_BITS / 2;
 
   typedef enum logic [1:0] {
     REPLAY_IDLE,
@@ -102,12 +106,18 @@ module qsf_slice_retry
   logic [RETRY_NODE_BITS-1:0]                          overflow_next;
   logic [RETRY_NODE_BITS-1:0]                          lowest_node;
   logic                                                replay_ready;
+  logic [TRACKER_DEPTH-1:0]                            replay_first;
+  logic [RETRY_NODE_BITS-1:0]                          replay_first_head;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                                                node_available;
   logic [RETRY_NODES-1:0]                              node_first;
-  logic [TRACKER_DEPTH-1:0]                            replay_first;
-  logic [HOSTS-1:0]                                    host_first;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [HOSTS-1:0]                                    host_first;
+  logic [RETRY_NODE_BITS-1:0]                          host_first_head;
+  logic                                                overflow_in_flight_next;
+  logic                                                offer_next;
+  logic                                                offer_list;
+  logic                                                offer_overflow;
 
   logic [TRACKER_DEPTH-1:0]                            pop_list;
   logic [TRACKER_DEPTH-1:0]                            append_list;
@@ -122,6 +132,9 @@ module qsf_slice_retry
   logic [RETRY_NODE_BITS-1:0]                          popped_link;
   logic [RETRY_NODE_BITS-1:0]                          append_tail;
   logic                                                append_empty;
+
+  logic [HDR_BITS/2-1:0]                               store_low;
+  logic [HDR_BITS/2-1:0]                               store_high;
 
   logic                                                write;
   logic [ADDRESS_BITS-1:0]                             write_address;
@@ -185,7 +198,7 @@ module qsf_slice_retry
       entry_held[e] = append_list[e]
                       || (list_nonempty[e] && !(pop_list[e] && list_head[e] == list_tail[e]))
                       || (in_flight[e] && !done_list[e])
-                      || (pick_entry && picked_entry == TRACKER_INDEX_BITS'(e));
+                      || (pick_entry && replay_first[e]);
     end
   end
 
@@ -204,7 +217,7 @@ module qsf_slice_retry
         if (done_list[e]) begin
           in_flight[e] <= 1'b0;
         end
-        if (pick_entry && picked_entry == TRACKER_INDEX_BITS'(e)) begin
+        if (pick_entry && replay_first[e]) begin
           in_flight[e] <= 1'b1;
         end
       end
@@ -251,7 +264,7 @@ module qsf_slice_retry
         if (done_host[h]) begin
           host_list_in_flight[h] <= 1'b0;
         end
-        if (pick_host && picked_host == HOST_BITS'(h)) begin
+        if (pick_host && host_first[h]) begin
           host_list_in_flight[h] <= 1'b1;
         end
       end
@@ -271,6 +284,9 @@ module qsf_slice_retry
       end
     end
   end
+
+  assign overflow_in_flight_next = (replay_take && replay_source_overflow)
+                                   || (overflow_in_flight && !(execute && action_replay && action_source_overflow));
 
   // The tail of the list that gains a node links to it; a list emptied by this pop has no tail.
   always_ff @(posedge clk) begin
@@ -292,11 +308,7 @@ module qsf_slice_retry
       if (append_overflow) begin
         overflow_nonempty <= 1'b1;
       end
-      if (replay_take && replay_source_overflow) begin
-        overflow_in_flight <= 1'b1;
-      end else if (execute && action_replay && action_source_overflow) begin
-        overflow_in_flight <= 1'b0;
-      end
+      overflow_in_flight <= overflow_in_flight_next;
       // The turn follows the state rather than the freeing event, because a header can join the
       // overflow list in the cycle its entry frees.
       overflow_turn <= (append_overflow || (overflow_nonempty && !(pop_overflow && overflow_single)))
@@ -341,10 +353,17 @@ module qsf_slice_retry
     end
   end
 
-  // node words: the low half while the pipeline holds, the high half as the header is linked
+  // Node words: the first while the pipeline holds, the second as the header is linked. The line
+  // bits above the first half trade places with tag bits, which only later stages read.
+  assign store_low = {action_hdr[HDR_BITS/2-1:HDR_SWAP_LSB + HDR_SWAP_BITS],
+                      action_hdr[HDR_BITS/2 +: HDR_SWAP_BITS],
+                      action_hdr[HDR_SWAP_LSB-1:0]};
+  assign store_high = {action_hdr[HDR_BITS-1:HDR_BITS/2 + HDR_SWAP_BITS],
+                       action_hdr[HDR_SWAP_LSB +: HDR_SWAP_BITS]};
+
   assign write = store_first || (execute && action_append && !action_replay);
   assign write_address = store_first ? {store_node, 1'b0} : {action_node, 1'b1};
-  assign write_data = store_first ? action_hdr[HDR_BITS/2-1:0] : action_hdr[HDR_BITS-1:HDR_BITS/2];
+  assign write_data = store_first ? store_low : store_high;
 
   // replay: pick a list, read its head node, offer it until it issues
   always_comb begin
@@ -362,6 +381,18 @@ module qsf_slice_retry
     .first(replay_first),
     .index(picked_entry)
   );
+
+  // heads of the picked lists, selected by the one-hot picks rather than their indices
+  always_comb begin
+    replay_first_head = '0;
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      replay_first_head = replay_first_head | (list_head[e] & {RETRY_NODE_BITS{replay_first[e]}});
+    end
+    host_first_head = '0;
+    for (int h = 0; h < HOSTS; h++) begin
+      host_first_head = host_first_head | (host_list_head[h] & {RETRY_NODE_BITS{host_first[h]}});
+    end
+  end
 
   // a host list replays once its host is below its cap
   always_comb begin
@@ -428,12 +459,12 @@ module qsf_slice_retry
       replay_source_overflow <= 1'b0;
       replay_source_host <= 1'b0;
       replay_source_entry <= picked_entry;
-      replay_node <= list_head[picked_entry];
+      replay_node <= replay_first_head;
     end else if (pick_host) begin
       replay_source_overflow <= 1'b0;
       replay_source_host <= 1'b1;
       replay_source_entry <= TRACKER_INDEX_BITS'(picked_host);
-      replay_node <= host_list_head[picked_host];
+      replay_node <= host_first_head;
     end
     if (replay_state == REPLAY_HIGH) begin
       replay_low <= read_data;
@@ -443,9 +474,26 @@ module qsf_slice_retry
   assign read = replay_state == REPLAY_LOW || replay_state == REPLAY_HIGH;
   assign read_address = {replay_node, replay_state == REPLAY_HIGH};
 
-  assign replay_valid = replay_state == REPLAY_READY
-                        && (!replay_source_overflow || (overflow_turn && !overflow_in_flight));
-  assign replay_hdr = {read_data, replay_low};
+  // The offer is registered by its source, so that only the overflow turn is left to the cycle
+  // in which the Req search line is selected by it.
+  assign offer_next = replay_state == REPLAY_HIGH || (replay_state == REPLAY_READY && !replay_take && !abandon);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_list <= 1'b0;
+      offer_overflow <= 1'b0;
+    end else begin
+      offer_list <= offer_next && !replay_source_overflow;
+      offer_overflow <= offer_next && replay_source_overflow && !overflow_in_flight_next;
+    end
+  end
+
+  assign replay_valid = offer_list || (offer_overflow && overflow_turn);
+  assign replay_hdr = {read_data[HDR_BITS/2-1:HDR_SWAP_BITS],
+                       replay_low[HDR_SWAP_LSB +: HDR_SWAP_BITS],
+                       replay_low[HDR_BITS/2-1:HDR_SWAP_LSB + HDR_SWAP_BITS],
+                       read_data[HDR_SWAP_BITS-1:0],
+                       replay_low[HDR_SWAP_LSB-1:0]};
   assign replay_rwd = node_rwd[replay_node];
 
   qsf_sram_tp_128x64 u_nodes (
@@ -508,6 +556,9 @@ module qsf_slice_retry
         else $error("qsf_slice_retry: host list pop of a node that is not the head");
       assert (!(pop_host != '0 && !host_list_nonempty[action_source_entry[HOST_BITS-1:0]]))
         else $error("qsf_slice_retry: pop from an empty host list");
+      assert (replay_valid == (replay_state == REPLAY_READY
+                               && (!replay_source_overflow || (overflow_turn && !overflow_in_flight))))
+        else $error("qsf_slice_retry: registered replay offer disagrees with the replay state");
       assert (!(execute && action_append && action_append_overflow && action_append_host))
         else $error("qsf_slice_retry: a header joins the overflow list and a host list");
     end
