@@ -93,15 +93,34 @@ module qsf_slice_tracker
   logic [LINE_KEY_BITS-1:0]      alloc_line;
   logic [HOSTS-1:0]              alloc_mask;
   logic                          alloc_inv;
+  logic [TRACKER_DEPTH-1:0]      alloc_slot;
+  logic [TRACKER_DEPTH-1:0]      alloc_new;
+  logic [TRACKER_DEPTH-1:0]      staged_allocate_slot;
+  logic [TRACKER_DEPTH-1:0]      staged_rearm_slot;
 
   logic                          response_valid;
   logic [HOST_BITS-1:0]          response_host;
   logic [TRACKER_INDEX_BITS-1:0] response_entry;
+  logic [TRACKER_DEPTH-1:0]      response_slot;
+  logic [HOSTS-1:0]              response_host_slot;
+  logic                          response_row_valid;
+  logic [HOSTS-1:0]              response_row_ack;
+  logic [HOSTS-1:0]              response_row_snoop;
+  logic                          response_unsent;
+  logic [TRACKER_DEPTH-1:0]      ack_only_host;
+  logic [TRACKER_DEPTH-1:0]      ack_emptied;
   logic                          confirm;
   logic [TRACKER_DEPTH-1:0]      candidate;
+  logic [TRACKER_DEPTH-1:0][HOSTS-1:0] to_snoop_kept;
+  logic [TRACKER_DEPTH-1:0][HOSTS-1:0] to_snoop_next;
+  logic [HOSTS-1:0]              throttle_next;
+  logic                          alloc_unmarked;
+  logic                          action_unmarked;
+  logic                          alloc_mask_empty;
+  logic                          action_mask_empty;
+  logic [TRACKER_DEPTH-1:0]      snoop_ready;
   logic [TRACKER_DEPTH-1:0]      snooping;
   logic [TRACKER_DEPTH-1:0]      snooping_after;
-  logic [TRACKER_DEPTH-1:0][HOSTS-1:0] unmarked;
   logic                          after_any;
   logic [TRACKER_DEPTH-1:0]      after_first;
   logic [TRACKER_INDEX_BITS-1:0] after_entry;
@@ -136,29 +155,40 @@ module qsf_slice_tracker
   logic [HOSTS-1:0]                          count_up;
   logic [HOSTS-1:0]                          count_pending;
   logic [HOSTS-1:0]                          count_empty;
+  logic [HOSTS-1:0][TRACKER_INDEX_BITS-1:0]  host_entries_up;
+  logic [HOSTS-1:0][TRACKER_INDEX_BITS-1:0]  host_entries_down;
   logic                                      timer_expiry;
 
   // CAM searches; the allocation register stands in for the entry it is about to write
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       req_search_match[e] = (valid[e] && line[e] == req_search_line)
-                            || (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)
-                                && alloc_line == req_search_line);
+                            || (alloc_new[e] && alloc_line == req_search_line);
       rwd_search_match[e] = (valid[e] && line[e] == rwd_search_line)
-                            || (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)
-                                && alloc_line == rwd_search_line);
+                            || (alloc_new[e] && alloc_line == rwd_search_line);
       victim_match[e] = valid[e] && line[e] == victim_line;
     end
   end
 
-  // allocation register
+  // Allocation register. Its entry, and the entries of the write stage, are also kept decoded,
+  // because every entry's search, freeing and snoop choice compares against them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_valid <= 1'b0;
+      alloc_slot <= '0;
+      staged_allocate_slot <= '0;
+      staged_rearm_slot <= '0;
     end else begin
       alloc_valid <= staged_load;
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        alloc_slot[e] <= staged_load && staged_entry == TRACKER_INDEX_BITS'(e);
+        staged_allocate_slot[e] <= execute && action_allocate && action_entry == TRACKER_INDEX_BITS'(e);
+      end
+      staged_rearm_slot <= rearm_now;
     end
   end
+
+  assign alloc_new = alloc_slot & {TRACKER_DEPTH{!alloc_rearm}};
 
   always_ff @(posedge clk) begin
     if (staged_load) begin
@@ -173,9 +203,7 @@ module qsf_slice_tracker
   // lowest entry that no decision has claimed
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      candidate[e] = !valid[e]
-                     && !(alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e))
-                     && !(staged_allocate && staged_entry == TRACKER_INDEX_BITS'(e))
+      candidate[e] = !valid[e] && !alloc_new[e] && !staged_allocate_slot[e]
                      && !(action_valid && action_allocate && action_entry == TRACKER_INDEX_BITS'(e));
     end
   end
@@ -190,36 +218,47 @@ module qsf_slice_tracker
     .index(free_entry)
   );
 
-  // BIRsp capture and confirmation
+  // BIRsp capture. The entry and host are also kept decoded, for the confirmation to select with.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
+      response_slot <= '0;
     end else begin
       response_valid <= birsp_valid;
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        response_slot[e] <= birsp_valid
+                            && birsp_msg[BIRSP_BITAG_LSB +: TRACKER_INDEX_BITS] == TRACKER_INDEX_BITS'(e);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     response_host <= birsp_msg[BIRSP_HOST_LSB +: HOST_BITS];
     response_entry <= birsp_msg[BIRSP_BITAG_LSB +: TRACKER_INDEX_BITS];
-  end
-
-  // A host's answer counts only once its snoop has left, so an early or unsnooped BIRsp is stray.
-  always_comb begin
-    confirm = 1'b0;
-    for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      responding[e] = response_valid && response_entry == TRACKER_INDEX_BITS'(e);
-      if (responding[e] && valid[e] && ack[e][response_host] && !to_snoop[e][response_host]
-          && !(unsent_valid && unsent_entry == response_entry && unsent_host == response_host)) begin
-        confirm = 1'b1;
-      end
+    for (int h = 0; h < HOSTS; h++) begin
+      response_host_slot[h] <= birsp_msg[BIRSP_HOST_LSB +: HOST_BITS] == HOST_BITS'(h);
     end
   end
 
+  assign responding = response_slot;
+
+  // A host's answer counts only once its snoop has left, so an early or unsnooped BIRsp is stray.
   always_comb begin
-    confirm_clear = '0;
-    confirm_clear[response_host] = confirm;
+    response_row_valid = 1'b0;
+    response_row_ack = '0;
+    response_row_snoop = '0;
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      response_row_valid = response_row_valid || (response_slot[e] && valid[e]);
+      response_row_ack = response_row_ack | (ack[e] & {HOSTS{response_slot[e]}});
+      response_row_snoop = response_row_snoop | (to_snoop[e] & {HOSTS{response_slot[e]}});
+    end
   end
+
+  assign response_unsent = unsent_valid && unsent_entry == response_entry && unsent_host == response_host;
+  assign confirm = response_row_valid && (response_row_ack & ~response_row_snoop & response_host_slot) != '0
+                   && !response_unsent;
+
+  assign confirm_clear = response_host_slot & {HOSTS{confirm}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,15 +272,16 @@ module qsf_slice_tracker
   assign release_host = response_host;
   assign release_entry = response_entry;
 
-  // freeing
+  // Freeing. A confirmed BIRsp empties its entry's mask exactly when that host's bit is the only
+  // one left, so the confirmation enters last.
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       rearm_now[e] = execute && action_rearm && action_entry == TRACKER_INDEX_BITS'(e);
       referenced[e] = (decide_valid && (decide_match[e] || victim_match[e]))
                       || (held_reference && held_entry == TRACKER_INDEX_BITS'(e));
-      free_now[e] = valid[e] && !entry_held[e] && !referenced[e] && !rearm_now[e]
-                    && (ack[e] & ~(responding[e] ? confirm_clear : '0)) == '0;
-      acks_clear[e] = ack[e] == '0;
+      ack_only_host[e] = (ack[e] & ~response_host_slot) == '0;
+      ack_emptied[e] = acks_clear[e] || (responding[e] && confirm && ack_only_host[e]);
+      free_now[e] = valid[e] && !entry_held[e] && !referenced[e] && !rearm_now[e] && ack_emptied[e];
     end
   end
 
@@ -252,10 +292,7 @@ module qsf_slice_tracker
   // waits while its re-armed opcode is still on the way.
   always_comb begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      unmarked[e] = to_snoop[e] & ~throttle_mask;
-      snooping[e] = valid[e] && unmarked[e] != '0
-                    && !(staged_rearm && staged_entry == TRACKER_INDEX_BITS'(e))
-                    && !(alloc_valid && alloc_entry == TRACKER_INDEX_BITS'(e));
+      snooping[e] = valid[e] && snoop_ready[e] && !staged_rearm_slot[e] && !alloc_slot[e];
       snooping_after[e] = snooping[e] && TRACKER_INDEX_BITS'(e) >= snoop_start;
     end
   end
@@ -319,12 +356,36 @@ module qsf_slice_tracker
   end
 
   // entry state
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      to_snoop_kept[e] = to_snoop[e];
+      if (want_taken && want_entry == TRACKER_INDEX_BITS'(e)) begin
+        to_snoop_kept[e][want_host] = 1'b0;
+      end
+      if (restore && unsent_entry == TRACKER_INDEX_BITS'(e)) begin
+        to_snoop_kept[e][unsent_host] = 1'b1;
+      end
+      to_snoop_next[e] = alloc_new[e] ? alloc_mask : rearm_now[e] ? action_mask : to_snoop_kept[e];
+    end
+  end
+
+  // The masks of a new or re-armed entry are tested once, not in every entry.
+  assign alloc_mask_empty = alloc_mask == '0;
+  assign action_mask_empty = action_mask == '0;
+  assign alloc_unmarked = (alloc_mask & ~throttle_next) != '0;
+  assign action_unmarked = (action_mask & ~throttle_next) != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       ack <= '0;
+      acks_clear <= '1;
       to_snoop <= '0;
     end else begin
+      to_snoop <= to_snoop_next;
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        acks_clear[e] <= alloc_new[e] ? alloc_mask_empty : rearm_now[e] ? action_mask_empty : ack_emptied[e];
+      end
       for (int e = 0; e < TRACKER_DEPTH; e++) begin
         if (free_now[e]) begin
           valid[e] <= 1'b0;
@@ -332,28 +393,34 @@ module qsf_slice_tracker
         if (responding[e]) begin
           ack[e] <= ack[e] & ~confirm_clear;
         end
-        if (want_taken && want_entry == TRACKER_INDEX_BITS'(e)) begin
-          to_snoop[e][want_host] <= 1'b0;
-        end
-        if (restore && unsent_entry == TRACKER_INDEX_BITS'(e)) begin
-          to_snoop[e][unsent_host] <= 1'b1;
-        end
         if (rearm_now[e]) begin
           ack[e] <= action_mask;
-          to_snoop[e] <= action_mask;
         end
-        if (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)) begin
+        if (alloc_new[e]) begin
           valid[e] <= 1'b1;
           ack[e] <= alloc_mask;
-          to_snoop[e] <= alloc_mask;
         end
+      end
+    end
+  end
+
+  // An entry with an unmarked host to snoop, registered from the next masks, so that the snoop
+  // choice does not start behind the throttle mask.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_ready <= '0;
+    end else begin
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        snoop_ready[e] <= alloc_new[e] ? alloc_unmarked
+                          : rearm_now[e] ? action_unmarked
+                          : (to_snoop_kept[e] & ~throttle_next) != '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      if (alloc_valid && !alloc_rearm && alloc_entry == TRACKER_INDEX_BITS'(e)) begin
+      if (alloc_new[e]) begin
         line[e] <= alloc_line;
       end
     end
@@ -372,14 +439,21 @@ module qsf_slice_tracker
     end
   end
 
+  // The confirmation comes late, so it selects between counts made from registers.
+  always_comb begin
+    for (int h = 0; h < HOSTS; h++) begin
+      host_entries_up[h] = host_entries[h] + TRACKER_INDEX_BITS'(count_up[h]);
+      host_entries_down[h] = count_up[h] ? host_entries[h] : host_entries[h] - TRACKER_INDEX_BITS'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_entries <= '0;
       held_mask <= '0;
     end else begin
       for (int h = 0; h < HOSTS; h++) begin
-        host_entries[h] <= host_entries[h] + TRACKER_INDEX_BITS'(count_up[h])
-                           - TRACKER_INDEX_BITS'(confirm_clear[h]);
+        host_entries[h] <= confirm_clear[h] ? host_entries_down[h] : host_entries_up[h];
       end
       held_mask <= (held_mask & ~count_empty) | withdrawn_host;
     end
@@ -388,6 +462,7 @@ module qsf_slice_tracker
   // Throttle marks share one timer, loaded with 64 to 124 cycles from the slice's own allocation
   // counter and entry, so that the four slices come back to a throttled host at different times.
   assign timer_expiry = mark_timer == 7'd1;
+  assign throttle_next = (timer_expiry ? '0 : throttle_mask) | withdrawn_host;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,7 +470,7 @@ module qsf_slice_tracker
       mark_timer <= '0;
       snoop_start <= '0;
     end else begin
-      throttle_mask <= (timer_expiry ? '0 : throttle_mask) | withdrawn_host;
+      throttle_mask <= throttle_next;
       if (withdraw && (throttle_mask == '0 || timer_expiry)) begin
         mark_timer <= {1'b1, age_counter ^ unsent_entry[AGE_BITS-1:0], 2'b00};
       end else if (mark_timer != '0) begin
@@ -479,6 +554,12 @@ module qsf_slice_tracker
                     unsent_entry);
       assert (!(want_valid && throttle_mask[want_host] && want_taken))
         else $error("qsf_slice_tracker: window request for marked host %0d", want_host);
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        assert (acks_clear[e] == (ack[e] == '0))
+          else $error("qsf_slice_tracker: cleared-acknowledge bit of entry %0d disagrees with its mask", e);
+        assert (snoop_ready[e] == ((to_snoop[e] & ~throttle_mask) != '0))
+          else $error("qsf_slice_tracker: snoop-ready bit of entry %0d disagrees with its masks", e);
+      end
       assert ((throttle_mask != '0) == (mark_timer != '0))
         else $error("qsf_slice_tracker: throttle marks without a running timer");
       for (int h = 0; h < HOSTS; h++) begin
