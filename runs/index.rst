@@ -419,6 +419,28 @@ figures from the whole sign-off run, which times every corner and mode.
      - n/a
      - n/a
 
+   * - `slice-outline-1300`_
+     - qsf_slice and qsf_top
+     - b23f7eb, outline of e0f7360
+     - slice outline from a 62% start at 769 ps; both levels to the final stage
+     - slice -51.6 placed, -56.0 final; top +45.5 placed, +21.8 final
+     - slice -1,178.7 placed, -6,217.3 final
+     - slice +10.3, top +13.6 at FF
+     - 1 gcell edge, 1 track (slice)
+     - 0
+     - n/a
+     - 61.76% slice at placement (3327 sites)
+   * - `trial-1300`_
+     - qsf_slice and qsf_top
+     - b23f7eb (release 1.1 rolled in), floorplan of c530333, budgets of cf3027d
+     - placement at 769 ps before any fix; the slice also to the final stage
+     - slice -45.4 placed, -60.8 final; top +37.4 placed
+     - slice -626.9 placed (76 endpoints), -6,636 final
+     - slice +10.3 at FF
+     - n/a
+     - n/a
+     - 73,596 a slice and 28,381 spine placed (322,765 block)
+     - 61.62% slice at placement
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -444,3 +466,5 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _eco-flow: eco_flow.rst
 .. _release-1-1: release_1_1.rst
 .. _slice-budgets-1300: slice_budgets_1300.rst
+.. _trial-1300: trial_1300.rst
+.. _slice-outline-1300: slice_outline_1300.rst
