@@ -80,3 +80,186 @@ RTL freeze
 
 RTL freeze is declared at bcf75f5. The whole sign-off runs of both levels
 recorded in ``first-full-pass`` ran on this RTL.
+
+Release 2.0: tracker and request read paths at 769 ps
+-----------------------------------------------------
+
+Release 1.1's RTL missed the 769 ps clock of release 2.0 at placement. The trial run (``make slice-place slice-endpoints THREADS=4`` at 2e545bc, 70.08% utilization in release 1.0's outline) failed 144 setup endpoints at WNS -30.6 ps. The victim path took 48 of them, and the other 96 ran through the tracker and the issue logic:
+
+.. code-block:: text
+
+   -18.92   1 u_tracker.alloc_entry[*] -> u_tracker.want_host[*]
+   -16.74  25 u_ingress.u_rwd_queue.count[*] -> u_pipeline.read_match[*]
+   -15.20   3 u_tracker.throttle_mask[*] -> u_tracker.want_host[*]
+   -14.84   6 u_tracker.response_host[*] -> u_tracker.host_entries[*]
+   -13.45   2 u_tracker.ack[*] -> u_pipeline.read_match[*]
+   -12.89   3 u_tracker.response_host[*] -> u_pipeline.capture_match[*]
+   -11.93   1 u_tracker.ack[*] -> u_retry.overflow_turn
+   -11.51   6 u_tracker.ack[*] -> u_retry.replay_node[*]
+    -9.61   1 u_tracker.alloc_entry[*] -> u_pipeline.decision_tracker_entry[*]
+    -7.97   1 u_retry.u_nodes.u_macro/rdata_out[*] -> u_pipeline.read_match[*]
+
+Every one of these paths started at a register whose value was known a cycle ahead, and then spent its first gates on decoding or selecting it: a 6-bit entry compared with all 48 entries, a queue head picked by the occupancy count and the read pointer, a host mask ANDed into all 48 to-snoop masks, a BIRsp entry and host compared in every entry. The three changes below move that work into the cycle before, into registers that hold it. They keep every register of release 1.1 and move no cycle at a port, so no pipeline table, register or bypass of the interface specification changes, and the reference model and the pipeline model stand as they are. Because registers were added, equivalence with release 1.1 cannot be proved, and the port traces, the testbench, coverage, mutants and the isolation runs judge the changed RTL instead.
+
+Input queues (280bde0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's Req and RwD heads were ``entries[read_pointer]`` when ``count`` was not zero, else the input register. Both the select and the six-way read sat in front of the tracker search line, the set interlock and the directory macro address. The queue now keeps its head in a register in front of a circular buffer of five entries, which refills the head as it leaves. A push goes straight to the head register when the buffer is empty. The queue still holds six headers, and its head and head valid bit are the same in every cycle as before. The owed credit counts select between two counts made from registers with the late ``req_take`` and ``rwd_take``, rather than adding them.
+
+Retry queue (cb7097d)
+~~~~~~~~~~~~~~~~~~~~~
+
+A node is two macro words. The line key (header bits 74:31) spanned both of them, so the word read second drove the tracker search from the macro's output. Line bits 74:64 now trade places with tag bits 23:13 in the stored words, so the word read first, which waits in ``replay_low``, holds the class, the set and the whole key. Only later stages read the tag. The picked entry list and host list select their heads with the pickers' one-hot outputs rather than their encoded indices. The replay offer is registered by its source (``offer_list``, ``offer_overflow``), so only the overflow turn is left to the select of the Req search line.
+
+Tracker (be59a46)
+~~~~~~~~~~~~~~~~~
+
+* The allocation register keeps its entry decoded (``alloc_slot``), and so do the write stage's allocation and re-arm (``staged_allocate_slot``, ``staged_rearm_slot``). The CAM bypass, the free-entry choice and the snoop choice then need no comparators. The bypass still compares the allocation register, as the design plan's known risks describe.
+* Each entry's ``snoop_ready`` bit (a host to snoop whose mark is clear) is registered from the next to-snoop mask and the next throttle mask. The snoop choice starts from it, and the throttle mask enters only at the host choice, after the entry has been picked.
+* Each entry's ``acks_clear`` bit is registered from the next acknowledge mask, so the replay pick, the overflow turn and the freeing no longer reduce 16 acknowledge bits first.
+* The BIRsp's entry and host are decoded as the BIRsp is captured (``response_slot``, ``response_host_slot``). The confirmation selects the entry's row of valid, acknowledge and to-snoop bits and then the host's bit. A confirmed BIRsp empties its entry exactly when that host's bit is the only one left, so the confirmation enters the freeing as the last gate. The per-host counts select between a count with the decrement and one without.
+
+Assertions in the tracker and the retry queue check in every bench run that each added register equals the term that it stands for.
+
+Results
+~~~~~~~
+
+Each row is the placement of ``make slice-place slice-endpoints THREADS=4`` on the RTL named, at the slow corner. Untouched paths moved by up to 34 ps between these runs, because each change gives a new netlist and a new placement. For example, the BIRsp path into ``host_entries`` went from -14.8 ps to -48.5 ps after the queue change alone. The figures of the middle rows are therefore those of their own runs and do not add up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Slice, failing (WNS, TNS)
+     - Tracker CAM and bypass group
+     - Other group
+     - Victim path group
+     - Cells at synthesis, utilization
+   * - 2e545bc (release 1.1)
+     - 144 (-30.6 ps, -1434.7 ps)
+     - 33 (-18.9 ps, -271.1 ps)
+     - 63 (-16.7 ps, -325.4 ps)
+     - 48 (-30.6 ps)
+     - 61,819, 70.08%
+   * - 280bde0 (queues)
+     - 177 (-51.3 ps, -1991.0 ps)
+     - 62 (-48.5 ps, -563.6 ps)
+     - 71 (-45.7 ps, -662.7 ps)
+     - 44 (-51.3 ps)
+     - 62,157, 70.79%
+   * - cb7097d (retry queue)
+     - 44 (-33.5 ps)
+     - 5 (-3.2 ps, -7.8 ps)
+     - 2 (-5.9 ps, -6.6 ps)
+     - 37 (-33.5 ps)
+     - 61,587, 68.81%
+   * - be59a46 (tracker)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 56,926, 67.13%
+
+On be59a46 the paths above have these worst slacks at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack
+     - Startpoint
+   * - ``u_pipeline.read_match``
+     - +18.1 ps
+     - ``u_ingress.u_req_queue.head_valid``
+   * - ``u_tracker.want_host``
+     - +22.5 ps
+     - ``u_tracker.snoop_ready``
+   * - ``u_retry.replay_node``
+     - +29.2 ps
+     - ``u_tracker.valid``
+   * - ``u_tracker.snoop_ready``
+     - +29.4 ps
+     - ``u_window.late_grant_cycles``
+   * - ``u_retry.overflow_turn``
+     - +32.4 ps
+     - ``u_tracker.to_snoop``
+   * - ``u_pipeline.read_stage``
+     - +35.2 ps
+     - ``u_retry.replay_node``
+   * - ``u_pipeline.decision_tracker_entry``
+     - +35.5 ps
+     - ``u_pipeline.u_lookup.victim_tag``
+   * - ``u_retry.store_node``
+     - +36.6 ps
+     - ``u_pipeline.decision_valid``
+   * - ``u_tracker.host_entries``
+     - +39.4 ps
+     - ``u_tracker.to_snoop``
+   * - directory macro pins
+     - +41.3 ps
+     - ``u_pipeline.staged_dir_entry``
+   * - ``u_pipeline.capture_match``
+     - +41.7 ps
+     - ``u_tracker.to_snoop``
+   * - ``u_tracker.response_slot``
+     - +41.3 ps
+     - ``birsp_valid`` (port, 450 ps input delay)
+
+The worst of them, the Req head into ``read_match``, spends about 150 ps in the buffers that take each search line bit to its 49 comparators. That is the CAM search with its bypass, which the design plan names as a known risk, and it is the path to watch in the larger outline. The slice's whole placement met timing with no failing endpoint, the victim path included, but the victim path is placed differently in every run and its figure here is not a result of these changes.
+
+What was run
+~~~~~~~~~~~~
+
+Every check below ran on be59a46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-port-trace TRACE_JOBS=4``
+     - pass: all 13 bench runs and both slow-host runs equal to release 1.1 (b23f7eb) at the block's and every slice's ports in every cycle, for example ``tracker`` with 27,169 changes over 62,245 cycles and ``slow_1`` with 231,498 over 240,637
+   * - ``make bench``
+     - pass, 13 of 13 runs
+   * - ``signoff run signoff/qsf_slice_1300.toml --only lock,design,bench,coverage,mutants -j 4``
+     - lock, design, bench (15 of 15), coverage and mutants pass. Lines 100% (1,031 of 1,031), branches 99.07% (425 of 429). Mutants 28 of 30 and 19 of 20 in control logic
+   * - ``signoff run signoff/qsf_top_1300.toml --only lock,design,bench,coverage,mutants -j 4``
+     - lock, design, bench (15 of 15), coverage and mutants pass. Lines 99.73% (1,482 of 1,486), branches 99.05% (627 of 633). Mutants 29 of 30 and 15 of 20 in control logic
+   * - ``make bench-isolation``, ``make check-isolation``
+     - pass, all 18 runs. Others' rate 1.003 to 1.026 of on time, blocked latency 0.93 to 1.00, own rate 0.900 to 0.948 of its limit, lowest slice share 0.21, the same as release 1.1's record
+   * - ``make bench-review``
+     - pass, 4 of 4 runs
+
+The unreached branches are the four of release 1.1 (the snoop start pointer's wrap, two saturating event counts and one branch of the decision), and none is in the changed logic. The new assertions held in every run above.
+
+Each new assertion was seen to fail once, in a copy of the RTL outside the repository with one update broken, and the same build passed ``test=tracker`` with the faults off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Broken update
+     - Run, first failure
+   * - tracker, cleared-acknowledge bit
+     - a re-arm keeps the old ``acks_clear`` bit
+     - ``test=throttle``, entry 2 of slice 0
+   * - tracker, snoop-ready bit
+     - an allocation keeps the old ``snoop_ready`` bit
+     - ``test=throttle``, entry 0 of slice 1
+   * - retry queue, registered replay offer
+     - an overflow head is offered by ``offer_list``
+     - ``test=tracker`` and ``test=throttle``
+   * - queue, headers behind an empty head register
+     - the head valid bit follows the push alone
+     - ``test=throttle``, slice 0's Req queue
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Three survivors of the sign-off draws fall in the changed logic. Each stays open.
+
+* Slice, survivor 11: bit 3 of the buffer's next count stuck at 0 (``u_ingress.u_rwd_queue.count``). The buffer holds at most five headers, so the count never reaches 8, and no input can make this mutant change an output. It is an equivalent mutant that the check did not prove within its time. The count of release 1.1's six-entry queue has the same spare bit.
+* Top, survivor 96: bit 3 of ``host_entries_up`` inverted for host 10 in slice 0. It changes the count of a host that no run of the sign-off bench holds in slice 0. The held bench reaches it with other plusargs: on the sign-off's own mutated build, ``+test=isolation +seed=1 +slow_host=10 +slow_delay=1920 +slow_limit=8`` fails with requests of host 10 never forwarded and the block not drained after 400,000 cycles. The same plusargs on the unmutated RTL leave only the two failures that a build without the tracker monitor always gives. The sign-off bench list already holds its twelve runs, and ``make bench-isolation`` runs hosts 0 and 9 only.
+* Top, survivor 106: the host comparison of ``response_unsent`` inverted in slice 2. Release 1.1 has the same comparison inside the confirmation. It matters only for a BIRsp that arrives while its entry has a snoop unsent, which the sign-off runs do not bring about in slice 2. The review run ``late_birsp`` sends exactly such BIRsps, but it needs the slice monitor, which the sign-off bench may not bind. With the same inversion made by hand in every slice of a copy of the RTL, ``make bench-review`` fails ``late_birsp`` at cycle 336 on the window's check that no withdrawn snoop is confirmed.
+
+No testbench patch was written for these survivors, since the held bench reaches the two that can be caught. Taking either run into the sign-off bench would mean giving up one of its twelve runs.
