@@ -192,3 +192,43 @@ The design plan's change for release 1.1 (a slow host held to its own window) wa
 The second review found these parts sound: the late-grant cycles and the single late grant, the withdrawal bound of eight cycles, BIRsps and duplicate BIRsps in every late-grant cycle, two or four slices withdrawing for one host, limits rewritten while marks are set, reset and scan during a withdrawal, bit errors in the sharer bits used for the flags, the absence of a deadlock cycle once nodes run out, the four-cycle request-to-grant bound, the cost in flops against the slice area, and idle power with marks set.
 
 The release 1.1 runs named above are bench runs on the patched RTL: ``isolation`` by ``make bench-isolation`` and ``make check-isolation``, and ``late_birsp``, ``limit_one``, ``two_slow`` and ``throttle`` by ``make bench-review``. ``throttle`` also runs in the release 1.1 sign-off bench. Their results are in the run record *Slow host isolation, release 1.0 and release 1.1* and in the README.
+
+Release 2.0
+-----------
+
+The design plan's section for release 2.0 (the 1.3 GHz grade of the DDR5-5200 device) was reviewed before any work on it, from the requirements, the plan and release 1.1's run records. Rows R19 to R23 are its faults, and the plan's release 2.0 section is the fixed one. The runs named below are those of release 2.0's first full pass (``runs/first_pass_1300.rst``) unless another record is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - The slice cannot start at 62% in release 1.0's outline. Its free core of 14,328 um2 allows 8,883 um2 of cells at 62%, and release 1.1's logic placed 10,303 um2 (71.91%). Without any repair buffer it would still be at 65%. Stating the figure instead of judging it was the ECO's exemption, and cutting ``TRACKER_DEPTH`` to about 36 would cut the snoop rate that the faster device needs.
+     - serious
+     - The outline is derived again from a 62% start with ``TRACKER_DEPTH`` at 48, with the pins on the same edges and in the same order, and set again from the frozen RTL's placed area. The outline joins the sign-off goals at RTL freeze.
+     - the floorplan check on the new outline: 62.14% at placement in 3,230 sites and 10 um channels (``make check-floorplan`` at fc8b34a); ``die_area_um2`` goals of 30,710 um2 and 156,220 um2 in the sign-off configurations
+   * - R20
+     - The held testbench leaves no answer to a mutant that survives in retimed logic. Release 1.1's first whole slice run caught 25 of 30 mutants against a bar of 26, with four survivors in new logic, and passed only after four bench cases were added.
+     - serious
+     - A survivor is answered first by more runs of the held bench (plusargs in the bench list), and otherwise by a case kept as a testbench patch that runs on a copy of the bench with both release 1.1's RTL and the new one, listed as open until the held bench takes it.
+     - sign-off mutants at both levels; ``tests/patches/ecc_sweep.patch`` by ``make bench-patches`` on both RTLs (``runs/rtl_changes.rst``)
+   * - R21
+     - Freezing the RTL "within about 5%" of timing can freeze a design that does not close. 5% of 769 ps is 38 ps, and release 1.1's victim path moved by up to 10 ps from placement to the final stage and by 2 to 7.5 ps into sign-off.
+     - serious
+     - RTL freeze only at placed setup of at least +10 ps at SS, with scan flops, clock gates, OCV and uncertainty in.
+     - placed setup at SS recorded at the freeze: +35.6 ps, no failing endpoint (``make slice-place slice-endpoints THREADS=8`` at fc8b34a, ``runs/rtl_changes.rst``)
+   * - R22
+     - The victim-path budget put the work on the failing stage. The path starts at the capture register and spends 652 ps after it, against 612 ps available at 769 ps, while the stage from the macro to the capture register has about 470 ps spare. The memory ready input has 294 ps inside after the uncertainty, and release 1.0's path used 315 ps.
+     - minor
+     - The plan states both budgets with these figures. The syndrome moves ahead of the capture register, and the memory ports' skid FIFOs take the ready as a late select.
+     - placed and signed-off timing of both paths at 769 ps (``runs/rtl_changes.rst``, ``runs/first_pass_1300.rst``)
+   * - R23
+     - The spine-slice crossings were listed as failing paths, but flat timing had +98 ps on them at 833 ps. Only the slice budget split (450 + 550 ps of 833) no longer fits in 769 ps.
+     - minor
+     - The slice port budgets are derived again for 769 ps from the flat paths (445 ps in, 515 ps out, 440 ps at ``scan_out``). No RTL change there.
+     - ``runs/slice_budgets_1300.rst`` (flat crossings at 769 ps on release 1.1's layout, worst +34.17 ps); slice sign-off against the new budgets; flat timing of the first full pass

@@ -81,3 +81,8 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 macro_mw = { fakeram_256x128 = 3.0, fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
+
+# outline at RTL freeze: the slice set again from its placed area at a 62% start (design plan, slice outline)
+[[goal]]
+figure = "die_area_um2"
+max = 30710

@@ -88,3 +88,8 @@ to_ns = "load_end_ns"
 what = "unread_input"
 names = ["host_birsp_msg[20]", "host_birsp_msg[21]", "host_birsp_msg[22]", "host_birsp_msg[23]", "host_birsp_msg[24]", "host_birsp_msg[25]", "host_birsp_msg[26]", "host_birsp_msg[27]", "host_birsp_msg[28]", "host_birsp_msg[29]", "host_birsp_msg[30]", "host_birsp_msg[31]"]
 reason = "bits 31:20 of a BIRsp are ignored by the block (interface specification, BIRsp); the spine's BIRsp ingress register takes bits 19:0"
+
+# outline at RTL freeze: slices at a 62% start, 10 um channels and the 60 um spine (design plan, die outline)
+[[goal]]
+figure = "die_area_um2"
+max = 156220
