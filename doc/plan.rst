@@ -436,7 +436,7 @@ Every clock gate is an ICG cell behind ``qsf_clock_gate`` with its test enable t
 Power grid and IR drop
 ----------------------
 
-The specification allows a static IR drop of 3% on each rail. Because the drops of the two levels add, the budget is split between them:
+The specification allows a static IR drop of 3% on each rail. Because the drops of the two levels add, the budget is split between them. Power grows with the clock: release 1.1's drops at 1.2 GHz, 0.63% in a slice and 1.92% in the top grid, scale to about 0.68% and 2.08% at 1.3 GHz, so this grade gives the top grid the larger share (releases 1.0 and 1.1 split it 2% and 1%):
 
 .. list-table::
    :header-rows: 1
@@ -445,11 +445,11 @@ The specification allows a static IR drop of 3% on each rail. Because the drops 
      - Share
      - At 0.63 V
    * - top grid, bumps down to the slice power pins
-     - 2%
-     - 12.6 mV
+     - 2.2%
+     - 13.9 mV
    * - slice grid, power pins down to the cells
-     - 1%
-     - 6.3 mV
+     - 0.8%
+     - 5.0 mV
    * - total per rail
      - 3%
      - 18.9 mV
