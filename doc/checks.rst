@@ -61,10 +61,20 @@ Scripts
      - Final netlists and SPEF of both levels, ``constraints/qsf_top_func.sdc``, the testbench built for SAIF
      - RTL activity on registers, clock gates, memory outputs and input ports, propagated through the rest. No glitches.
      - ``check_idle_*``: a clock gate that never closes, 100% of full load
+   * - ``port_trace.sv`` and ``port_trace.py``, ``check-port-trace``
+     - Every bench run of the sign-off list and two slow-host runs are simulated twice, on the design's RTL and on release 1.1's RTL as it was rolled in (commit b23f7eb, ``TRACE_REF``), with the same testbench. A module bound into ``qsf_top`` writes the values of every block port and every spine-slice wire in each cycle in which one changes, and the two traces must be equal, cycle for cycle. Retimed RTL must pass it, since the testbench is held and no port may show a moved cycle.
+     - RTL of both versions, the testbench in Verilator
+     - Only the runs listed are compared, so a difference that none of them reaches goes unseen. Values inside the levels are not compared.
+     - ``check_trace_moved.txt`` against ``check_trace_reference.txt``: one change a cycle late
+   * - ``bench-patches`` with ``tests/patches/*.patch``
+     - Bench cases that the held testbench does not have yet, for mutants that survive in retimed logic. Each patch is applied to a copy of the testbench, and the runs it adds must pass on the design's RTL and on release 1.1's.
+     - RTL of both versions, the patched testbench copies
+     - The held testbench does not run these cases, so sign-off's mutant check does not see them.
+     - a copy of the RTL with the surviving change made by hand fails ``ecc_sweep`` (``runs/rtl_changes.rst``)
    * - ``floorplan_targets.py``, ``check-floorplan-targets``
      - Runs the floorplan check on the placed slice and on the top's final layout, and states slice utilization at placement and the widest channel between two slices.
      - Placed slice DEF, final top DEF, slice LEF
-     - Utilization is judged at placement, where the specification sets the start value. It is 62% within the floorplan check's tolerance of 1%. On the ECO's layouts (``make signoff``, ``make checks-eco``) the slice keeps release 1.0's outline, which was sized for that start, so its utilization is stated and not judged (``--released-outline``); the channels and the floorplan check's other rules are judged as before.
+     - Utilization is judged at placement, where the specification sets the start value. It is 62% within the floorplan check's tolerance of 1%.
      - ``bad_slice.def`` and ``bad_top.def``: the floorplan check's own cases
 
 Flat timing
