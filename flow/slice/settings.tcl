@@ -4,8 +4,10 @@
 set top qsf_slice
 set synth_effort medium
 
-# floorplan: 3230 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
-set core_sites 3230
+# floorplan: 3225 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
+# The width must keep the last M5 strap clear of the pin edge: 3230 sites,
+# the 62% figure, put one 0.06 um from it and the edge pins' routes shorted it.
+set core_sites 3225
 set core_rows 652
 set target_utilization 62.0
 set utilization_tolerance 1.0
@@ -50,10 +52,10 @@ set register_pin_reach 6.0
 set register_pin_density 40.0
 set directory_bank_y {90.048 2.016}
 set payload_master fakeregfile_64x64
-set payload_location {138.562 146.016}
+set payload_location {138.292 146.016}
 set payload_orient MY
 set retry_master fakeregfile_128x64
-set retry_location {138.562 2.016}
+set retry_location {138.292 2.016}
 set retry_orient MY
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
