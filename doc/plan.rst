@@ -288,11 +288,11 @@ At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_D
    3,327 sites                           A =  9,993.6 um2                  61.76%   next: 3,320 sites
    frozen RTL, 3,327 sites               A =  9,461 um2                    58.47%   next: 3,230 sites
    frozen RTL, 3,230 sites               A =  9,482 um2                    62.14%
-   frozen RTL, 3,225 sites               A =  9,463 um2                    62.21%
+   frozen RTL, 3,225 sites               A =  9,498 um2                    62.44%
 
-The rolled-in RTL settled at 3,327 sites, since the last step (7 sites, 0.38 um) lay within the spread of the repair. The retimed RTL of the freeze (753cebd, with the queue heads, the decoded tracker entries and the syndrome ahead of the capture register) places 5% less cell area, 58.47% in 3,327 sites, so the outline was set again from it with the same calculation, which gave 3,230 sites (62.14% at placement). That width put the slice's last M5 strap 0.06 um from the pin edge, and the router left 56 violations where the edge pins' routes met it, so the slice takes 3,225 sites instead, which keep the last M5 strap 2 um and the last M6 strap 4.2 um off the edge as release 1.0's outline did: 174.15 um by 176.04 um, 30,658 um2, 62.21% at placement (``make slice-place THREADS=8``; release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The register files move with the pin edge to x 138.292 um. The slice grows 5.292 um over release 1.0's outline, so the top's M7 straps take the offset (4.48 + 5.292) modulo 10.8 = 9.772 um and keep their places against the slices' pin edges.
+The rolled-in RTL settled at 3,327 sites, since the last step (7 sites, 0.38 um) lay within the spread of the repair. The retimed RTL of the freeze (753cebd, with the queue heads, the decoded tracker entries and the syndrome ahead of the capture register) places 5% less cell area, 58.47% in 3,327 sites, so the outline was set again from it with the same calculation, which gave 3,230 sites (62.14% at placement). That width put the slice's last M5 strap 0.06 um from the pin edge, and the router left 56 violations where the edge pins' routes met it, so the slice takes 3,225 sites instead, which keep the last M5 strap 2 um and the last M6 strap 4.2 um off the edge as release 1.0's outline did: 174.15 um by 176.04 um, 30,658 um2, 62.44% at placement (``make all THREADS=8``; release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The register files move with the pin edge by 5.184 um, the nearest step of 0.432 um (a whole number of sites and of M4 tracks), to x 138.184 um. At x 138.292 um their pins left the M4 tracks, and the router left 314 violations beside them. The slice grows 5.292 um over release 1.0's outline, so the top's M7 straps take the offset (4.48 + 5.292) modulo 10.8 = 9.772 um and keep their places against the slices' pin edges.
 
-Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8) = 100.9 um of the width. The remaining 78.8 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.86 um from the pin edge (x 138.292 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
+Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8) = 100.9 um of the width. The remaining 78.8 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.97 um from the pin edge (x 138.184 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
 Die outline and spine
 ~~~~~~~~~~~~~~~~~~~~~

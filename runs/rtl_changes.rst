@@ -313,3 +313,28 @@ Three survivors of the sign-off draws fall in the changed logic. Each stays open
 * Top, survivor 106: the host comparison of ``response_unsent`` inverted in slice 2. Release 1.1 has the same comparison inside the confirmation. It matters only for a BIRsp that arrives while its entry has a snoop unsent, which the sign-off runs do not bring about in slice 2. The review run ``late_birsp`` sends exactly such BIRsps, but it needs the slice monitor, which the sign-off bench may not bind. With the same inversion made by hand in every slice of a copy of the RTL, ``make bench-review`` fails ``late_birsp`` at cycle 336 on the window's check that no withdrawn snoop is confirmed.
 
 No testbench patch was written for these survivors, since the held bench reaches the two that can be caught. Taking either run into the sign-off bench would mean giving up one of its twelve runs.
+
+Release 2.0: memory ready inputs at 769 ps
+------------------------------------------
+
+A memory ready input arrives 450 ps after the mean clock edge, which leaves 294 ps inside the spine after the 25 ps uncertainty. In the top's final stage at 769 ps (release 1.1's RTL, slice in release 1.0's outline) ``mem0_ready`` had +15.7 ps into ``u_spine.u_memory0.g_skid[1].u_fifo.count[2]``. The path took the port buffer, the OR of the output register's enable and eight cells of the FIFO's count arithmetic, 199 ps in all, and its capture register's clock arrived 55 ps before the mean arrival that the budget counts from.
+
+The skid FIFO now keeps its occupancy as the difference of two pointers with a wrap bit (2243d38). A pop only steps the read pointer to a value formed from registers, so the ready reaches the pointer through its enable, and the count that the credit and full logic need is formed from the pointers in parallel. Each memory port also forms its two pops from registered state and takes the ready at the last gate. The FIFO serves the management queue and the egress queues too, with the same behaviour. Every FIFO depth is a power of two, which the pointer arithmetic needs, and an elaboration check stops a build with any other depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, final stage at 769 ps (same slice views)
+     - Before
+     - After
+   * - worst ``memN_ready`` path
+     - +15.7 ps, into the FIFO count
+     - +9.8 ps, into ``slice_mem_credit``
+   * - FIFO count endpoints
+     - +15.7 ps and up
+     - not among the worst 20
+   * - top registers at synthesis
+     - 7,143
+     - 7,135
+
+The count paths left the worst list, and the ready now ends at the credit register, the arbiter and the header register's enable, whose fanout of 128 flops is what is left. The figures come from two runs of ``make build/qsf_top/6_final.odb THREADS=4`` on the same slice views, which differ by a few picoseconds between netlists, so the change is judged by where the path ends rather than by its slack. ``make check-port-trace`` passed on the change: all fifteen runs equal release 1.1's RTL at every port.

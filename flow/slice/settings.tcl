@@ -52,10 +52,12 @@ set register_pin_reach 6.0
 set register_pin_density 40.0
 set directory_bank_y {90.048 2.016}
 set payload_master fakeregfile_64x64
-set payload_location {138.292 146.016}
+# The register files move with the pin edge, in steps of 0.432 um, which
+# keep their pins on the M4 tracks of release 1.0's places.
+set payload_location {138.184 146.016}
 set payload_orient MY
 set retry_master fakeregfile_128x64
-set retry_location {138.292 2.016}
+set retry_location {138.184 2.016}
 set retry_orient MY
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
