@@ -338,3 +338,51 @@ The skid FIFO now keeps its occupancy as the difference of two pointers with a w
      - 7,135
 
 The count paths left the worst list, and the ready now ends at the credit register, the arbiter and the header register's enable, whose fanout of 128 flops is what is left. The figures come from two runs of ``make build/qsf_top/6_final.odb THREADS=4`` on the same slice views, which differ by a few picoseconds between netlists, so the change is judged by where the path ends rather than by its slack. ``make check-port-trace`` passed on the change: all fifteen runs equal release 1.1's RTL at every port.
+
+Release 2.0 RTL freeze
+----------------------
+
+RTL freeze for release 2.0 is declared on the RTL of commit 753cebd: release 1.1's RTL as rolled in, with the input queue heads, the retry queue's word order and one-hot picks, the tracker's decoded entries and early snoop and acknowledge bits, the syndrome ahead of the set capture register, and the spine's pointer-based skid FIFOs. No RTL file has changed since, and an RTL change from here on needs a reason from a report, a review or a failing test, written in its commit and in a record here.
+
+Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps uncertainty in, on the floorplan set again from this RTL (slice 3,225 sites, b22760d, ``make all THREADS=8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed setup at SS
+     - Failing endpoints
+     - Utilization at placement
+     - Cells at synthesis
+   * - ``qsf_slice``
+     - +41.9 ps
+     - 0
+     - 62.44%
+     - 57,165 (10,285 registers)
+   * - ``qsf_top``
+     - +43.0 ps
+     - 0
+     - 15.91%
+     - 25,726 (7,135 registers)
+
+The rule for the freeze is at least +10 ps at placement, because release 1.1's victim path moved by up to 10 ps from placement to the final stage. The trial before any fix had 76 failing endpoints at -45.4 ps in the slice (``runs/trial_1300.rst``).
+
+What was run on the frozen RTL (the merge of 753cebd and its spine change, on this machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make check-port-trace TRACE_JOBS=6``
+     - all 15 runs equal to release 1.1's RTL at the block's and every slice's ports, in every cycle
+   * - ``make ci-function model-test MUTANT_JOBS=6``
+     - both levels pass lock, design, bench, coverage and mutants; slice coverage and mutants as the sign-off report lists, reference model tests 35 of 35
+   * - ``make bench-isolation check-isolation``
+     - 18 runs pass, isolation targets met
+   * - ``make bench-review``
+     - 4 of 4 pass
+   * - ``make bench-patches``
+     - see the first full pass (``runs/first_pass_1300.rst``)
+
+Mutant survivors in logic that release 2.0 changed, from that run: the slice's survivor 11 (bit 3 of an input queue's count, which can never be reached because the buffer holds five), survivor 22 at the slice and survivor 9 at the top (the SEC-DED decode of a tag bit, answered by ``tests/patches/ecc_sweep.patch``), and at the top survivor 96 (a bit of a host's entry count, which the held bench's ``+test=isolation +seed=1 +slow_host=10 +slow_delay=1920 +slow_limit=8`` catches but which is not in the sign-off list of twelve runs), survivor 102 (the count of entries that a decision adds for host 12) and survivor 107 (the host compare of a BIRsp for an unsent snoop, which the review run ``late_birsp`` catches). They stay open until the held testbench takes their cases.
