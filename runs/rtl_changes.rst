@@ -344,7 +344,7 @@ Release 2.0 RTL freeze
 
 RTL freeze for release 2.0 is declared on the RTL of commit 753cebd: release 1.1's RTL as rolled in, with the input queue heads, the retry queue's word order and one-hot picks, the tracker's decoded entries and early snoop and acknowledge bits, the syndrome ahead of the set capture register, and the spine's pointer-based skid FIFOs. No RTL file has changed since, and an RTL change from here on needs a reason from a report, a review or a failing test, written in its commit and in a record here.
 
-Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps uncertainty in, on the floorplan set again from this RTL (slice 3,225 sites, b22760d, ``make all THREADS=8``):
+Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps uncertainty in, on the floorplan set again from this RTL (slice 3,223 sites, ``make all THREADS=8`` at the commit that set it):
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +355,9 @@ Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps u
      - Utilization at placement
      - Cells at synthesis
    * - ``qsf_slice``
-     - +41.9 ps
+     - +27.3 ps
      - 0
-     - 62.44%
+     - 62.52%
      - 57,165 (10,285 registers)
    * - ``qsf_top``
      - +43.0 ps

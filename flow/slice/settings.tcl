@@ -4,10 +4,11 @@
 set top qsf_slice
 set synth_effort medium
 
-# floorplan: 3225 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
-# The width must keep the last M5 strap clear of the pin edge: 3230 sites,
-# the 62% figure, put one 0.06 um from it and the edge pins' routes shorted it.
-set core_sites 3225
+# floorplan: 3223 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
+# The slice grows from release 1.0's 3127 sites in steps of 0.432 um (8
+# sites), so that the mirrored east slices' pins stay on the top's tracks and
+# the last M5 strap stays clear of the pin edge.
+set core_sites 3223
 set core_rows 652
 set target_utilization 62.0
 set utilization_tolerance 1.0
