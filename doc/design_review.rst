@@ -211,7 +211,7 @@ The design plan's section for release 2.0 (the 1.3 GHz grade of the DDR5-5200 de
      - The slice cannot start at 62% in release 1.0's outline. Its free core of 14,328 um2 allows 8,883 um2 of cells at 62%, and release 1.1's logic placed 10,303 um2 (71.91%). Without any repair buffer it would still be at 65%. Stating the figure instead of judging it was the ECO's exemption, and cutting ``TRACKER_DEPTH`` to about 36 would cut the snoop rate that the faster device needs.
      - serious
      - The outline is derived again from a 62% start with ``TRACKER_DEPTH`` at 48, with the pins on the same edges and in the same order, and set again from the frozen RTL's placed area. The outline joins the sign-off goals at RTL freeze.
-     - the floorplan check on the new outline: 62.52% at placement in 3,223 sites and 10 um channels; ``die_area_um2`` goals of 30,640 um2 and 155,930 um2 in the sign-off configurations
+     - the floorplan check on the new outline: 62.44% at placement in 3,223 sites and 10 um channels; ``die_area_um2`` goals of 30,640 um2 and 155,930 um2 in the sign-off configurations
    * - R20
      - The held testbench leaves no answer to a mutant that survives in retimed logic. Release 1.1's first whole slice run caught 25 of 30 mutants against a bar of 26, with four survivors in new logic, and passed only after four bench cases were added.
      - serious
@@ -221,7 +221,7 @@ The design plan's section for release 2.0 (the 1.3 GHz grade of the DDR5-5200 de
      - Freezing the RTL "within about 5%" of timing can freeze a design that does not close. 5% of 769 ps is 38 ps, and release 1.1's victim path moved by up to 10 ps from placement to the final stage and by 2 to 7.5 ps into sign-off.
      - serious
      - RTL freeze only at placed setup of at least +10 ps at SS, with scan flops, clock gates, OCV and uncertainty in.
-     - placed setup at SS recorded at the freeze: +27.3 ps in the slice with no failing endpoint (``runs/rtl_changes.rst``, RTL freeze)
+     - placed setup at SS recorded at the freeze: +30.8 ps in the slice with no failing endpoint (``runs/rtl_changes.rst``, RTL freeze)
    * - R22
      - The victim-path budget put the work on the failing stage. The path starts at the capture register and spends 652 ps after it, against 612 ps available at 769 ps, while the stage from the macro to the capture register has about 470 ps spare. The memory ready input has 294 ps inside after the uncertainty, and release 1.0's path used 315 ps.
      - minor

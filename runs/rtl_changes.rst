@@ -355,9 +355,9 @@ Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps u
      - Utilization at placement
      - Cells at synthesis
    * - ``qsf_slice``
-     - +27.3 ps
+     - +30.8 ps
      - 0
-     - 62.52%
+     - 62.44%
      - 57,165 (10,285 registers)
    * - ``qsf_top``
      - +43.0 ps

@@ -46,7 +46,10 @@ set directory_index_pattern {g_bank\[(\d)\].*g_macro\[(\d)\]}
 set directory_orient MY
 set directory_columns 4
 set directory_x0 2.0
-set directory_channel 8.0
+# The channels take 0.432 um of the wider slice, a whole number of sites and
+# M4 tracks: at 8 um the router left a knot of the write data buses over the
+# column nearest the spine.
+set directory_channel 8.432
 set mouth_reach 12.0
 set mouth_density 40.0
 set register_pin_reach 6.0
