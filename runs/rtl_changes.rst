@@ -344,7 +344,7 @@ Release 2.0 RTL freeze
 
 RTL freeze for release 2.0 is declared on the RTL of commit 753cebd: release 1.1's RTL as rolled in, with the input queue heads, the retry queue's word order and one-hot picks, the tracker's decoded entries and early snoop and acknowledge bits, the syndrome ahead of the set capture register, and the spine's pointer-based skid FIFOs. No RTL file has changed since, and an RTL change from here on needs a reason from a report, a review or a failing test, written in its commit and in a record here.
 
-Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps uncertainty in, on the floorplan set again from this RTL (slice 3,223 sites, ``make all THREADS=8`` at the commit that set it):
+Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps uncertainty in, on the floorplan set again from this RTL (slice 3,223 sites with 8.432 um directory channels, ``make all THREADS=8`` at f59d62c):
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +360,9 @@ Both levels place at 769 ps with scan flops, clock gates, 5% OCV and the 25 ps u
      - 62.44%
      - 57,165 (10,285 registers)
    * - ``qsf_top``
-     - +43.0 ps
+     - +49.4 ps
      - 0
-     - 15.91%
+     - 15.70%
      - 25,726 (7,135 registers)
 
 The rule for the freeze is at least +10 ps at placement, because release 1.1's victim path moved by up to 10 ps from placement to the final stage. The trial before any fix had 76 failing endpoints at -45.4 ps in the slice (``runs/trial_1300.rst``).
