@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Quilcene-SF is delivered as one hardened block, ``qsf_top``, with its four directory slices inside it. The device carries two copies. Each copy stands in front of four DDR5-4800 channels with its own host ports, memory ports, reset and scan chains, and no signal passes between the two copies. A line's directory state lives in one copy only, so the device's address map must send every line to exactly one copy. The ports, messages and registers are specified in the *Quilcene-SF interface specification*, and the floorplan and clocking in the *Quilcene-SF design plan*. These notes list what the block expects from its neighbours.
+Quilcene-SF is delivered as one hardened block, ``qsf_top``, with its four directory slices inside it. The device carries two copies. Each copy stands in front of four DDR5-5200 channels (release 2.0, 1.3 GHz; releases 1.0 and 1.1 serve the DDR5-4800 device at 1.2 GHz) with its own host ports, memory ports, reset and scan chains, and no signal passes between the two copies. A line's directory state lives in one copy only, so the device's address map must send every line to exactly one copy. The ports, messages and registers are specified in the *Quilcene-SF interface specification*, and the floorplan and clocking in the *Quilcene-SF design plan*. These notes list what the block expects from its neighbours.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 397.764 x 382.050 um, with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and carries its power grid on M5 to M9, so no layer over the block is free for the device's signals. Every signal pin is on the north or the south edge, within the spine's 60 um, and the east and west edges carry none. Each group alternates its bits between M5 and M7 along the edge. The pin positions below are the x coordinates of the first and last pin of each group, from the routed top.
+The block is a rectangle of 408.132 x 382.050 um (release 1.0 and 1.1: 397.764 x 382.050 um), with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and carries its power grid on M5 to M9, so no layer over the block is free for the device's signals. Every signal pin is on the north or the south edge, within the spine's 60 um, and the east and west edges carry none. Each group alternates its bits between M5 and M7 along the edge. The pin positions below are the x coordinates of the first and last pin of each group, from the routed top of release 2.0's first full pass (f59d62c). Every group is 5.18 um east of its place in releases 1.0 and 1.1, with the spine, and in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -18,27 +18,27 @@ The block is a rectangle of 397.764 x 382.050 um, with the spine running north t
    * - north
      - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``, ``rst_n``
      - M5, M7
-     - 169.9 to 177.9
+     - 175.1 to 183.0
    * - north
      - ``host_birsp_*``, ``host_req_*``
      - M5, M7
-     - 178.4 to 197.8
+     - 183.6 to 203.0
    * - north
      - ``clk``
      - M7
-     - 198.9, the centre of the edge
+     - 204.0, the centre of the edge
    * - north
      - ``host_rwd_*``, ``host_uwr_credit``, ``host_bisnp_*``
      - M5, M7
-     - 199.9 to 227.8
+     - 205.1 to 233.0
    * - south
      - ``mem0_*`` (slices 0 and 1)
      - M5, M7
-     - 170.0 to 197.8
+     - 175.2 to 203.0
    * - south
      - ``mem1_*`` (slices 2 and 3)
      - M5, M7
-     - 200.0 to 226.8
+     - 205.2 to 231.9
 
 The abstract LEF gives every pin shape. It blocks M1 to M8 over the whole outline, and its supply pins are the M9 straps (24 for ``VDD`` and 23 for ``VSS``, 1.6 um wide, running north to south). M8 stays blocked because its straps are not pins, and a device wire there would short to them.
 
@@ -132,7 +132,7 @@ The control outputs are known from the first cycles of reset, as the four-state 
 Scan
 ----
 
-The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_in`` and ``scan_out`` belong to slice i, with 1,193 or 1,194 flops a chain in release 1.0 and 1,240 or 1,241 in release 1.1, and bits 32 to 35 to the spine, with 1,785 or 1,786 flops a chain. The longest chain therefore takes 1,786 shift cycles. ``scan_en`` must be held low in function and high for the whole of a shift, which runs at 100 MHz (``shift`` mode, 10 ns). It also opens every clock gate. The chains are stitched by location, so their order follows the layout and is given in each level's ``scan_chains.json``. ASAP7's scan flop has only an inverted output, so a chain may invert, and the file says which. Every chain was shifted through in simulation on the final netlists (``make check-scan``).
+The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_in`` and ``scan_out`` belong to slice i, with 1,285 or 1,286 flops a chain in release 2.0 (1,193 or 1,194 in release 1.0 and 1,240 or 1,241 in release 1.1), and bits 32 to 35 to the spine, with 1,783 or 1,784 flops a chain in release 2.0 (1,785 or 1,786 before). The longest chain therefore takes 1,784 shift cycles. ``scan_en`` must be held low in function and high for the whole of a shift, which runs at 100 MHz (``shift`` mode, 10 ns). It also opens every clock gate. The chains are stitched by location, so their order follows the layout and is given in each level's ``scan_chains.json``. ASAP7's scan flop has only an inverted output, so a chain may invert, and the file says which. Every chain was shifted through in simulation on the final netlists (``make check-scan``).
 
 Power
 -----
@@ -183,6 +183,18 @@ Release 1.1 is an ECO in the slice alone (interface specification, History). The
 * the scan chains of the slice (``scan_chains.json``), whose slice chains are now 1,240 or 1,241 flops long.
 
 The ports, their timing budgets, the clock, reset, scan ports, supplies and bump array are unchanged, and so are the management registers and status pulses. A BIRsp dropped for a withdrawn snoop is counted in the existing ``STRAY_BIRSP`` register.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block of the DDR5-5200 device, at 1.3 GHz (769 ps), with release 1.1's function and ports. The device reads a new block, not an update of release 1.1's:
+
+* The outline is 408.132 x 382.050 um (155,927 um2). Each slice grew 5.184 um in width for a 62% start, so the spine, its pins and the clock trunk sit 5.18 um further east. The pins keep their edges, groups, layers and order (table above).
+* The bump array is generated for the new die (``flow/top/bumps.toml``), 64 ``VDD`` and 56 ``VSS`` bumps at the same 50 um pitch.
+* ``clk`` runs at 769 ps. The port budgets are unchanged in absolute time: host inputs 300 ps, host outputs 320 ps, memory ports 450 ps, from the mean clock arrival at the block's port registers. The memory ready inputs therefore have less time inside the block than at 1.2 GHz (294 ps after the uncertainty).
+* The static IR drop budget of 3% per rail is split 2.2% for the top grid and 0.8% for a slice grid.
+* Each slice holds 36 spare-cell islands and the spine 24, each with twelve gates and two scan flops on the local clock tree, every input on a tie cell, for a later fix in metal alone. The spare flops are outside the scan chains. A slice's eight chains now hold 1,285 or 1,286 flops each.
+* Every view of both levels is new: GDS, abstract LEF, Liberty at three corners, netlists, SPEF and SDC.
 
 Known limits
 ------------
