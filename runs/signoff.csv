@@ -18,6 +18,25 @@ qsf_slice,setup_slack_ns,0.035529
 qsf_slice,synth_cells,53857
 qsf_slice,timed_endpoints,41174
 qsf_slice,wire_length_um,630257
+qsf_slice_1300,bench_bisnp_per_kcycle,97.5
+qsf_slice_1300,bench_idle_end_ns,8412.9
+qsf_slice_1300,bench_idle_start_ns,6874.9
+qsf_slice_1300,bench_load_end_ns,5906.7
+qsf_slice_1300,bench_load_start_ns,2215.5
+qsf_slice_1300,bench_req_to_mem_cycles,10
+qsf_slice_1300,bench_tracker_entries,48
+qsf_slice_1300,cell_area_um2,9512.34
+qsf_slice_1300,core_area_um2,26988
+qsf_slice_1300,die_area_um2,30638.4
+qsf_slice_1300,excepted_endpoints,0
+qsf_slice_1300,exceptions,2
+qsf_slice_1300,hold_slack_ns,0.012181
+qsf_slice_1300,period_ns,0.769
+qsf_slice_1300,power_mw,97.0283
+qsf_slice_1300,setup_slack_ns,0.034141
+qsf_slice_1300,synth_cells,57155
+qsf_slice_1300,timed_endpoints,44134
+qsf_slice_1300,wire_length_um,654182
 qsf_slice_eco,bench_bisnp_per_kcycle,97.5
 qsf_slice_eco,bench_idle_end_ns,9113
 qsf_slice_eco,bench_idle_start_ns,7447
