@@ -1,21 +1,8 @@
-# Spare-cell islands for a later fix in metal alone, placed with the
-# floorplan of either level. Sourced by each level's grid stage once the
-# grid is drawn; the level gives the regions (place_spare_islands).
-#
-# An island is one stretch of a row: a tie cell whose output takes every
-# input of the island's gates, the gates, a second tie cell for the flops,
-# and the flops. The flops are scan flops, so that the scan swap passes them
-# by, with data, scan input and scan enable on their tie cell; they take
-# their clock from the level's clock net (spare_clock_pin), so that the tree
-# builder hangs them on its local leaves and a fix that adds state finds a
-# clocked register in place. Their outputs are open.
-#
-# Gates and tie cells are dont_touch, so that no repair sizes, buffers or
-# removes them. The flops are left free: the tree builder connects their
-# clock pins, which it refuses on a dont_touch cell. Every spare is FIRM,
-# so no placer moves it. reports/2_5_spares.txt lists each spare by name,
-# master and kind (tie, gate, flop); the final stage's count reads it.
+# Spare-cell islands for a later fix in metal alone
 
+# Gates and tie cells are dont_touch so that no repair sizes or removes them.
+# The flops stay free, because the tree builder will not connect the clock
+# pin of a dont_touch cell; every spare is FIRM, so no placer moves it.
 set spare_prefix spare_
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_gates {
