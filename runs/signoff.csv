@@ -78,6 +78,26 @@ qsf_top,setup_slack_ns,0.04318
 qsf_top,synth_cells,25443
 qsf_top,timed_endpoints,30632
 qsf_top,wire_length_um,350489
+qsf_top_1300,bench_bisnp_per_kcycle,97.5
+qsf_top_1300,bench_idle_end_ns,8412.9
+qsf_top_1300,bench_idle_start_ns,6874.9
+qsf_top_1300,bench_load_end_ns,5906.7
+qsf_top_1300,bench_load_start_ns,2215.5
+qsf_top_1300,bench_req_to_mem_cycles,10
+qsf_top_1300,bench_tracker_entries,48
+qsf_top_1300,bisnp_round_trip_use,0.975
+qsf_top_1300,cell_area_um2,5142.03
+qsf_top_1300,core_area_um2,155927
+qsf_top_1300,die_area_um2,155927
+qsf_top_1300,excepted_endpoints,4
+qsf_top_1300,exceptions,6
+qsf_top_1300,hold_slack_ns,0.013105
+qsf_top_1300,max_delays_ns,0.769
+qsf_top_1300,period_ns,0.769
+qsf_top_1300,setup_slack_ns,0.007965
+qsf_top_1300,synth_cells,25442
+qsf_top_1300,timed_endpoints,30600
+qsf_top_1300,wire_length_um,353232
 qsf_top_eco,bench_bisnp_per_kcycle,97.5
 qsf_top_eco,bench_idle_end_ns,9113
 qsf_top_eco,bench_idle_start_ns,7447
