@@ -142,7 +142,7 @@ The top's grid has rails on M1 and M2 and straps on M5, M6 and M7 outside the sl
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from the routed database of each level of the ECO, and ``make handoff-check-eco`` reads each one back in the open tool that consumes it. ``make handoff-1.0`` and ``make handoff-check`` do the same for release 1.0 (``runs/handoff_views.rst``). The views are built files and are not kept in the repository.
+``make handoff`` builds every view of both levels from their routed databases, and ``make handoff-check`` reads each one back in the open tool that consumes it (``runs/handoff_views.rst``). The views of releases 1.0 and 1.1 are built the same way from a checkout of their release commits. The views are built files and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,8 @@
 Timing and power report
 =======================
 
+This report covers releases 1.0 and 1.1 at 1.2 GHz, from their release runs and the commands named in each section, which are those of their release commits. Release 2.0's figures at 1.3 GHz are in the README and in the run record of its first full pass.
+
 This report gives the block's timing across both levels and its standard-cell power. The section Release 1.1 gives release 1.1's figures from its release run. The rest is from release 1.0's release run: ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of 38f9780 (``runs/release_1_0.rst``), which gave SIGNOFF PASS at both levels. The project checks of that run wrote the flat timing, clock and power reports that the figures below come from; they are equal, byte for byte, to those of the clean build of 0f9f253 (``runs/clean_signoff_run.rst``), whose final netlists are equal by md5. The split of power by level and kind (``make power-by-level``) was run on the clean build only. Every figure through the SRAM macros rests on their typical-only views with a 10% derate and is an estimate.
 
 Release 1.1

@@ -441,6 +441,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - n/a
      - 73,596 a slice and 28,381 spine placed (322,765 block)
      - 61.62% slice at placement
+   * - `first-pass-1300`_
+     - qsf_slice and qsf_top
+     - 753cebd (frozen), floorplan and flow of f59d62c
+     - both levels to GDS and views at 769 ps; whole sign-off runs with --record; project checks
+     - slice +34.1, top +8.0 at SS (sign-off); flat +26.73
+     - 0
+     - slice +12.2, top +13.1 at FF; flat +3.71
+     - slice 2 gcell edges, 1 track; top 0
+     - 0
+     - 305,433 final
+     - 62.44% slice at placement
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -468,3 +479,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _slice-budgets-1300: slice_budgets_1300.rst
 .. _trial-1300: trial_1300.rst
 .. _slice-outline-1300: slice_outline_1300.rst
+.. _first-pass-1300: first_pass_1300.rst

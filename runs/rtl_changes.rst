@@ -383,6 +383,6 @@ What was run on the frozen RTL (the merge of 753cebd and its spine change, on th
    * - ``make bench-review``
      - 4 of 4 pass
    * - ``make bench-patches``
-     - see the first full pass (``runs/first_pass_1300.rst``)
+     - ``ecc_sweep`` passes on the frozen RTL and on release 1.1's
 
 Mutant survivors in logic that release 2.0 changed, from that run: the slice's survivor 11 (bit 3 of an input queue's count, which can never be reached because the buffer holds five), survivor 22 at the slice and survivor 9 at the top (the SEC-DED decode of a tag bit, answered by ``tests/patches/ecc_sweep.patch``), and at the top survivor 96 (a bit of a host's entry count, which the held bench's ``+test=isolation +seed=1 +slow_host=10 +slow_delay=1920 +slow_limit=8`` catches but which is not in the sign-off list of twelve runs), survivor 102 (the count of entries that a decision adds for host 12) and survivor 107 (the host compare of a BIRsp for an unsent snoop, which the review run ``late_birsp`` catches). They stay open until the held testbench takes their cases.
