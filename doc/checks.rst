@@ -130,7 +130,7 @@ The activity comes from the RTL. ``power_activity_tb.sv`` wraps the testbench an
      - ``host_req_valid``
      - the port of ``qsf_top``
 
-Everything else takes the activity that sta propagates through the logic. Power is then found at the typical corner, as sign-off finds it, with the TT libraries of the three threshold flavours, the top's function-mode SDC with propagated clocks, and the extracted parasitics of both levels (each slice instance reads the slice's SPEF by its path). Standard-cell power is the design's total less the 40 memory instances, whose power ``report_power -instances`` gives. Taps and fill have no Liberty and count nothing.
+Everything else takes the activity that sta propagates through the logic. Power is then found at the corner of the target (SS, 0.63 V, 100 C), with the SS libraries of the three threshold flavours, the top's function-mode SDC with propagated clocks, and the slow-corner parasitics of both levels (each slice instance reads the slice's SPEF by its path). Standard-cell power is the design's total less the 40 memory instances, whose power ``report_power -instances`` gives. Taps and fill have no Liberty and count nothing.
 
 The script cannot judge, and ends with 2, when the workload run fails or lacks a window figure, when a SAIF file does not end at its window's end or holds a clock count more than 1% off the window's length, when more than 1% of the register outputs or any clock gate finds no activity, or when a netlist cell other than taps and fill has no Liberty. It prints the annotation of every group for each window.
 

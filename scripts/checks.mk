@@ -247,6 +247,7 @@ define must_miss
 	else echo "$(2): ended with $$status on its bad case, not 1 with a miss"; exit 1; fi
 endef
 
+# The idle power bad case's SAIF files were written with an 833 ps clock.
 checks-fail:
 	@mkdir -p $(CHECKS)/cases
 	$(call must_miss,$(CHECK_PY)/scan_shift.py --top check_scan_block --netlist tests/cases/check_scan_chains.v \
@@ -276,7 +277,7 @@ checks-fail:
 	  --log tests/cases/check_isolation_limit_8.log --log tests/cases/check_isolation_limit_1.log,isolation)
 	$(call must_miss,$(CHECK_PY)/floorplan_targets.py --slice-def tests/cases/bad_slice.def \
 	  --top-def tests/cases/bad_top.def --slice-lef tests/cases/slice_outline.lef,floorplan_targets)
-	$(call must_miss,$(CHECK_PY)/idle_power.py --slice-netlist tests/cases/check_idle_slice.v \
+	$(call must_miss,$(CHECK_PY)/idle_power.py --slice-netlist tests/cases/check_idle_slice.v --period-ns 0.833 \
 	  --top-netlist tests/cases/check_idle_top.v --sdc tests/cases/check_idle.sdc --log tests/cases/check_idle_bench.log \
 	  --load-saif tests/cases/check_idle_load.saif --idle-saif tests/cases/check_idle_idle.saif \
 	  --work $(CHECKS)/cases/idle_power,idle_power)

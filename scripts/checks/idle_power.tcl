@@ -1,5 +1,5 @@
 # Power of the block's final netlists in each window of the workload run (sta -no_init -exit),
-# at the typical corner, with the RTL's activity on every register output, clock gate, memory
+# at the slow corner (SS, 0.63 V, 100 C) of the target, with the RTL's activity on every register output, clock gate, memory
 # output and input port. The rest is propagated through the logic.
 #
 # Environment: PLATFORM_DIR, SLICE_NETLIST, TOP_NETLIST, SDC, WORK, WINDOWS (names, each with
@@ -21,9 +21,9 @@ set slice_module [expr {[info exists ::env(SLICE_MODULE)] ? $::env(SLICE_MODULE)
 set top_module [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : "qsf_top"}]
 set work $::env(WORK)
 
-# typical libraries, as sign-off's power check
+# The idle target is set at SS, where leakage is several times the typical corner's.
 source [file dirname [info script]]/../../flow/common/settings.tcl
-foreach lib [concat $typical_libs $macro_libs] {
+foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 set_cmd_units -time ps
