@@ -5,7 +5,5 @@ CHECK_SIM_THREADS ?= 2
 # Scan shift on a netlist, with the kit's cell models and their timing left out.
 SCAN_SIM ?= poppy sim --threads $(CHECK_SIM_THREADS) --timescale 1ns/1ps -nospecify --top scan_shift_tb -f
 
-# Control outputs after reset, on the RTL in four states. The window's bound assertion is left
-# out here: in four states it fires in the first cycles, before rst_n reaches the spine, and
-# the bench and window checks judge it instead.
-RESET_SIM ?= poppy sim --threads $(CHECK_SIM_THREADS) --timescale 1ns/1ps --no-assert --top reset_outputs_tb -f
+# Control outputs after reset, on the RTL in four states
+RESET_SIM ?= poppy sim --threads $(CHECK_SIM_THREADS) --timescale 1ns/1ps --top reset_outputs_tb -f
