@@ -24,7 +24,7 @@ Scripts
    * - ``reset_outputs.py`` with ``reset_outputs_tb.sv``, ``check-reset``
      - The RTL of ``qsf_top`` runs in four states with ``rst_n`` low for the minimum 16 cycles and every input idle and known. For 600 cycles after that (past the 256 cycles of initialization), no valid or credit output may be unknown, and ``memN_rwd`` may not be unknown while its valid is high.
      - RTL, macro models, the kit's model of the clock-gate cell
-     - Assertions are compiled out; the bench runs and ``check-window`` judge them.
+     - The RTL's assertions and its unique and priority checks run too, and one that fires ends the simulation with an error, which fails the check.
      - ``check_reset_top.sv``: ``host_rwd_credit`` comes from a register that reset never reaches
    * - ``flat_timing.tcl`` and ``flat_timing.py``, ``check-flat-timing``
      - Both final netlists are linked flat. Each slice instance takes the slice's SPEF by its path, and the top its own SPEF. The top's function-mode SDC is read with the tree taken as built, and clocks are propagated. Setup at SS, hold at SS and hold at FF each run in a session of their own. The report gives the worst and total negative slack, the worst path of every crossing between the levels with both clock paths, and every clock gate of both levels with the registers behind it (see Flat timing below).
