@@ -45,7 +45,7 @@ The abstract LEF gives every pin shape. It blocks M1 to M8 over the whole outlin
 Transaction layer
 -----------------
 
-Every host channel is valid/credit. The block returns its initial credits as single-cycle pulses once reset has ended and every slice has initialized its directory, which takes 256 cycles after ``rst_n`` rises. Until then no credit is returned and every input valid is ignored.
+Every host channel is valid/credit. The block returns its initial credits as single-cycle pulses once reset has ended and every slice has initialized its directory. The first credit pulses come 262 cycles after ``rst_n`` rises. Until then no credit is returned. Input valids are ignored up to two cycles before the first credit pulse, and must stay low until that pulse.
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +61,13 @@ Every host channel is valid/credit. The block returns its initial credits as sin
      - Send write-backs and BIConflict with an RwD credit alone
    * - uncached write
      - 8
-     - Send an uncached write only while holding both an RwD credit and an uncached-write credit, and use one of each
+     - Send an uncached write (an RwD header with SnpInv, any opcode but BIConflict) only while holding both an RwD credit and an uncached-write credit, and use one of each
    * - BIRsp
      - 4
      - Send a BIRsp only while holding a BIRsp credit
    * - S2M
      - granted by the host
-     - Grant S2M credits on ``host_bisnp_credit`` from the first cycle in which ``host_req_credit`` is high, with at most 15 granted and unused
+     - Grant S2M credits on ``host_bisnp_credit``, with at most 15 granted and unused. The block counts every grant from the third cycle after ``rst_n`` rises
 
 The uncached-write credit rule is there to avoid a deadlock. An uncached write can wait inside the block for snoop responses, and a host answers a snoop only after its own write-back of that line has completed at memory. A write-back queued in the transaction layer behind an uncached write that waits for an uncached-write credit can therefore stop the block. Write-backs need only an RwD credit, and the transaction layer must let them pass uncached writes that are waiting for a credit.
 
@@ -80,14 +80,14 @@ Memory controllers
 
 Each memory port is valid/ready. Once ``memN_valid`` is high, the header and ``memN_rwd`` hold until a cycle in which ``memN_ready`` is high, and ``memN_ready`` may stay low for any number of cycles. A header leaves the block exactly as it arrived, with ``memN_rwd`` high for one that came on the RwD channel.
 
-The headers of one slice leave their port in the order in which the slice forwarded them, and between the two slices of a port the order is free. A BIConflict is forwarded in order behind every earlier request of its slice, and the memory controller must answer it with BIConflictAck only after the completions of all earlier requests of that line. That is how the host learns whether its own request was ordered before the snoop.
+The headers of one slice leave their port in the order in which the slice forwarded them, and between the two slices of a port the order is free. A BIConflict is forwarded in order behind every request of its slice decided before it, and the memory controller must answer it with BIConflictAck only after the completions of all earlier requests of that line. That is how the host learns whether its own request was ordered before the snoop.
 
 The memory controllers are reset with the block.
 
 Clock
 -----
 
-``clk`` is the 1.2 GHz core clock, half of the 2.4 GHz DRAM clock, and it enters at the centre of the north edge. In scan shift it runs at 100 MHz. The block has no other clock and no internal crossing. Both neighbours must drive and sample the block's ports on ``clk``. A memory controller that runs on the DRAM clock does so at the phase of ``clk`` at the boundary, so every port is a plain synchronous path.
+``clk`` is the 1.3 GHz core clock (769 ps), half of the 2.6 GHz DRAM clock, and it enters at the centre of the north edge. In scan shift it runs at 100 MHz. The block has no other clock and no internal crossing. Both neighbours must drive and sample the block's ports on ``clk``. A memory controller that runs on the DRAM clock does so at the phase of ``clk`` at the boundary, so every port is a plain synchronous path.
 
 Port delays count from the mean clock arrival at the block's port registers, not from the clock pin. The chip's clock tree must therefore balance the neighbours' registers to that mean arrival, which is the insertion delay of the block's own tree. On the released layout the spine's registers see the clock 302.8 to 386.5 ps after ``clk`` at SS (191.5 to 251.2 ps at FF), and the slices' registers 330.2 to 397.8 ps (213.6 to 260.9 ps), from the top's final clock report of the release build. The specification's limit is 650 ps. The Liberty views give the port timing from the same tree, so the device's timing of a view needs no clock latency of its own for the block.
 
@@ -118,14 +118,14 @@ Reset
      - low at most three cycles after ``rst_n`` falls
      - low until the first credit pulse, then as traffic gives
    * - credit outputs (``host_*_credit``)
-     - low
-     - initial credits as single-cycle pulses once every slice has written its directory to zero, 256 cycles after the synchronized reset ends
+     - low from the fourth cycle after ``rst_n`` falls, as the valids
+     - initial credits as single-cycle pulses once every slice has written its directory to zero (the first pulse cycle is given under Transaction layer)
    * - input valids and headers
      - ignored
-     - ignored until the first ``host_req_credit`` pulse
+     - ignored up to two cycles before the first credit pulse, and must stay low until that pulse
    * - ``host_bisnp_credit``
      - ignored
-     - counted from the first cycle in which ``host_req_credit`` is high
+     - counted from the third cycle after ``rst_n`` rises. The limit of 15 granted and unused credits counts every grant from then on
 
 The control outputs are known from the first cycles of reset, as the four-state reset check of ``make checks`` shows on the RTL. The memory controllers and the transaction layer must be reset with the block.
 

@@ -107,9 +107,9 @@ A sender may raise ``valid`` only while it holds a credit of that channel, and e
      - 0, granted by the host
      - (the host grants them with ``host_bisnp_credit``)
 
-The initial Req, RwD, uncached-write and BIRsp credits are returned as pulses after initialization (see Reset and initialization). The host may grant S2M credits from the first cycle in which ``host_req_credit`` is high, and holds at most 15 ungranted messages' worth (the block counts at most 15 S2M credits).
+The initial Req, RwD, uncached-write and BIRsp credits are returned as pulses after initialization (see Reset and initialization). The block counts the S2M credits granted on ``host_bisnp_credit`` from the third cycle after ``rst_n`` rises. It holds at most 15, and that limit of 15 granted and unused credits counts every grant from then on.
 
-A host sends an uncached write only while it holds both an RwD credit and an uncached-write credit, and uses one of each. Write-backs and BIConflict need only an RwD credit, so a write-back never waits behind an uncached write in the transaction layer. At most eight uncached writes are therefore inside the block, and every slice keeps eight retry nodes for them.
+An uncached write is an RwD header with snoop type SnpInv and any opcode but BIConflict (see Request classes). A host sends one only while it holds both an RwD credit and an uncached-write credit, and uses one of each. Write-backs and BIConflict need only an RwD credit, so a write-back never waits behind an uncached write in the transaction layer. At most eight uncached writes are therefore inside the block, and every slice keeps eight retry nodes for them.
 
 Memory ports
 ~~~~~~~~~~~~
@@ -209,7 +209,7 @@ Request and RwD header (128 bits)
      - 0 none, 1 SnpData, 2 SnpCur, 3 SnpInv
    * - 8:7
      - meta value
-     - 0 invalid, 2 shared (write-back only)
+     - 0 invalid, 2 shared (write-back only). Other values are taken as invalid
    * - 12:9
      - host
      - Requesting host, 0 to 15
@@ -326,7 +326,7 @@ Every header is sorted into a class by its channel, opcode and snoop type (``cla
      - BIConflict
      - BIConflict
    * - RwD
-     - MemWr with SnpInv
+     - SnpInv, any opcode but BIConflict
      - uncached write
    * - RwD
      - any other
@@ -354,7 +354,7 @@ The class decides the directory update at the request's decision and whether the
      - No allocation
      - Only when O was snooped
    * - write-back
-     - Meta shared: R stays recorded and the way becomes shared with the same sharers. Meta invalid: remove R, and the way becomes invalid when S is empty
+     - Meta shared: R stays recorded and the way becomes shared with the same sharers. From a host that the way does not record, it changes nothing. Meta invalid: remove R, and the way becomes invalid when S is empty
      - No change
      - Never
    * - uncached write
@@ -376,7 +376,7 @@ The class decides the directory update at the request's decision and whether the
 
 A request that does not wait is forwarded to memory at its decision. A request that waits gets a tracker entry for its line whose acknowledge mask is the set of snooped hosts, joins that entry's retry list, and is forwarded after the entry's last BIRsp (see Tracker). Write-back, clean evict and BIConflict never wait, need no retry node and no tracker entry, and are forwarded at their decision even when their line has a pending entry.
 
-BIConflict leaves the directory alone and is forwarded in order behind every request of the same slice forwarded before it. The memory controller answers it with BIConflictAck after the completions of all earlier requests of that line, so the host learns whether its own request was ordered before the snoop.
+BIConflict leaves the directory alone and is forwarded in order behind every request of its slice decided before it. A BIConflict reads no directory set: it counts no ECC error and the set interlock does not hold it. The memory controller answers it with BIConflictAck after the completions of all earlier requests of that line, so the host learns whether its own request was ordered before the snoop.
 
 The protocol rests on two duties of the neighbours. A host answers a BISnp only after its own write-back of that line has completed at memory, and a host that answers BISnpData may keep the line shared and write it back with meta shared. The memory controller serves the forwarded stream of one line in order, and its completions and BIConflictAck reach a host in that order.
 
@@ -418,7 +418,7 @@ The victim of a full set is chosen by two flags and the age stamp. The flags are
 * own: the requester's held bit is set and the way's sharer bit of the requester is set;
 * clear: no sharer of the way is held.
 
-The victim is the way with the greatest key {own, clear, age distance}. The age distance is the way's age stamp counted modulo 16 back from the slice's allocation counter, which steps at every allocation and whose value the new way records. Among equal keys the lowest way wins. While no host is held, every way has the same flags, and the victim is the oldest line. The choice is, in order of preference:
+The victim is the way with the greatest key {own, clear, age distance}. The age distance is the way's age stamp counted modulo 16 back from the slice's allocation counter, which steps at every allocation. The new way records the counter's value before the step. The age distance uses the counter at edge 6, which does not yet count an allocation decided in the two cycles before. Among equal keys the lowest way wins. While no host is held, every way has the same flags, and the victim is the oldest line. The choice is, in order of preference:
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ Errors
 
 Every lookup checks all eight ways. A way with a single-bit error is corrected for the lookup and counted once per lookup in ``ECC_CORRECTED``. A way with a double-bit error is counted once per lookup in ``ECC_UNCORRECTABLE`` and is never a hit or a victim, so the coherence of a line recorded there is lost. The macro word holds two ways (2k and 2k+1), and a write of one way writes the other one back exactly as it was read, so its error stays as it was. A written way is always encoded afresh.
 
-``ECC_INJECT`` arms error injection for the selected slices. An armed slice flips bit 0 (single) or bits 0 and 1 (double) of the next way that a request writes, outside initialization, and then disarms itself.
+``ECC_INJECT`` arms error injection for the selected slices. A write arms each slice whose bit in 7:4 is set, with the mode in bits 1:0, and disarms the others. An armed slice flips bit 0 (single) or bits 0 and 1 (double) of the next way that a request writes, outside initialization, and then disarms itself.
 
 Tracker
 -------
@@ -474,6 +474,7 @@ Ordering on one line
 * Requests that wait for one entry are forwarded in the order in which they joined its list.
 * A write-back, clean evict or BIConflict is forwarded at its decision, so it passes requests of the same line that wait.
 * A request on the overflow list has not been decided, and later requests of its line can be decided first. Their order is free.
+* A request on its victim's list has not been decided either, and later requests of its line can be decided first.
 * Each cycle a slice issues one header. It takes a list head whose entry has all its acknowledges first, then the overflow head when it holds a reserved entry, then the head of a host wait list that may replay (see Per-host cap and wait lists), and otherwise the older of its Req and RwD queue heads. A head that may not issue in that cycle (set interlock, overflow turn, or a Req head while a replay waits) lets the other one go.
 * A request waits at the input register while an older request of the same set is at edges 4 to 7, so a directory read never meets an older write of its set.
 * Between the Req and RwD channels of the host ports the order is free, and so is the order between lines.
@@ -684,7 +685,7 @@ Management packets take their own two-entry queue in the spine and are answered 
      - 0
      - Outstanding BISnps of host h
 
-Counters are 32 bits and wrap. A write to a read-only register, a write of zero to a window limit, a write of a hash register after the lock, and a write of mode 3 to ``ECC_INJECT`` are refused (status 2) and change nothing. An index not in the table answers status 1.
+Counters are 32 bits and wrap. Bits outside the fields are ignored and read as zero. A ``WINDOW_LIMIT`` write whose bits 7:0 are zero, a write to a read-only register, a write of a hash register after the lock, and a write of mode 3 to ``ECC_INJECT`` are refused (status 2) and change nothing. An index not in the table answers status 1.
 
 The slice is ``line[1:0]`` XOR the parity of ``line[45:2]`` masked by ``HASH0`` (bit 0) and ``HASH1`` (bit 1). The hash locks when the enable is first set after reset, and stays locked until the next reset, so a line recorded in one slice is never looked up in another. While the enable is clear, the spine drops every header that is not a management packet, returns its credit and counts it in ``DROPPED``. BIRsps are routed whether the block is enabled or not. A management packet that sets the enable takes effect for every header that leaves the Req or RwD ingress FIFO after the response has been sent.
 
@@ -754,7 +755,7 @@ Reset and initialization
 
 The block has one clock domain and one reset, ``rst_n``. It is also the transaction layer's reset, and hosts see a link reset with it, so no header, BIRsp or credit from before a reset arrives after it. A reset discards every directory entry, tracker entry, queued request, credit and count, and returns every register to its reset value.
 
-``rst_n`` must be held low for at least 16 cycles. It is synchronized by two flops in the spine and reaches every register through one more stage in the spine and one in each slice. After ``rst_n`` rises, every slice writes its directory to zero, which takes 256 cycles. Until reset has ended and every slice has initialized, no credit is returned, no valid is raised, and every input valid is ignored. Then the block returns its initial credits, and a header sent in the first cycle after the first ``host_req_credit`` pulse is accepted. A reset that arrives mid-traffic ends every transfer at once: an output valid can stay high for at most three cycles after ``rst_n`` falls, because of the synchronizer and the reset stage. The memory controllers and hosts are reset with the block.
+``rst_n`` must be held low for at least 16 cycles. It is synchronized by two flops in the spine and reaches every register through one more stage in the spine and one in each slice. After ``rst_n`` rises, every slice writes its directory to zero, which takes 256 cycles. Until reset has ended and every slice has initialized, no credit is returned and no valid is raised. Input valids are ignored up to two cycles before the first credit pulse, and must stay low until that pulse. Then the block returns its initial credits, and a header sent in the first cycle after the first ``host_req_credit`` pulse is accepted. A reset that arrives mid-traffic ends every transfer at once: an output valid can stay high for at most three cycles after ``rst_n`` falls, because of the synchronizer and the reset stage. The memory controllers and hosts are reset with the block.
 
 Since the block has a single clock, there is no transfer between clocks for a reset to cut.
 
@@ -806,7 +807,7 @@ The requirement that the testbench checks is therefore, for example: on an initi
 Latency
 -------
 
-On an idle, enabled block, a Req header valid at the host port in cycle 0 that needs no snoop and no wait is valid on its memory port in cycle 10, with ``memN_ready`` high. The limit is 11. The count is:
+On an idle, enabled block, a Req header valid at the host port in cycle 0 that needs no snoop and no wait is valid on its memory port in cycle 10, with ``memN_ready`` high. The limit is 11. An RwD header that needs no wait reaches its memory port in the same 10 cycles. The count is:
 
 .. list-table::
    :header-rows: 1
