@@ -231,6 +231,7 @@ module qsf_slice
   qsf_slice_pipeline u_pipeline (
     .clk                   (gated_clk),
     .rst_n                 (slice_rst_n),
+    .scan_en               (scan_en),
     .init_done             (init_done),
     .rwd_head_valid        (rwd_head_valid),
     .rwd_head              (rwd_head),
@@ -256,6 +257,7 @@ module qsf_slice
     .rwd_search_line       (rwd_search_line),
     .rwd_search_match      (rwd_search_match),
     .free_now              (free_now),
+    .acks_clear            (acks_clear),
     .decide_valid          (decide_valid),
     .decide_match          (decide_match),
     .victim_line           (victim_line),

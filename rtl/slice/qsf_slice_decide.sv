@@ -4,9 +4,10 @@
 // line, a caching miss takes a way and evicts its victim, and a request that finds no free entry
 // joins the overflow list without touching the directory. A replay of an entry's list head
 // re-arms that entry when it snoops its own line again, or evicts the entry's line when that line
-// is its victim. While a held host has two entries or more waiting on it, a request that would
-// give it a new entry, or would record it as a requester in a way that lacks it, parks on that
-// host's wait list and leaves the directory as it is.
+// is its victim, even past an entry of its own line that has all its BIRsps. While a held host
+// has two entries or more waiting on it, a request that would give it a new entry, or would
+// record it as a requester in a way that lacks it, parks on that host's wait list and leaves the
+// directory as it is.
 module qsf_slice_decide
   import qsf_pkg::*;
 (
@@ -23,6 +24,7 @@ module qsf_slice_decide
   // tracker
   input  logic                              match_valid,
   input  logic [TRACKER_INDEX_BITS-1:0]     match_entry,
+  input  logic                              match_acks_clear,
   input  logic                              victim_pending,
   input  logic [TRACKER_INDEX_BITS-1:0]     victim_entry,
   input  logic                              free_available,
@@ -73,6 +75,7 @@ module qsf_slice_decide
   logic                      owner_other;
   logic                      own_pending;
   logic                      own_current;
+  logic                      source_victim;
   logic [HOSTS-1:0]          hit_snoop;
   logic                      hit_inv;
   logic [1:0]                new_state;
@@ -126,7 +129,13 @@ module qsf_slice_decide
   assign owner_other = exclusive && !sharers[requester];
   assign list_replay = replay && !source_overflow && !source_host;
   assign own_current = list_replay && match_valid && match_entry == source_entry;
-  assign own_pending = match_valid && !own_current;
+  assign source_victim = list_replay && victim_evict && victim_pending && victim_entry == source_entry;
+
+  // A caching miss replayed from the list of its victim line evicts that line even though its own
+  // line has an entry, once that entry has all its BIRsps and only replays its list. Joining that
+  // entry instead would send the request back to the victim's list, and neither list would empty.
+  assign own_pending = match_valid && !own_current
+                       && !(match_acks_clear && caching && !hit && victim_valid && source_victim);
 
   // class table on a hit
   always_comb begin
@@ -295,7 +304,7 @@ module qsf_slice_decide
       age_step = 1'b1;
       snoop_mask = victim_sharers;
       snoop_inv = 1'b1;
-      if (victim_evict && victim_pending && !(list_replay && victim_entry == source_entry)) begin
+      if (victim_evict && victim_pending && !source_victim) begin
         forward = 1'b0;
         dir_write = 1'b0;
         age_step = 1'b0;

@@ -12,6 +12,7 @@ module qsf_slice_pipeline
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              init_done,
 
   // candidates
@@ -41,6 +42,7 @@ module qsf_slice_pipeline
   output logic [LINE_KEY_BITS-1:0]          rwd_search_line,
   input  logic [TRACKER_DEPTH-1:0]          rwd_search_match,
   input  logic [TRACKER_DEPTH-1:0]          free_now,
+  input  logic [TRACKER_DEPTH-1:0]          acks_clear,
   output logic                              decide_valid,
   output logic [TRACKER_DEPTH-1:0]          decide_match,
   output logic [LINE_KEY_BITS-1:0]          victim_line,
@@ -194,6 +196,7 @@ module qsf_slice_pipeline
   // decision of the check stage
   logic                             match_valid;
   logic [TRACKER_INDEX_BITS-1:0]    match_entry;
+  logic                             match_acks_clear;
   logic                             victim_pending;
   logic [TRACKER_INDEX_BITS-1:0]    victim_entry;
   logic                             next_forward;
@@ -396,7 +399,10 @@ module qsf_slice_pipeline
     end
   end
 
+  // The set interlock keeps every other decision of the line out of the pipeline, so the
+  // registered bit of the matched entry is current.
   assign match_valid = check_match != '0;
+  assign match_acks_clear = (check_match & acks_clear) != '0;
   assign victim_pending = victim_match != '0;
 
   qsf_slice_decide u_decide (
@@ -410,6 +416,7 @@ module qsf_slice_pipeline
     .source_entry   (check_stage.source_entry),
     .match_valid    (match_valid),
     .match_entry    (match_entry),
+    .match_acks_clear(match_acks_clear),
     .victim_pending (victim_pending),
     .victim_entry   (victim_entry),
     .free_available (free_available && (!overflow_waiting
@@ -564,5 +571,42 @@ module qsf_slice_pipeline
 
   assign busy = read_stage_valid || capture_stage_valid || check_stage_valid || decision_valid
                 || staged_write || staged_allocate || staged_rearm;
+
+  // Checks wait until reset has acted, since a simulation may start in any
+  // state and a scan shift leaves any state too: they arm once rst_n has been
+  // low for four cycles in a row with scan_en low, longer than the reset
+  // stages that a shift fills. Only the checks read these, so synthesis
+  // leaves them out.
+  bit       checks_armed = 1'b0;
+  bit [2:0] reset_cycles = '0;
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+      reset_cycles <= '0;
+    end else if (!rst_n) begin
+      reset_cycles <= reset_cycles == 3'd4 ? reset_cycles : reset_cycles + 3'd1;
+      if (reset_cycles >= 3'd3) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  logic check_waits;
+
+  assign check_waits = check_stage.request_class == CLASS_SHARED_READ
+                       || check_stage.request_class == CLASS_EXCLUSIVE_READ
+                       || check_stage.request_class == CLASS_UNCACHED_READ
+                       || check_stage.request_class == CLASS_UNCACHED_WRITE;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && check_stage_valid && advance) begin
+      assert (!(check_waits && match_valid && !match_acks_clear && !next_append))
+        else $error("qsf_slice_pipeline: request decided past an entry of its line that waits for a BIRsp");
+      assert (!(match_valid && next_allocate && !next_victim_line))
+        else $error("qsf_slice_pipeline: second tracker entry for a line");
+    end
+  end
 
 endmodule
