@@ -458,8 +458,8 @@ A tracker entry belongs to one line and holds the hosts that still owe a BIRsp (
 * A request that finds a pending entry for its line joins the tail of its retry list, unless its class never waits.
 * Each snoop of an entry needs one window grant for its target host. The entry asks for a grant (see Order of snoops), and the BISnp leaves once the grant is in and a snoop credit is free. Entries of one slice send their BISnps in grant order.
 * A BIRsp is confirmed when its tracker index is below ``TRACKER_DEPTH``, that entry is pending, the responding host's acknowledge bit is set, and the BISnp to that host has been sent. A confirmed BIRsp clears the bit and releases one snoop of that host's window. Any other BIRsp is dropped, counted in ``STRAY_BIRSP``, and releases nothing.
-* When the last acknowledge bit clears, the entry replays its retry list from the head, one request at a time, in list order, with at most one replay of an entry in the pipeline. Every replayed request is decided again on a fresh directory read, including the request whose own snoops the entry waited for, which then finds nothing more to snoop and is forwarded. A replayed request that needs a new snoop of the same line re-arms the same entry and stays at the head of the list. A replayed request whose line has another pending entry moves to the tail of that entry's list. The entry is freed when its list is empty.
-* A request that joined the list of its pending victim V, and is replayed from V's list once V's acknowledges are complete, evicts V: V's entry is re-armed with V's sharers as a victim snoop, the request takes the way and goes on, and the requests behind it stay on V's list.
+* When the last acknowledge bit clears, the entry replays its retry list from the head, one request at a time, in list order, with at most one replay of an entry in the pipeline. Every replayed request is decided again on a fresh directory read, including the request whose own snoops the entry waited for, which then finds nothing more to snoop and is forwarded. A replayed request that needs a new snoop of the same line re-arms the same entry and stays at the head of the list. A replayed request whose line has another pending entry moves to the tail of that entry's list, unless it evicts its victim as the next item gives. The entry is freed when its list is empty.
+* A request that joined the list of its pending victim V, and is replayed from V's list once V's acknowledges are complete, evicts V: V's entry is re-armed with V's sharers as a victim snoop, the request takes the way and goes on, and the requests behind it stay on V's list. This rule wins over the pending entry E of the request's own line as long as E has all its acknowledges, and E then keeps its list and replays it as before. While E still waits for a BIRsp, the request moves to the tail of E's list instead, because E may be taking the line back from a host that holds it dirty. The slice replays the lists of E and V side by side, so a request that always went back to E's list could pass between the two lists without end, and neither entry would be freed.
 * A replayed request that needs an entry for another line when none is free leaves its list and joins the tail of the overflow list. An entry that this leaves empty is freed after the decision and is not offered to that same decision.
 * An entry that frees while the overflow list holds requests is reserved for the overflow list, and only an overflow replay may take it. The overflow list is replayed from its head, one request at a time. The reservation passes from one overflow request to the next until one of them takes the entry or the list is empty. An overflow request that still finds no entry at its decision goes back to the head of the overflow list.
 * A release of an entry clears every match to it that is in flight, including one that the search loads at the same edge. A release before the allocation register has written the entry into the CAM cancels that write. Entry state changes at the decision, and the CAM tag and its valid bit are written from the allocation register one edge later.
@@ -472,6 +472,7 @@ Ordering on one line
 ~~~~~~~~~~~~~~~~~~~~
 
 * Requests that wait for one entry are forwarded in the order in which they joined its list.
+* A request that moved from its own line's list to its victim's list leaves the order of the requests still on its own line's list. The two lists replay side by side, so the order between them is free.
 * A write-back, clean evict or BIConflict is forwarded at its decision, so it passes requests of the same line that wait.
 * A request on the overflow list has not been decided, and later requests of its line can be decided first. Their order is free.
 * Each cycle a slice issues one header. It takes a list head whose entry has all its acknowledges first, then the overflow head when it holds a reserved entry, then the head of a host wait list that may replay (see Per-host cap and wait lists), and otherwise the older of its Req and RwD queue heads. A head that may not issue in that cycle (set interlock, overflow turn, or a Req head while a replay waits) lets the other one go.
@@ -576,8 +577,8 @@ While host h is at its cap, two kinds of decision park on h's wait list:
 
 A parked request leaves the directory unchanged. A re-arm takes no new entry, so only the record rule (check 3 below) can park it. The checks at a decision come in this order:
 
-#. The line has a pending entry: join its list.
-#. The victim has a pending entry: join its list.
+#. The line has a pending entry: join its list. A caching miss replayed from its victim's list goes on to the next check when that entry has all its acknowledges (see Tracker).
+#. The victim has a pending entry: join its list, or evict the victim when the request is replayed from that list (see Tracker).
 #. The request would record its held requester at its cap: park on the requester's list.
 #. The new entry would wait on a host at its cap: park on that host's list.
 #. No entry is free: join the overflow list.
@@ -880,4 +881,4 @@ With a limit of 64, a slow host does not reach its limit, and it costs the other
 
 Release 1.1 held a slow host to its own window. It changed the slice alone and kept the spine, the top, every port and every management register of release 1.0. It added the withdrawal with its late-grant cycles, the throttle marks and the held mask, the rotating snoop start, the victim flags, and the per-host cap with its wait lists, 376 flops in each slice. It also asked that the path from the set read into the victim tag, the slice's worst, keep the 28 to 35.5 ps of slack at the slow corner that it had in release 1.0.
 
-Release 2.0 keeps release 1.1's function and runs at 769 ps (1.3 GHz).
+Release 2.0 keeps release 1.1's function and runs at 769 ps (1.3 GHz). In release 1.1 a request replayed from its victim's list went back to its own line's list whenever that line's entry was allocated, even when the entry had all its acknowledges.
