@@ -299,6 +299,18 @@ begin
   endalias;
 end;
 
+-- A caching miss replayed from the list of its victim's entry evicts that
+-- victim even when its own line has an entry, once that entry has all its
+-- BIRsps.
+function EvictsCurrent(it: Item; current: EntryOrNone): boolean;
+var l: Line;
+begin
+  if current = DEPTH | it.kind != KindReq then return false; endif;
+  l := ItemLine(it);
+  return dir[SetOf(l)].state != DirInvalid & dir[SetOf(l)].line != l
+         & dir[SetOf(l)].line = tracker[current].line;
+end;
+
 -- Decision on the slot leaving stage 6
 -- The read and the match must still be current here. The pipeline only
 -- checks this, and the interlock, bypass and match clear must make it true.
@@ -348,7 +360,8 @@ begin
 
   -- Pending line
   pending := slot.match;
-  if pending != DEPTH & pending != current then
+  if pending != DEPTH & pending != current
+     & (AnyHost(tracker[pending].ack) | !EvictsCurrent(it, current)) then
     Park(it);
     Append(tracker[pending].list, it);
     if pop then

@@ -507,6 +507,17 @@ end;
 -- current is the entry whose list head is being replayed, DEPTH for a new
 -- request or one replayed from the overflow list or a host's wait list.
 
+-- A caching miss replayed from the list of its victim's entry evicts that
+-- victim even when its own line has an entry, once that entry has all its
+-- BIRsps.
+function EvictsCurrent(it: Item; current: EntryOrNone): boolean;
+begin
+  if current = DEPTH | it.uncached_write then return false; endif;
+  if !Caching(host[it.host].req_class) then return false; endif;
+  if WayOf(ItemLine(it)) != WAYS | FreeWay() != WAYS then return false; endif;
+  return dir[ChooseVictim(it.host)].line = tracker[current].line;
+end;
+
 procedure Leave(current: EntryOrNone);
 begin
   if current != DEPTH then
@@ -572,7 +583,8 @@ begin
 
   -- Pending line
   pending := EntryOf(l);
-  if pending != DEPTH & pending != current & !(FORWARD_WITHOUT_WAIT & current = DEPTH) then
+  if pending != DEPTH & pending != current & !(FORWARD_WITHOUT_WAIT & current = DEPTH)
+     & (AcksOutstanding(pending) | !EvictsCurrent(it, current)) then
     Park(it);
     Append(tracker[pending].list, it);
     Leave(current);

@@ -358,6 +358,16 @@ class Slice:
         for req in group:
             self.decide(req)
 
+    # A caching miss replayed from the list of its victim's entry evicts that victim even when its
+    # own line has an entry, as long as that entry has all its BIRsps.
+    def evicts_replaying(self, req, ways, hit, replaying):
+        if replaying is None or hit is not None or req.cls not in (SHARED_READ, EXCLUSIVE_READ):
+            return False
+        if any(w.state == INVALID and w.err != 2 for w in ways):
+            return False
+        v = self.victim(ways, req.host)
+        return v is not None and self.line_entry.get(self.line_of(ways[v], req.line)) == replaying
+
     def decide(self, req, replaying=None, parked_on=None):
         """Decides one request. Returns forward, joined, armed, rearmed, rearmed-victim, parked, parked-again
         or overflow."""
@@ -376,12 +386,12 @@ class Slice:
             return "forward"
 
         index = self.line_entry.get(line)
-        if index is not None and index != replaying:
-            self.lookup(line)
-            self.entries[index].waiters.append(req)
-            return "joined"
-
         ways, hit = self.lookup(line)
+        if index is not None and index != replaying:
+            if self.entries[index].ack or not self.evicts_replaying(req, ways, hit, replaying):
+                self.entries[index].waiters.append(req)
+                return "joined"
+
         if hit is not None:
             w = ways[hit]
             snoops = set()

@@ -594,6 +594,55 @@ class ReplayOrder(unittest.TestCase):
         self.assertEqual(b.serials(b.slice.host_lists[3]), parked[1:])
 
 
+class VictimReplay(unittest.TestCase):
+    """Reads of line A0 wait on A0's victim entry, and the oldest line A1 of the full set has an entry
+    of its own. The slice replays the two lists side by side, so a read of A0 may reach A1's list
+    while A0's entry still holds the other reads."""
+
+    def setUp(self):
+        b = self.bench = Bench()
+        set_number = b.new_set()
+        self.ways = [b.fresh(set_number) for _ in range(m.WAYS)]
+        for way, address in enumerate(self.ways):
+            b.read(8 + way, address)
+        b.read(1, b.fresh(set_number))
+        self.waiting = []
+        for host in (2, 3, 4):
+            result, serial = b.read(host, self.ways[0])
+            self.assertEqual(result, "joined")
+            self.waiting.append(serial)
+        result, self.owner = b.read(5, self.ways[1], "exclusive")
+        self.assertEqual(result, "armed")
+        self.own = b.slice.entries[b.entry_of(self.ways[0])]
+        self.victim = b.entry_of(self.ways[1])
+
+        # A1's entry has its BIRsp and has forwarded its own read, and the first read of A0 has
+        # moved to its list
+        entry = b.slice.entries[self.victim]
+        entry.ack.clear()
+        self.assertEqual(b.slice.decide(entry.waiters[0], replaying=self.victim), "forward")
+        entry.waiters.pop(0)
+        entry.waiters.append(self.own.waiters.pop(0))
+
+    def test_replay_from_victim_list_evicts_victim(self):
+        b = self.bench
+        self.own.ack.clear()
+        entry = b.slice.entries[self.victim]
+        result = b.slice.decide(entry.waiters[0], replaying=self.victim)
+        self.assertEqual(result, "rearmed-victim")
+        self.assertEqual(b.block.forwarded[-1].serial, self.waiting[0])
+        self.assertEqual(entry.ack, {5})
+        self.assertEqual(b.serials(self.own.waiters), self.waiting[1:])
+        self.assertIsNotNone(b.way_of(self.ways[0]))
+
+    def test_line_entry_with_outstanding_birsps_holds_it(self):
+        b = self.bench
+        entry = b.slice.entries[self.victim]
+        result = b.slice.decide(entry.waiters[0], replaying=self.victim)
+        self.assertEqual(result, "joined")
+        self.assertEqual(b.serials(self.own.waiters), self.waiting[1:] + self.waiting[:1])
+        self.assertIsNone(b.way_of(self.ways[0]))
+
 
 def main():
     tests = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
