@@ -353,7 +353,10 @@ class Case:
             elif r.cls == m.EXCLUSIVE_READ:
                 hosts.set(r.host, r.line, m.EXCLUSIVE)
 
-    def step(self, timeout=8000, modelled=True, deadlines=None):
+    # The slice replays the lists of several entries side by side, and the model one list at a time.
+    # Where requests move between lists, the step passes list_order=False and leaves their port
+    # order free.
+    def step(self, timeout=8000, modelled=True, deadlines=None, list_order=True):
         suite = self.suite
         # once a step has run free, the model no longer knows the state, and the steps behind it run free too
         modelled = modelled and suite.known
@@ -382,6 +385,8 @@ class Case:
             elif modelled and (responses, waiting_counts) != (results[3], results[4]):
                 raise CaseError("%s: register values in this step depend on timing" % self.name)
             observable = (tuple(sorted(snoops.items())), tuple(sorted(mem.items())))
+            if not list_order:
+                chains = ()
             if observable not in outcomes:
                 outcomes[observable] = chains
             else:

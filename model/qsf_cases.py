@@ -1103,6 +1103,41 @@ def snoop_credits(suite, lines):
     c.step()
 
 
+def replay_victim(suite, lines):
+    """Three reads of line A0 wait on A0's victim entry, and at their replay the oldest line A1 of
+    the full set is their victim, whose own entry waits on host 9. The two BIRsps come a cycle
+    apart, so the slice replays both lists side by side and a read of A0 can reach A1's list while
+    A0's entry still holds the others. Every read must reach memory, and both entries must drain
+    within the step."""
+    s = 2
+    ways = [line(s, 468, lines.tag()) for _ in range(m.WAYS)]
+    c = Case(suite, "replay_victim")
+    c.hold(8)
+    c.hold(9)
+    for w, l in enumerate(ways):
+        c.read(8 + w, l)
+        c.wait(32)
+    c.read(1, line(s, 468, lines.tag()))
+    c.wait(42)
+    for h in (2, 3, 4):
+        c.read(h, ways[0])
+        c.wait(2)
+    c.wait(40)
+    c.read(5, ways[1], "exclusive")
+    c.wait(42)
+    c.release(8, ways[0])
+    c.wait(1)
+    c.release(9, ways[1])
+    c.hold(8, False, 20, 20)
+    c.hold(9, False, 20, 20)
+    c.step(timeout=2000, list_order=False)
+
+    # every slice idle, so both entries are free
+    c = Case(suite, "replay_victim")
+    c.mgmt(0, m.REG_STATUS)
+    c.step()
+
+
 def tracker(path):
     suite = Suite(path, 61)
     lines = Lines(61)
@@ -1121,6 +1156,7 @@ def tracker(path):
     for way, distance in ((0, 10), (1, 15), (2, 11), (3, 14), (4, 13), (5, 10), (6, 15)):
         victim_age(suite, lines, way % m.SLICES, way, distance)
     snoop_credits(suite, lines)
+    replay_victim(suite, lines)
     suite.write(GENERATOR)
     return suite
 
