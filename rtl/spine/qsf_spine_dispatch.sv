@@ -1,7 +1,9 @@
 // Dispatch takes the Req and RwD FIFO heads to the dispatch registers of their slices, one header
-// per slice a cycle, each behind the credits of the slice queue it goes to. An RwD header goes
-// ahead of a Req header for the same slice. Management packets go to the management queue, and
-// while the block is disabled every other header is dropped, its credit returned and counted.
+// per slice a cycle, each behind the credits of the slice queue it goes to. When both heads can go
+// to the same slice, the RwD header goes first unless the Req head has already been passed over
+// once, so under a steady stream of both the two take turns. Management packets go to the
+// management queue, and while the block is disabled every other header is dropped, its credit
+// returned and counted.
 module qsf_spine_dispatch
   import qsf_pkg::*;
 (
@@ -47,6 +49,10 @@ module qsf_spine_dispatch
   logic [SLICES-1:0]                  req_credit_free;
   logic [SLICES-1:0]                  rwd_credit_free;
   logic                               req_management;
+  logic                               rwd_ready;
+  logic                               req_ready;
+  logic                               clash;
+  logic                               req_passed;
   logic                               rwd_send;
   logic                               rwd_drop;
   logic                               req_send;
@@ -76,13 +82,27 @@ module qsf_spine_dispatch
 
   assign req_management = req_hdr[HDR_OPCODE_LSB +: 4] == OP_MGMT;
 
-  assign rwd_send = rwd_valid && enable && rwd_credit_free[rwd_slice];
+  assign rwd_ready = rwd_valid && enable && rwd_credit_free[rwd_slice];
+  assign req_ready = req_valid && !req_management && enable && req_credit_free[req_slice];
+
+  // Both heads for one slice: a Req head that has lost once wins the next clash, so an RwD stream
+  // to one slice holds the Req FIFO, which all hosts share, for at most one cycle.
+  assign clash = rwd_ready && req_ready && rwd_slice == req_slice;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      req_passed <= 1'b0;
+    end else begin
+      req_passed <= !req_pop && (req_passed || clash);
+    end
+  end
+
+  assign rwd_send = rwd_ready && !(clash && req_passed);
   assign rwd_drop = rwd_valid && !enable;
   assign rwd_pop = rwd_send || rwd_drop;
 
   assign req_to_management = req_valid && req_management && !management_full;
-  assign req_send = req_valid && !req_management && enable && req_credit_free[req_slice]
-                    && !(rwd_send && rwd_slice == req_slice);
+  assign req_send = req_ready && !(clash && !req_passed);
   assign req_drop = req_valid && !req_management && !enable;
   assign req_pop = req_to_management || req_send || req_drop;
 
