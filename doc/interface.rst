@@ -478,7 +478,7 @@ Ordering on one line
 * A request waits at the input register while an older request of the same set is at edges 4 to 7, so a directory read never meets an older write of its set.
 * Between the Req and RwD channels of the host ports the order is free, and so is the order between lines.
 
-A slice receives at most one header a cycle and stamps it on arrival, so its two queue heads are never equally old. When the spine's Req and RwD FIFO heads go to one slice in the same cycle, the RwD header is dispatched first and is the older one in the slice. Taking the older head keeps the slice's arrival order and lets neither queue starve the other. Either order is safe for requests to one line, because the set interlock makes the second decision read the directory state that the first one wrote, and each request is then forwarded or waits as the class table gives for that state. For example, a shared read of a line that host 1 owns, older than host 1's write-back of it, snoops host 1 and waits. The write-back is forwarded and removes host 1, and the read leaves after the BIRsp, which host 1 sends only after its write-back has completed. The other way round, the write-back empties the line and the read allocates it without a snoop. Memory sees the write-back first in both cases. A host that needs an order between its own Req and RwD headers must wait for the completion of the first. The bench run ``test=order`` stops each slice behind its memory port, makes a Req and an RwD header of one line meet at its input both ways round and as a same-cycle pair, and checks the BISnps, the memory headers in port order and the directory state that follows against the reference model.
+A slice receives at most one header a cycle and stamps it on arrival, so its two queue heads are never equally old. When the spine's Req and RwD FIFO heads can both go to one slice in the same cycle, each with a credit of its slice queue, the RwD header is dispatched first and is the older one in the slice, unless the Req head has already been passed over in this way. The Req header then goes first. Under a steady stream of both to one slice the two take turns, so a Req head waits for at most one RwD header at dispatch, and write-backs to one slice cannot hold up the Req FIFO that all hosts share. Taking the older head keeps the slice's arrival order and lets neither queue starve the other. Either order is safe for requests to one line, because the set interlock makes the second decision read the directory state that the first one wrote, and each request is then forwarded or waits as the class table gives for that state. For example, a shared read of a line that host 1 owns, older than host 1's write-back of it, snoops host 1 and waits. The write-back is forwarded and removes host 1, and the read leaves after the BIRsp, which host 1 sends only after its write-back has completed. The other way round, the write-back empties the line and the read allocates it without a snoop. Memory sees the write-back first in both cases. A host that needs an order between its own Req and RwD headers must wait for the completion of the first. The bench run ``test=order`` stops each slice behind its memory port, makes a Req and an RwD header of one line meet at its input both ways round and as a same-cycle pair, and checks the BISnps, the memory headers in port order and the directory state that follows against the reference model. It also sends uncached reads of slices 3 and 0 into a stream of write-backs to slice 3, one in every cycle, and each read must reach its memory port within 24 cycles.
 
 Window
 ------
@@ -880,4 +880,6 @@ With a limit of 64, a slow host does not reach its limit, and it costs the other
 
 Release 1.1 held a slow host to its own window. It changed the slice alone and kept the spine, the top, every port and every management register of release 1.0. It added the withdrawal with its late-grant cycles, the throttle marks and the held mask, the rotating snoop start, the victim flags, and the per-host cap with its wait lists, 376 flops in each slice. It also asked that the path from the set read into the victim tag, the slice's worst, keep the 28 to 35.5 ps of slack at the slow corner that it had in release 1.0.
 
-Release 2.0 keeps release 1.1's function and runs at 769 ps (1.3 GHz).
+Releases 1.0 and 1.1 always dispatched the RwD header first when both FIFO heads went to one slice in the same cycle, so a steady stream of RwD headers to one slice held every host's Req headers for as long as it lasted. Release 2.0 lets the two heads take turns (see Ordering on one line).
+
+Otherwise release 2.0 keeps release 1.1's function and runs at 769 ps (1.3 GHz).
