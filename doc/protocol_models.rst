@@ -54,7 +54,7 @@ The pipeline model holds one slice with two sets of one way, three lines (lines 
    * - Edge
      - What the model does at the edge
    * - 3
-     - Loads the input register, taking in order a list head whose entry has no acknowledges outstanding, the overflow head, an RwD header, a Req header
+     - Loads the input register, taking in order a list head whose entry has no acknowledges outstanding, the overflow head, and then the RwD or the Req header, either of which may be the older
    * - 4
      - Set interlock, directory read and CAM search. The search compares the CAM flops and the allocation register as they were before the edge
    * - 5, 6
@@ -93,8 +93,8 @@ The committed models end with no error. Figures are from ``make model`` on this 
      - 42 s
    * - Pipeline model
      - 14,780,337
-     - 55,853,046
-     - 109 s
+     - 60,805,950
+     - 102 s
 
 ``make model-mutants`` ends with every broken rule caught:
 

@@ -525,7 +525,9 @@ begin
 end;
 
 -- Stage 3 source
--- Replays go first, then the overflow list, then RwD ahead of Req.
+-- Replays go first, then the overflow list, then the older of the RwD and
+-- Req queue heads. The spine may send either channel first, so either head
+-- can be the older one.
 
 function ReplayReady(e: Entry): boolean;
 begin
@@ -614,11 +616,13 @@ begin
   endfor;
 end;
 
--- pick chooses among equal candidates for stage 3, response the host whose
--- BIRsp reaches the slice at this edge.
-ruleset pick: Host; response: Host do
+-- pick chooses among equal candidates for stage 3, rwd_older which queue
+-- head is older, and response the host whose BIRsp reaches the slice at
+-- this edge.
+ruleset pick: Host; rwd_older: boolean; response: Host do
   rule "clock edge"
     (host[response].birsp_busy | forall h: Host do !host[h].birsp_busy endforall & response = 0)
+    & (rwd_older | AnyRwd() & AnyReq())
   ==>
   var
     advance: boolean;
@@ -707,7 +711,7 @@ ruleset pick: Host; response: Host do
         overflow_in_pipe := true;
         chosen := true;
       endif;
-      if !chosen & AnyRwd() then
+      if !chosen & AnyRwd() & (rwd_older | !AnyReq()) then
         for i: Host do
           g := (pick + i) % HOSTS;
           if !chosen & Queued(g, KindWriteBack) then

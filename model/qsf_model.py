@@ -158,7 +158,9 @@ def issue_order(held):
     """Order in which a slice issues the headers that wait at its input, given in arrival order.
 
     Each cycle the older of the Req and RwD queue heads goes. Headers reach a slice one a cycle, so
-    two heads never share an arrival, and the spine sends the RwD header of a same-cycle pair first."""
+    two heads never share an arrival. The spine sends the RwD header of a same-cycle pair first
+    unless the Req head has already been passed over, which never happens to a pair that meets a
+    quiet spine, as every pair of the case scripts does."""
     req = [r for r in held if not r.rwd]
     rwd = [r for r in held if r.rwd]
     arrival = {id(r): n for n, r in enumerate(held)}
