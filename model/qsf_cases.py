@@ -1205,6 +1205,31 @@ def meeting(suite, lines, s, name, sends, probe):
     c.step()
 
 
+# A Req head that meets RwD headers for its slice in every cycle waits for at most one of them at
+# dispatch. The reads below are sent 40 cycles into a stream of write-backs to slice 3 and must
+# reach memory within READ_BOUND cycles of being sent, the idle latency of 10 cycles, the slice's
+# six queued RwD headers that are older, and some margin.
+WRITE_BACKS = 240
+READ_BOUND = 24
+
+
+def write_back_stream(suite, lines):
+    """Reads of slices 3 and 0 sent while the hosts write back lines of slice 3 in every cycle."""
+    owned = [lines.fresh(3) for _ in range(WRITE_BACKS)]
+    c = Case(suite, "rwd_stream")
+    for k, a in enumerate(owned):
+        c.read(k % m.HOSTS, a, "exclusive")
+    c.step()
+    c = Case(suite, "rwd_stream")
+    for k, a in enumerate(owned):
+        c.write_back(k % m.HOSTS, a)
+    c.wait(40)
+    c.read(1, lines.fresh(3), "uncached", deadline=40 + READ_BOUND)
+    c.wait(1)
+    c.read(2, lines.fresh(0), "uncached", deadline=41 + READ_BOUND)
+    c.step()
+
+
 def order(path):
     suite = Suite(path, 71)
     lines = Lines(71)
@@ -1251,6 +1276,7 @@ def order(path):
         write = lambda c, a=a: c.uncached_write(10, a)
         meeting(suite, lines, s, name, (read, write) if read_first else (write, read), a)
 
+    write_back_stream(suite, lines)
     suite.write(GENERATOR)
     return suite
 
