@@ -143,9 +143,9 @@ check-isolation:
 
 # ---------------------------------------------------------------------------
 # Port traces of the RTL against the reference RTL, cycle for cycle. The reference is
-# release 1.1's RTL as rolled in, so a retimed design must show the same values at the
-# block's and every slice's ports in every bench run. Each entry is name:plusargs, with
-# commas for spaces.
+# release 1.1's RTL as rolled in, with release 2.0's two functional mends patched in, so a
+# retimed design must show the same values at the block's and every slice's ports in every
+# bench run. Each entry is name:plusargs, with commas for spaces.
 
 TRACE_REF ?= b23f7eb
 TRACE = $(CHECKS)/trace
@@ -158,9 +158,12 @@ TRACE_RUNS ?= directed:+test=directed random_1:+test=random,+seed=1 random_2:+te
               slow_1:+test=isolation,+seed=2,+slow_host=9,+slow_delay=480,+slow_limit=1
 TRACE_BENCH = $(MACRO_MODELS) tb/qsf_tb_cells.sv tb/qsf_top_tb.sv tb/qsf_tb_gates.sv tb/qsf_tb_tracker_monitor.sv scripts/checks/port_trace.sv
 
-$(TRACE)/reference/rtl/qsf_top.sv:
+TRACE_MENDS ?= scripts/checks/reference_mends.patch
+
+$(TRACE)/reference/rtl/qsf_top.sv: $(TRACE_MENDS)
 	@rm -rf $(TRACE)/reference && mkdir -p $(TRACE)/reference
 	git archive $(TRACE_REF) rtl | tar -x -C $(TRACE)/reference
+	patch -d $(TRACE)/reference -p1 --quiet --no-backup-if-mismatch < $(TRACE_MENDS)
 
 # $(call trace_bench,folder,rtl root)
 define trace_bench
