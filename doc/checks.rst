@@ -62,7 +62,7 @@ Scripts
      - RTL activity on registers, clock gates, memory outputs and input ports, propagated through the rest. No glitches.
      - ``check_idle_*``: a clock gate that never closes, 100% of full load
    * - ``port_trace.sv`` and ``port_trace.py``, ``check-port-trace``
-     - Every bench run of the sign-off list and two slow-host runs are simulated twice, on the design's RTL and on release 1.1's RTL as it was rolled in (commit b23f7eb, ``TRACE_REF``), with the same testbench. A module bound into ``qsf_top`` writes the values of every block port and every spine-slice wire in each cycle in which one changes, and the two traces must be equal, cycle for cycle. Retimed RTL must pass it, since the testbench is held and no port may show a moved cycle.
+     - Every bench run of the sign-off list and two slow-host runs are simulated twice, on the design's RTL and on release 1.1's RTL as it was rolled in (commit b23f7eb, ``TRACE_REF``) with release 2.0's two functional mends patched in (``reference_mends.patch``, in which a request replayed from its victim's list evicts the victim past its own line's entry, and Req and RwD heads take turns at dispatch), with the same testbench. A module bound into ``qsf_top`` writes the values of every block port and every spine-slice wire in each cycle in which one changes, and the two traces must be equal, cycle for cycle. Retimed RTL must pass it, since no port may show a moved cycle.
      - RTL of both versions, the testbench in Verilator
      - Only the runs listed are compared, so a difference that none of them reaches goes unseen. Values inside the levels are not compared.
      - ``check_trace_moved.txt`` against ``check_trace_reference.txt``: one change a cycle late
