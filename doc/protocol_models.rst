@@ -78,7 +78,7 @@ The model also checks that a line has at most one entry and that every directory
 Results
 -------
 
-The committed models end with no error. Figures are from ``make model`` on this machine with four threads.
+The committed models end with no error. Figures are from ``make model`` at 342f631 on this machine with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +88,13 @@ The committed models end with no error. Figures are from ``make model`` on this 
      - Rules fired
      - Run time
    * - Message model
-     - 1,273,220
-     - 5,312,739
+     - 3,292,480
+     - 11,165,184
      - 42 s
+   * - Message model, one way
+     - 2,206,538
+     - 10,278,540
+     - 62 s
    * - Pipeline model
      - 14,780,337
      - 60,805,950
