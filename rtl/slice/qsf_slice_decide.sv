@@ -27,6 +27,7 @@ module qsf_slice_decide
   input  logic                              match_acks_clear,
   input  logic                              victim_pending,
   input  logic [TRACKER_INDEX_BITS-1:0]     victim_entry,
+  input  logic                              victim_source,
   input  logic                              free_available,
   input  logic [TRACKER_INDEX_BITS-1:0]     free_entry,
   input  logic [HOSTS-1:0]                  capped,
@@ -129,7 +130,7 @@ module qsf_slice_decide
   assign owner_other = exclusive && !sharers[requester];
   assign list_replay = replay && !source_overflow && !source_host;
   assign own_current = list_replay && match_valid && match_entry == source_entry;
-  assign source_victim = list_replay && victim_evict && victim_pending && victim_entry == source_entry;
+  assign source_victim = list_replay && victim_evict && victim_source;
 
   // A caching miss replayed from the list of its victim line evicts that line even though its own
   // line has an entry, once that entry has all its BIRsps and only replays its list. Joining that

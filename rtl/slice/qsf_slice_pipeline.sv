@@ -199,6 +199,8 @@ module qsf_slice_pipeline
   logic                             match_acks_clear;
   logic                             victim_pending;
   logic [TRACKER_INDEX_BITS-1:0]    victim_entry;
+  logic [TRACKER_DEPTH-1:0]         source_select;
+  logic                             victim_source;
   logic                             next_forward;
   logic                             next_dir_write;
   logic [2:0]                       next_way;
@@ -405,6 +407,11 @@ module qsf_slice_pipeline
   assign match_acks_clear = (check_match & acks_clear) != '0;
   assign victim_pending = victim_match != '0;
 
+  // The victim's entry against a replay's own entry, one-hot, so that the late CAM match passes
+  // one gate and an OR tree rather than the encoder and a compare.
+  assign source_select = TRACKER_DEPTH'(1) << check_stage.source_entry;
+  assign victim_source = (victim_match & source_select) != '0;
+
   qsf_slice_decide u_decide (
     .request_class  (check_stage.request_class),
     .requester      (check_stage.hdr[HDR_HOST_LSB +: HOST_BITS]),
@@ -419,6 +426,7 @@ module qsf_slice_pipeline
     .match_acks_clear(match_acks_clear),
     .victim_pending (victim_pending),
     .victim_entry   (victim_entry),
+    .victim_source  (victim_source),
     .free_available (free_available && (!overflow_waiting
                                         || (check_stage.replay && check_stage.source_overflow))),
     .free_entry     (free_entry),
