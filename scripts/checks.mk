@@ -164,6 +164,7 @@ $(TRACE)/reference/rtl/qsf_top.sv: $(TRACE_MENDS)
 	@rm -rf $(TRACE)/reference && mkdir -p $(TRACE)/reference
 	git archive $(TRACE_REF) rtl | tar -x -C $(TRACE)/reference
 	patch -d $(TRACE)/reference -p1 --quiet --no-backup-if-mismatch < $(TRACE_MENDS)
+	touch $@
 
 # $(call trace_bench,folder,rtl root)
 define trace_bench
