@@ -1103,13 +1103,12 @@ def snoop_credits(suite, lines):
     c.step()
 
 
-def replay_victim(suite, lines):
+def replay_victim(suite, lines, s):
     """Three reads of line A0 wait on A0's victim entry, and at their replay the oldest line A1 of
     the full set is their victim, whose own entry waits on host 9. The two BIRsps come a cycle
-    apart, so the slice replays both lists side by side and a read of A0 can reach A1's list while
+    apart, so slice s replays both lists side by side and a read of A0 can reach A1's list while
     A0's entry still holds the others. Every read must reach memory, and both entries must drain
     within the step."""
-    s = 2
     ways = [line(s, 468, lines.tag()) for _ in range(m.WAYS)]
     c = Case(suite, "replay_victim")
     c.hold(8)
@@ -1156,7 +1155,8 @@ def tracker(path):
     for way, distance in ((0, 10), (1, 15), (2, 11), (3, 14), (4, 13), (5, 10), (6, 15)):
         victim_age(suite, lines, way % m.SLICES, way, distance)
     snoop_credits(suite, lines)
-    replay_victim(suite, lines)
+    for s in (2, 0, 1, 3):
+        replay_victim(suite, lines, s)
     suite.write(GENERATOR)
     return suite
 
@@ -1242,16 +1242,17 @@ def meeting(suite, lines, s, name, sends, probe):
 
 
 # A Req head that meets RwD headers for its slice in every cycle waits for at most one of them at
-# dispatch. The reads below are sent 40 cycles into a stream of write-backs to slice 3 and must
+# dispatch. The reads below are sent 40 cycles into a stream of write-backs to one slice and must
 # reach memory within READ_BOUND cycles of being sent, the idle latency of 10 cycles, the slice's
 # six queued RwD headers that are older, and some margin.
 WRITE_BACKS = 240
 READ_BOUND = 24
 
 
-def write_back_stream(suite, lines):
-    """Reads of slices 3 and 0 sent while the hosts write back lines of slice 3 in every cycle."""
-    owned = [lines.fresh(3) for _ in range(WRITE_BACKS)]
+def write_back_stream(suite, lines, s):
+    """Reads of slice s and the next slice sent while the hosts write back lines of slice s in
+    every cycle."""
+    owned = [lines.fresh(s) for _ in range(WRITE_BACKS)]
     c = Case(suite, "rwd_stream")
     for k, a in enumerate(owned):
         c.read(k % m.HOSTS, a, "exclusive")
@@ -1260,9 +1261,9 @@ def write_back_stream(suite, lines):
     for k, a in enumerate(owned):
         c.write_back(k % m.HOSTS, a)
     c.wait(40)
-    c.read(1, lines.fresh(3), "uncached", deadline=40 + READ_BOUND)
+    c.read(1, lines.fresh(s), "uncached", deadline=40 + READ_BOUND)
     c.wait(1)
-    c.read(2, lines.fresh(0), "uncached", deadline=41 + READ_BOUND)
+    c.read(2, lines.fresh((s + 1) % m.SLICES), "uncached", deadline=41 + READ_BOUND)
     c.step()
 
 
@@ -1312,7 +1313,8 @@ def order(path):
         write = lambda c, a=a: c.uncached_write(10, a)
         meeting(suite, lines, s, name, (read, write) if read_first else (write, read), a)
 
-    write_back_stream(suite, lines)
+    for s in (3, 0, 1, 2):
+        write_back_stream(suite, lines, s)
     suite.write(GENERATOR)
     return suite
 
