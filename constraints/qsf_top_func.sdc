@@ -14,6 +14,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The slices' timing views give clock-to-output arcs at FF 20 to 27% longer than flat timing of the
+# slice's own netlist and parasitics (u_slice2 win_rel_host[2]: 168.5 ps in the view, 135.2 ps flat),
+# so hold from a slice into the spine read up to 46 ps better here than flat. The early derate of the
+# slice views covers that gap, so that hold repair at this level sees the crossings as they are.
+# Flat timing reads the slices' netlists and has no such view.
+set slice_views [get_lib_cells -quiet */qsf_slice]
+if {[llength $slice_views] > 0} {
+    set_timing_derate -early 0.68 -cell_delay $slice_views
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set host_outputs [get_ports {
