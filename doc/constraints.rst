@@ -219,7 +219,7 @@ Release 1.0 drew its split from an estimate made before any layout. ``constraint
 
 The estimate also gives the transition that a crossing's wire sees. A spine repeater (``BUFx4``) driving an 83 um segment of M5 leaves 43 ps at its output and 54 ps at the far end, which is what a slice input pin receives at SS. The spine's share of an output crossing was timed with the slice's own ``BUFx4`` at the pin, whose output has the same 42 ps. Both slice SDC files therefore hold every slice port except ``clk`` to a transition of 60 ps (``set_max_transition``), the 54 ps that the spine presents rounded up. The limit follows the repeaters and not the period, so it stays at 60 ps for 769 ps. At an output this keeps the slice's internal wire out of the spine's share, because the slice must drive its pin as fast as a spine repeater would. At an input, with the spine's ``BUFx4`` as the driving cell, it keeps a long wire inside the slice from the pin to a distant register, so that the slice's share does not depend on a slow edge that the spine's budget never allowed for. Before this limit, the routed slice had output transitions of up to 185 ps at SS (``mem_hdr[81]``, an ``INVx1`` driving 10 fF of wire inside the slice) and input transitions of up to 107 ps (``req_hdr[69]``, 24 fF of wire from the pin to a hold buffer), from a session in ``sta`` on the final netlist and SPEF of the first full pass (run record "Slice port transitions and the scan enable's slew").
 
-Hold is not split. Both minimum delays are 0, so the slice holds its own inputs against a spine that may change right at the mean clock edge, and promises only that its outputs do not change before it. The spine holds what it receives from the slices. The top's timing then checks both directions again with the slice's Liberty views. The slow and fast views of the slice must both come from the build, because at the top the slice is not derated as a typical-only macro.
+Hold is not split. Both minimum delays are 0, so the slice holds its own inputs against a spine that may change right at the mean clock edge, and promises only that its outputs do not change before it. The spine holds what it receives from the slices. The top's timing then checks both directions again with the slice's Liberty views. The slow and fast views of the slice must both come from the build, because at the top the slice is not derated as a typical-only macro. The fast view overstates the slice's clock-to-output arcs, though. On the mended release 2.0 slice the view gave 155 to 169 ps where flat timing of the slice's netlist and parasitics gave 20 to 27% less, so the top read hold from a slice into the spine 31 to 46 ps better than flat timing did (``u_slice2`` ``win_rel_host[2]`` into the spine's window register: +41.2 ps on the views, -4.8 ps flat). Both top modes therefore derate the slice views early by 0.68, 0.95 times 0.72,, which puts the four worst crossings 2 to 15 ps below their flat figures, and the top's hold repair then sees them. Flat timing loads no slice view, so the derate does not apply there.
 
 In shift, each slice port takes 4 ns from the outside, both ways, with 0 minimum. That covers the top's 2 ns port budget and up to 2 ns of top wiring and spine logic, and leaves the slice about 6 ns.
 
