@@ -292,6 +292,8 @@ At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_D
 
 The rolled-in RTL settled at 3,327 sites, since the last step (7 sites, 0.38 um) lay within the spread of the repair. The retimed RTL of the freeze (753cebd, with the queue heads, the decoded tracker entries and the syndrome ahead of the capture register) places 5% less cell area, 58.47% in 3,327 sites, so the outline was set again from it with the same calculation, which gave 3,230 sites (62.14% at placement). That width put the slice's last M5 strap 0.06 um from the pin edge, where the edge pins' routes shorted it, and it moved the mirrored east slices' pins off the top's M4 to M6 tracks. The slice therefore grows from release 1.0's width in steps of 0.432 um (8 sites, a whole number of M4 tracks), and takes 3,223 sites, 96 more than release 1.0: 174.042 um by 176.04 um, 30,638 um2, 62.44% at placement (``make all THREADS=8``; release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The last M5 strap stands 1.9 um and the last M6 strap 4.1 um off the pin edge, as in release 1.0's outline. The register files move with the pin edge by the same 5.184 um, to x 138.184 um, so they keep their distance from it. The directory channels take 0.432 um of the growth each (8.432 um), because with 8 um the router left one knot of the write data buses over the column nearest the spine. The top's M7 straps take the offset (4.48 + 5.184) modulo 10.8 = 9.664 um and keep their places against the slices' pin edges.
 
+The mends of the slice livelock and of the dispatch turn came after the outline was set. The mended slice places at 63.79% in the same outline (``make all THREADS=8`` at afcbaf5), outside the check's one point, and the calculation above gives 3,275 sites for it, 3,271 in the slice's steps of eight sites. The outline has not been set again, and the miss is an open item (run record *Release 2.0 mends and the second full pass*).
+
 Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8.432 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8.432) = 102.6 um of the width. The remaining 71.4 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.86 um from the pin edge (x 138.184 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
 Die outline and spine
