@@ -452,6 +452,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0
      - 305,433 final
      - 62.44% slice at placement
+   * - `mends-1300`_
+     - qsf_slice and qsf_top
+     - afcbaf5 (livelock and dispatch mends), top constraints of fe19231
+     - both levels to GDS and views at 769 ps; whole sign-off runs with --record, the top's after the slice's; project checks
+     - slice +14.1, top +28.0 at SS (sign-off); flat +18.53
+     - 0
+     - slice +9.6, top +10.0 at FF; flat +7.29
+     - slice 2 gcell edges, 1 track; top 0
+     - 0
+     - 312,645 final
+     - 63.79% slice at placement (miss)
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -480,3 +491,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _trial-1300: trial_1300.rst
 .. _slice-outline-1300: slice_outline_1300.rst
 .. _first-pass-1300: first_pass_1300.rst
+.. _mends-1300: mends_1300.rst
