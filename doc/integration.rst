@@ -187,7 +187,7 @@ The ports, their timing budgets, the clock, reset, scan ports, supplies and bump
 Release 2.0
 -----------
 
-Release 2.0 is the block of the DDR5-5200 device, at 1.3 GHz (769 ps), with release 1.1's function and ports. The device reads a new block, not an update of release 1.1's:
+Release 2.0 is the block of the DDR5-5200 device, at 1.3 GHz (769 ps), with release 1.1's ports and function and two mends, which the interface specification's History section gives: a request replayed from its victim's list evicts the victim past its own line's completed entry, and the spine's dispatch lets Req and RwD headers for one slice take turns. The device reads a new block, not an update of release 1.1's:
 
 * The outline is 408.132 x 382.050 um (155,927 um2). Each slice grew 5.184 um in width for a 62% start, so the spine, its pins and the clock trunk sit 5.18 um further east. The pins keep their edges, groups, layers and order (table above).
 * The bump array is generated for the new die (``flow/top/bumps.toml``), 64 ``VDD`` and 56 ``VSS`` bumps at the same 50 um pitch.
