@@ -299,4 +299,4 @@ Survivor 24 is in the dispatch module that the starvation mend changed, though n
 What else was run, and what was not
 ------------------------------------
 
-``make bench`` (13 runs), ``make bench-isolation`` with ``make check-isolation`` (18 runs), ``make bench-review`` (4 runs), ``make bench-patches``, ``make model-test``, ``make model``, ``make model-mutants``, ``make checks-fail`` and ``make check-port-trace`` passed on the merged RTL. The CI test command passed on clean clones of f999536 (24 minutes) and 3a618c9. ``make power-by-level`` and the timing and power report were not run for release 2.0. The DRC deck samples windows, and the SRAM macros stay black boxes with typical-only views. The outline was not set again for the mended slice.
+``make bench`` (13 runs), ``make bench-isolation`` with ``make check-isolation`` (18 runs), ``make bench-review`` (4 runs), ``make bench-patches``, ``make model-test``, ``make model``, ``make model-mutants``, ``make checks-fail`` and ``make check-port-trace`` passed on the merged RTL. The CI test command passed on clean clones of f999536 (24 minutes) and 3a618c9 (27 minutes). ``make power-by-level`` and the timing and power report were not run for release 2.0. The DRC deck samples windows, and the SRAM macros stay black boxes with typical-only views. The outline was not set again for the mended slice.
