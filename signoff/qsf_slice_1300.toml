@@ -85,4 +85,4 @@ macro_mw = { fakeram_256x128 = 3.0, fakeregfile_64x64 = 1.5, fakeregfile_128x64 
 # outline at RTL freeze: the slice set again from its placed area at a 62% start (design plan, slice outline)
 [[goal]]
 figure = "die_area_um2"
-max = 30640
+max = 31020

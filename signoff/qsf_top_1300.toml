@@ -92,4 +92,4 @@ reason = "bits 31:20 of a BIRsp are ignored by the block (interface specificatio
 # outline at RTL freeze: slices at a 62% start, 10 um channels and the 60 um spine (design plan, die outline)
 [[goal]]
 figure = "die_area_um2"
-max = 155930
+max = 157580

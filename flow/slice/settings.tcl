@@ -4,11 +4,11 @@
 set top qsf_slice
 set synth_effort medium
 
-# floorplan: 3223 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
+# floorplan: 3263 sites of 0.054 um by 652 rows of 0.27 um, die and core alike
 # The slice grows from release 1.0's 3127 sites in steps of 0.432 um (8
 # sites), so that the mirrored east slices' pins stay on the top's tracks and
 # the last M5 strap stays clear of the pin edge.
-set core_sites 3223
+set core_sites 3263
 set core_rows 652
 set target_utilization 62.0
 set utilization_tolerance 1.0
@@ -58,10 +58,10 @@ set directory_bank_y {90.048 2.016}
 set payload_master fakeregfile_64x64
 # The register files move with the pin edge, in steps of 0.432 um, which
 # keep their pins on the M4 tracks of release 1.0's places.
-set payload_location {138.184 146.016}
+set payload_location {140.344 146.016}
 set payload_orient MY
 set retry_master fakeregfile_128x64
-set retry_location {138.184 2.016}
+set retry_location {140.344 2.016}
 set retry_orient MY
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on M6

@@ -5,11 +5,11 @@ set top qsf_top
 set synth_effort medium
 set slice_master qsf_slice
 
-# floorplan: 7558 sites by 1415 rows; slices of 3223 sites by 652 rows at the
+# floorplan: 7638 sites by 1415 rows; slices of 3263 sites by 652 rows at the
 # corners, a spine of 1112 sites between them and 37-row strips at the edges
-set core_sites 7558
+set core_sites 7638
 set core_rows 1415
-set slice_sites 3223
+set slice_sites 3263
 set slice_rows 652
 set spine_sites 1112
 set strip_rows 37
@@ -62,14 +62,14 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 4.32
 set m6_offset 1.504
-# M7 straps stand 2.3 um or more from the slices' pin edges (x 174.042 and
-# 234.09), so that their via arrays down to M6 leave the edge pins room. The
+# M7 straps stand 2.3 um or more from the slices' pin edges (x 176.202 and
+# 236.25), so that their via arrays down to M6 leave the edge pins room. The
 # offset is (4.48 + slice width - 168.858) modulo the pitch, so the straps keep
 # release 1.0's places against the pin edges, the spine and the clock trunk.
 set m7_width 0.544
 set m7_spacing 4.856
 set m7_pitch 10.8
-set m7_offset 9.664
+set m7_offset 1.024
 set m8_width 1.6
 set m8_spacing 3.4
 set m8_pitch 10.0
