@@ -6,7 +6,7 @@ Quilcene-SF is delivered as one hardened block, ``qsf_top``, with its four direc
 Outline and pins
 ----------------
 
-The block is a rectangle of 408.132 x 382.050 um (release 1.0 and 1.1: 397.764 x 382.050 um), with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and carries its power grid on M5 to M9, so no layer over the block is free for the device's signals. Every signal pin is on the north or the south edge, within the spine's 60 um, and the east and west edges carry none. Each group alternates its bits between M5 and M7 along the edge. The pin positions below are the x coordinates of the first and last pin of each group, from the routed top of release 2.0's first full pass (f59d62c). Every group is 5.18 um east of its place in releases 1.0 and 1.1, with the spine, and in the same order.
+The block is a rectangle of 412.452 x 382.050 um (release 1.0 and 1.1: 397.764 x 382.050 um), with the spine running north to south through its middle and two slices on each side. It routes signals on M1 to M7 and carries its power grid on M5 to M9, so no layer over the block is free for the device's signals. Every signal pin is on the north or the south edge, within the spine's 60 um, and the east and west edges carry none. Each group alternates its bits between M5 and M7 along the edge. The pin positions below are the x coordinates of the first and last pin of each group, from the routed top of release 2.0 (the build of 87f7ef4). Every group is 7.34 um east of its place in releases 1.0 and 1.1, with the spine, and in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -18,29 +18,29 @@ The block is a rectangle of 408.132 x 382.050 um (release 1.0 and 1.1: 397.764 x
    * - north
      - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``, ``rst_n``
      - M5, M7
-     - 175.1 to 183.0
+     - 177.3 to 185.2
    * - north
      - ``host_birsp_*``, ``host_req_*``
      - M5, M7
-     - 183.6 to 203.0
+     - 185.8 to 205.1
    * - north
      - ``clk``
      - M7
-     - 204.0, the centre of the edge
+     - 206.2, the centre of the edge
    * - north
      - ``host_rwd_*``, ``host_uwr_credit``, ``host_bisnp_*``
      - M5, M7
-     - 205.1 to 233.0
+     - 207.3 to 235.2
    * - south
      - ``mem0_*`` (slices 0 and 1)
      - M5, M7
-     - 175.2 to 203.0
+     - 177.3 to 205.1
    * - south
      - ``mem1_*`` (slices 2 and 3)
      - M5, M7
-     - 205.2 to 231.9
+     - 207.3 to 234.1
 
-The abstract LEF gives every pin shape. It blocks M1 to M8 over the whole outline, and its supply pins are the M9 straps (24 for ``VDD`` and 23 for ``VSS``, 1.6 um wide, running north to south). M8 stays blocked because its straps are not pins, and a device wire there would short to them.
+The abstract LEF gives every pin shape. It blocks M1 to M8 over the whole outline, and its supply pins are the M9 straps (24 for ``VDD`` and 24 for ``VSS``, 1.6 um wide, running north to south). M8 stays blocked because its straps are not pins, and a device wire there would short to them.
 
 Transaction layer
 -----------------
@@ -137,7 +137,7 @@ The block is full scan, with 36 chains at its ports. Bits 8i to 8i+7 of ``scan_i
 Power
 -----
 
-The top's grid has rails on M1 and M2 and straps on M5, M6 and M7 outside the slices, M8 straps 1.6 um wide at a 10 um pitch across the whole die, and M9 straps 1.6 um wide in bands of three under each bump column. The slices' own grids end on M6, and the top joins them from M7. No bump pads are drawn, because the kit has no pad layer. The device must provide a bump array for each rail at a 50 um pitch in both directions, with pads of at least 16 um on the block's M9 straps, ``VDD`` starting at (22, 16) um from the block's lower left corner and ``VSS`` at (47, 41) um, which is 64 ``VDD`` and 49 ``VSS`` bumps over the block (``flow/top/bumps.csv``). The static IR figures count from feed points on the M9 straps under those pads, nine under each pad. With that array the block's drop is within its 3% budget on each rail, 2% in the top grid and 1% in a slice. A sparser array, or smaller pads, moves the figures outside what was signed off, and any drop in the device's supply above the pads is outside the block's budget.
+The top's grid has rails on M1 and M2 and straps on M5, M6 and M7 outside the slices, M8 straps 1.6 um wide at a 10 um pitch across the whole die, and M9 straps 1.6 um wide in bands of three under each bump column. The slices' own grids end on M6, and the top joins them from M7. No bump pads are drawn, because the kit has no pad layer. The device must provide a bump array for each rail at a 50 um pitch in both directions, with pads of at least 16 um on the block's M9 straps, ``VDD`` starting at (22, 16) um from the block's lower left corner and ``VSS`` at (47, 41) um, which is 64 ``VDD`` and 56 ``VSS`` bumps over the release 2.0 block (``flow/top/bumps.csv``). The static IR figures count from feed points on the M9 straps under those pads, nine under each pad. With that array the block's drop is within its 3% budget on each rail, 2.2% in the top grid and 0.8% in a slice at release 2.0 (2% and 1% in releases 1.0 and 1.1). A sparser array, or smaller pads, moves the figures outside what was signed off, and any drop in the device's supply above the pads is outside the block's budget.
 
 Hand-off views
 --------------
@@ -189,7 +189,7 @@ Release 2.0
 
 Release 2.0 is the block of the DDR5-5200 device, at 1.3 GHz (769 ps), with release 1.1's ports and function and two mends, which the interface specification's History section gives: a request replayed from its victim's list evicts the victim past its own line's completed entry, and the spine's dispatch lets Req and RwD headers for one slice take turns. The device reads a new block, not an update of release 1.1's:
 
-* The outline is 408.132 x 382.050 um (155,927 um2). Each slice grew 5.184 um in width for a 62% start, so the spine, its pins and the clock trunk sit 5.18 um further east. The pins keep their edges, groups, layers and order (table above).
+* The outline is 412.452 x 382.050 um (157,577 um2). Each slice grew 7.344 um in width for a 62% start, so the spine, its pins and the clock trunk sit 7.34 um further east. The pins keep their edges, groups, layers and order (table above).
 * The bump array is generated for the new die (``flow/top/bumps.toml``), 64 ``VDD`` and 56 ``VSS`` bumps at the same 50 um pitch.
 * ``clk`` runs at 769 ps. The port budgets are unchanged in absolute time: host inputs 300 ps, host outputs 320 ps, memory ports 450 ps, from the mean clock arrival at the block's port registers. The memory ready inputs therefore have less time inside the block than at 1.2 GHz (294 ps after the uncertainty).
 * The static IR drop budget of 3% per rail is split 2.2% for the top grid and 0.8% for a slice grid.

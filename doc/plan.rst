@@ -277,7 +277,7 @@ Release 2.0 (1.3 GHz, 769 ps) sets the width again from the area that placement 
 
 The floorplan check prints this width, in sites, beside the utilization of every placed slice ("outline for 62.0% at this cell area"). To set the outline again, at RTL freeze or after any change of the slice's logic: run ``make slice-place THREADS=4``, read that line, put its sites into ``core_sites`` of the slice settings, the register files' x at 133.0 um plus the growth over 168.858 um, and ``2 x sites + 1112`` and the slice's sites into the top settings; move the top's M7 straps by the growth modulo their 10.8 um pitch (the top settings give the rule); regenerate the bumps (``make bumps``); and place again until the utilization is within the check's one point. Repair at placement varies the area by about 40 um2 from one outline to the next (0.25 of a point), so one or two rounds settle it.
 
-At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_DEPTH`` 48), with the spare-cell islands below, the rounds of ``make slice-place THREADS=4`` gave these figures: the first at b23f7eb, the second on the flow of e0f7360 with 3,338 sites and the register files at x 144.394 um, the third at e0f7360 (the run record of the slice outline at 1.3 GHz holds the runs):
+At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_DEPTH`` 48), with the spare-cell islands below, the rounds of ``make slice-place`` gave these figures: the first at b23f7eb, the second on the flow of e0f7360 with 3,338 sites and the register files at x 144.394 um, the third at e0f7360, the frozen RTL's at 753cebd, and the mended RTL's at 87f7ef4 with eight threads (the run records of the slice outline at 1.3 GHz and of the mended slice's outline hold the runs):
 
 .. code-block:: text
 
@@ -289,21 +289,24 @@ At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_D
    frozen RTL, 3,327 sites               A =  9,461 um2                    58.47%   next: 3,230 sites
    frozen RTL, 3,230 sites               A =  9,482 um2                    62.14%
    frozen RTL, 3,223 sites               A =  9,486 um2                    62.44%   (channels of 8.432 um)
+   mended RTL, 3,223 sites               A =  9,691 um2                    63.79%   next: 3,271 sites
+   mended RTL, 3,271 sites               A =  9,635 um2                    61.57%   next: 3,263 sites
+   mended RTL, 3,263 sites               A =  9,667 um2                    62.08%
 
-The rolled-in RTL settled at 3,327 sites, since the last step (7 sites, 0.38 um) lay within the spread of the repair. The retimed RTL of the freeze (753cebd, with the queue heads, the decoded tracker entries and the syndrome ahead of the capture register) places 5% less cell area, 58.47% in 3,327 sites, so the outline was set again from it with the same calculation, which gave 3,230 sites (62.14% at placement). That width put the slice's last M5 strap 0.06 um from the pin edge, where the edge pins' routes shorted it, and it moved the mirrored east slices' pins off the top's M4 to M6 tracks. The slice therefore grows from release 1.0's width in steps of 0.432 um (8 sites, a whole number of M4 tracks), and takes 3,223 sites, 96 more than release 1.0: 174.042 um by 176.04 um, 30,638 um2, 62.44% at placement (``make all THREADS=8``; release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The last M5 strap stands 1.9 um and the last M6 strap 4.1 um off the pin edge, as in release 1.0's outline. The register files move with the pin edge by the same 5.184 um, to x 138.184 um, so they keep their distance from it. The directory channels take 0.432 um of the growth each (8.432 um), because with 8 um the router left one knot of the write data buses over the column nearest the spine. The top's M7 straps take the offset (4.48 + 5.184) modulo 10.8 = 9.664 um and keep their places against the slices' pin edges.
+The rolled-in RTL settled at 3,327 sites, since the last step (7 sites, 0.38 um) lay within the spread of the repair. The retimed RTL of the freeze (753cebd) placed 5% less cell area and gave 3,230 sites. That width put the slice's last M5 strap 0.06 um from the pin edge, where the edge pins' routes shorted it, and it moved the mirrored east slices' pins off the top's M4 to M6 tracks. The slice therefore grows from release 1.0's width in steps of 0.432 um (8 sites, a whole number of M4 tracks), which gave 3,223 sites for the frozen RTL.
 
-The mends of the slice livelock and of the dispatch turn came after the outline was set. The mended slice places at 63.79% in the same outline (``make all THREADS=8`` at afcbaf5), outside the check's one point, and the calculation above gives 3,275 sites for it, 3,271 in the slice's steps of eight sites. The outline has not been set again, and the miss is an open item (run record *Release 2.0 mends and the second full pass*).
+The mends of the slice livelock and of the dispatch turn add 32 um2 of cells at synthesis and more placement repair, and placed at 63.79% in that outline, so the outline was set again from the mended RTL with the same calculation. The first round (3,271 sites) placed at 61.57%, and the second gave the outline: 3,263 sites, 136 more than release 1.0, 176.202 um by 176.04 um, 31,019 um2, 62.08% at placement (release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The growth over the frozen outline is 2.16 um, one M5 pitch, so the last M5 strap stands 1.65 um off the pin edge, as it did there. The register files move with the pin edge by the same 7.344 um, to x 140.344 um, so they keep their distance from it. The directory channels take 0.432 um of the growth each (8.432 um), because with 8 um the router left one knot of the write data buses over the column nearest the spine. The top's M7 straps take the offset (4.48 + 7.344) modulo 10.8 = 1.024 um and keep their places against the slices' pin edges.
 
-Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8.432 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8.432) = 102.6 um of the width. The remaining 71.4 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.86 um from the pin edge (x 138.184 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
+Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8.432 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8.432) = 102.6 um of the width. The remaining 73.6 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.86 um from the pin edge (x 140.344 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
 Die outline and spine
 ~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   width    174.042 + 60.048 + 174.042        = 408.132 um   (7,558 sites)
+   width    176.202 + 60.048 + 176.202        = 412.452 um   (7,638 sites)
    height   10 + 176.04 + 10 + 176.04 + 10    = 382.05 um    (1,415 rows)
-   area     408.132 x 382.05                  = 155,927 um2
+   area     412.452 x 382.05                  = 157,577 um2
 
 Release 1.0's die was 397.764 um by 382.05 um (151,966 um2). The slices keep their corners, their 10 um channels and the 60 um spine between their pin edges, so the spine, its pins and the clock trunk move east with the west slices' growth and are otherwise as they were.
 
@@ -338,7 +341,7 @@ We plan for about 1,200 to leave room for the spine's smaller control signals. M
 Pins
 ~~~~
 
-The 468 pins of the north edge (the clock, reset, 393 host pins and 73 scan pins) sit over the spine on M5 and M7, each group in a span counted from the spine's west edge (x 174.042 um), in the same order as in release 1.0. Over 60 um, one pin on every third track gives 416 sites on M5 and 312 on M7, 728 in all. The clock enters at the centre of the north edge. The 131 pins of each memory port sit on the south edge, port 0 under the west half of the spine and port 1 under the east half, each in 30 um, where the same rule gives 364 sites.
+The 468 pins of the north edge (the clock, reset, 393 host pins and 73 scan pins) sit over the spine on M5 and M7, each group in a span counted from the spine's west edge (x 176.202 um), in the same order as in release 1.0. Over 60 um, one pin on every third track gives 416 sites on M5 and 312 on M7, 728 in all. The clock enters at the centre of the north edge. The 131 pins of each memory port sit on the south edge, port 0 under the west half of the spine and port 1 under the east half, each in 30 um, where the same rule gives 364 sites.
 
 Layers
 ~~~~~~
@@ -393,7 +396,7 @@ Clocking
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the centre of the north edge (x 209.682 um in the release 2.0 outline) and runs on M7 down the middle of the spine to the root at its centre, 191 um below the edge. From the root the H-tree branches on M7 north and south to the heights of the slice clock pins, then on M6 east and west to the pins. With the slices 10 um from the edges and from each other and the clock pin at mid-height, the pins are at 98.0 um and 284.1 um, and the root at 191.0 um.
+``clk`` enters at the centre of the north edge (x 206.226 um in the release 2.0 outline) and runs on M7 down the middle of the spine to the root at its centre, 191 um below the edge. From the root the H-tree branches on M7 north and south to the heights of the slice clock pins, then on M6 east and west to the pins. With the slices 10 um from the edges and from each other and the clock pin at mid-height, the pins are at 98.0 um and 284.1 um, and the root at 191.0 um.
 
 .. code-block:: text
 
