@@ -25,18 +25,18 @@ qsf_slice_1300,bench_load_end_ns,5906.7
 qsf_slice_1300,bench_load_start_ns,2215.5
 qsf_slice_1300,bench_req_to_mem_cycles,10
 qsf_slice_1300,bench_tracker_entries,48
-qsf_slice_1300,cell_area_um2,9623.84
-qsf_slice_1300,core_area_um2,26988
-qsf_slice_1300,die_area_um2,30638.4
+qsf_slice_1300,cell_area_um2,9572.83
+qsf_slice_1300,core_area_um2,27368.2
+qsf_slice_1300,die_area_um2,31018.6
 qsf_slice_1300,excepted_endpoints,0
 qsf_slice_1300,exceptions,2
-qsf_slice_1300,hold_slack_ns,0.009625
+qsf_slice_1300,hold_slack_ns,0.012112
 qsf_slice_1300,period_ns,0.769
-qsf_slice_1300,power_mw,97.0376
-qsf_slice_1300,setup_slack_ns,0.01411
+qsf_slice_1300,power_mw,96.6386
+qsf_slice_1300,setup_slack_ns,0.020029
 qsf_slice_1300,synth_cells,57124
 qsf_slice_1300,timed_endpoints,44134
-qsf_slice_1300,wire_length_um,696437
+qsf_slice_1300,wire_length_um,648456
 qsf_slice_eco,bench_bisnp_per_kcycle,97.5
 qsf_slice_eco,bench_idle_end_ns,9113
 qsf_slice_eco,bench_idle_start_ns,7447
@@ -86,19 +86,19 @@ qsf_top_1300,bench_load_start_ns,2215.5
 qsf_top_1300,bench_req_to_mem_cycles,10
 qsf_top_1300,bench_tracker_entries,48
 qsf_top_1300,bisnp_round_trip_use,0.975
-qsf_top_1300,cell_area_um2,5279.46
-qsf_top_1300,core_area_um2,155927
-qsf_top_1300,die_area_um2,155927
+qsf_top_1300,cell_area_um2,5294.23
+qsf_top_1300,core_area_um2,157577
+qsf_top_1300,die_area_um2,157577
 qsf_top_1300,excepted_endpoints,4
 qsf_top_1300,exceptions,6
-qsf_top_1300,hold_slack_ns,0.010003
+qsf_top_1300,hold_slack_ns,0.01332
 qsf_top_1300,max_delays_ns,0.769
 qsf_top_1300,period_ns,0.769
-qsf_top_1300,power_mw,399.979
-qsf_top_1300,setup_slack_ns,0.028005
-qsf_top_1300,synth_cells,25934
+qsf_top_1300,power_mw,398.956
+qsf_top_1300,setup_slack_ns,0.024597
+qsf_top_1300,synth_cells,25451
 qsf_top_1300,timed_endpoints,30604
-qsf_top_1300,wire_length_um,355211
+qsf_top_1300,wire_length_um,357968
 qsf_top_eco,bench_bisnp_per_kcycle,97.5
 qsf_top_eco,bench_idle_end_ns,9113
 qsf_top_eco,bench_idle_start_ns,7447
