@@ -463,6 +463,28 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0
      - 312,645 final
      - 63.79% slice at placement (miss)
+   * - `slice-outline-mended`_
+     - qsf_slice
+     - afcbaf5, outline of 3,271 sites
+     - placement (``make slice-place THREADS=8``)
+     - -226 after global placement, 0 after repair
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 9,635 um2 at placement
+     - 61.57% slice at placement
+   * - `slice-outline-mended`_
+     - qsf_slice and qsf_top
+     - afcbaf5, outline of 3,263 sites (87f7ef4)
+     - both levels to GDS and views at 769 ps; whole sign-off runs with --record, the top's after the slice's; project checks
+     - slice +20.0, top +24.6 at SS (sign-off); flat +16.13
+     - 0
+     - slice +12.1, top +13.3 at FF; flat +12.44
+     - slice 2 gcell edges, 1 track; top 0
+     - 0
+     - 310,483 final
+     - 62.08% slice at placement
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -492,3 +514,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _slice-outline-1300: slice_outline_1300.rst
 .. _first-pass-1300: first_pass_1300.rst
 .. _mends-1300: mends_1300.rst
+.. _slice-outline-mended: slice_outline_mended.rst
