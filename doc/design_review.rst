@@ -210,8 +210,8 @@ The design plan's section for release 2.0 (the 1.3 GHz grade of the DDR5-5200 de
    * - R19
      - The slice cannot start at 62% in release 1.0's outline. Its free core of 14,328 um2 allows 8,883 um2 of cells at 62%, and release 1.1's logic placed 10,303 um2 (71.91%). Without any repair buffer it would still be at 65%. Stating the figure instead of judging it was the ECO's exemption, and cutting ``TRACKER_DEPTH`` to about 36 would cut the snoop rate that the faster device needs.
      - serious
-     - The outline is derived again from a 62% start with ``TRACKER_DEPTH`` at 48, with the pins on the same edges and in the same order, and set again from the frozen RTL's placed area. The outline joins the sign-off goals at RTL freeze.
-     - the floorplan check on the new outline: 62.44% at placement in 3,223 sites and 10 um channels; ``die_area_um2`` goals of 30,640 um2 and 155,930 um2 in the sign-off configurations
+     - The outline is derived again from a 62% start with ``TRACKER_DEPTH`` at 48, with the pins on the same edges and in the same order, and set from the placed area of release 2.0's RTL with its two mends. The outline joins the sign-off goals.
+     - the floorplan check on the new outline: 62.08% at placement in 3,263 sites and 10 um channels; ``die_area_um2`` goals of 31,020 um2 and 157,580 um2 in the sign-off configurations
    * - R20
      - The held testbench leaves no answer to a mutant that survives in retimed logic. Release 1.1's first whole slice run caught 25 of 30 mutants against a bar of 26, with four survivors in new logic, and passed only after four bench cases were added.
      - serious

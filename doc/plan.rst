@@ -295,7 +295,7 @@ At release 2.0's RTL (release 1.1's logic rolled into the main line, ``TRACKER_D
 
 The rolled-in RTL settled at 3,327 sites, since the last step (7 sites, 0.38 um) lay within the spread of the repair. The retimed RTL of the freeze (753cebd) placed 5% less cell area and gave 3,230 sites. That width put the slice's last M5 strap 0.06 um from the pin edge, where the edge pins' routes shorted it, and it moved the mirrored east slices' pins off the top's M4 to M6 tracks. The slice therefore grows from release 1.0's width in steps of 0.432 um (8 sites, a whole number of M4 tracks), which gave 3,223 sites for the frozen RTL.
 
-The mends of the slice livelock and of the dispatch turn add 32 um2 of cells at synthesis and more placement repair, and placed at 63.79% in that outline, so the outline was set again from the mended RTL with the same calculation. The first round (3,271 sites) placed at 61.57%, and the second gave the outline: 3,263 sites, 136 more than release 1.0, 176.202 um by 176.04 um, 31,019 um2, 62.08% at placement (release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The growth over the frozen outline is 2.16 um, one M5 pitch, so the last M5 strap stands 1.65 um off the pin edge, as it did there. The register files move with the pin edge by the same 7.344 um, to x 140.344 um, so they keep their distance from it. The directory channels take 0.432 um of the growth each (8.432 um), because with 8 um the router left one knot of the write data buses over the column nearest the spine. The top's M7 straps take the offset (4.48 + 7.344) modulo 10.8 = 1.024 um and keep their places against the slices' pin edges.
+The outline is set from release 2.0's RTL with its two mends (the last three rounds above): 3,263 sites, 136 more than release 1.0, 176.202 um by 176.04 um, 31,019 um2, 62.08% at placement (release 1.0's slice: 168.858 um by 176.04 um, 29,726 um2). The growth over the frozen outline is 2.16 um, one M5 pitch, so the last M5 strap stands 1.65 um off the pin edge, as it did there. The register files move with the pin edge by the same 7.344 um, to x 140.344 um, so they keep their distance from it. The directory channels take 0.432 um of the growth each (8.432 um), because with 8 um the router left one knot of the write data buses over the column nearest the spine. The top's M7 straps take the offset (4.48 + 7.344) modulo 10.8 = 1.024 um and keep their places against the slices' pin edges.
 
 Inside the slice, data flows toward the spine. Each directory column has its pins toward the spine and an 8.432 um channel on its pin side that holds the column's capture flops and write drivers. The four columns with their channels take 2 + 4 x (16.72 + 8.432) = 102.6 um of the width. The remaining 73.6 um hold, in order toward the spine, SEC-DED and compare, victim selection and decision, the tracker CAM and the port registers. The two register files sit against the north and south edges at the ends of that region, beside the tracker, 35.86 um from the pin edge (x 140.344 um). Signal pins are on the spine-facing edge on M4 and M6, with the host-side groups in its north half and the memory group in its south half, so the spine's buses run straight. The clock pin is on M6 at mid-height (88.02 um), which the clock tree below relies on.
 
