@@ -169,7 +169,7 @@ Hand-off views
      - both levels
      - The block's constraints by mode, written in OpenSTA from the flow's constraints, with every port delay resolved against a reference register that OpenSTA clocks and nothing sourced
 
-Every top port is registered inside the block, so the Liberty arcs run through port registers only and no port path passes through an SRAM macro. The clock-to-output arcs of a view carry no derate, while its setup and hold checks carry the 5% derates of the constraints it was written from. The device must therefore apply its own 5% cell derate to the view, or it times the block's outputs about 26 ps fast at SS (``runs/handoff_views.rst``). The fast views also give clock-to-output arcs that are too long for hold. On the slice's fast view of release 2.0 they are 20 to 27% longer than flat timing of its netlist and parasitics, and the top derates the slice views early by 0.68 for that reason (constraints document, Slice ports). The top's own fast view is written the same way and was not compared with flat timing, so the device should check hold into the block's outputs flat, with the netlists and SPEF, or derate the view as the top does.
+Every top port is registered inside the block, so the Liberty arcs run through port registers only and no port path passes through an SRAM macro. The clock-to-output arcs of a view carry no derate, while its setup and hold checks carry the 5% derates of the constraints it was written from. The device must therefore apply its own 5% cell derate to the view, or it times the block's outputs about 26 ps fast at SS (``runs/handoff_views.rst``). The fast views also give clock-to-output arcs that are too long for hold. On the slice's fast view of release 2.0 they were 20 to 27% longer than flat timing of its netlist and parasitics in the second full pass (run record of the mends, not measured again on the third), and the top derates the slice views early by 0.68 for that reason (constraints document, Slice ports). The top's own fast view is written the same way and was not compared with flat timing, so the device should check hold into the block's outputs flat, with the netlists and SPEF, or derate the view as the top does.
 
 Release 1.1
 -----------

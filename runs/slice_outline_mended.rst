@@ -165,9 +165,9 @@ Project checks
      - slice 0.68%, top 2.08% on VSS, 2.74% together
      - 0.8%, 2.2% and 3%
 
-Every check passed, so ``make checks`` passes now where it ended with 2 on the utilization. ``make handoff-check`` read every hand-off view of both levels back and passed.
+Every check passed. ``make checks`` then ran whole on the same build, ended with 0 and gave the same figures, where it ended with 2 on the utilization in the second full pass. ``make handoff-check`` read every hand-off view of both levels back and passed.
 
 What else was run, and what was not
 ------------------------------------
 
-The RTL, the testbench and the constraints did not change, so the bench, isolation, review and model runs were not repeated outside the sign-off runs and CI. No ECO script or metal patch was written for release 2.0, so none stays behind from the earlier layout. ``make power-by-level`` and the timing and power report were not run for release 2.0. The DRC deck samples windows, and the SRAM macros stay black boxes with typical-only views.
+The CI test command passed from a clean clone of 2723411 (24 minutes), with the same flow figures at four threads and 62.08% at placement. The RTL, the testbench and the constraints did not change, so the bench, isolation, review and model runs were not repeated outside the sign-off runs and CI. No ECO script or metal patch was written for release 2.0, so none stays behind from the earlier layout. ``make power-by-level`` and the timing and power report were not run for release 2.0. The DRC deck samples windows, and the SRAM macros stay black boxes with typical-only views.
