@@ -165,7 +165,7 @@ Project checks
      - slice 0.68%, top 2.08% on VSS, 2.74% together
      - 0.8%, 2.2% and 3%
 
-Every check passed. ``make checks`` then ran whole on the same build, ended with 0 and gave the same figures, where it ended with 2 on the utilization in the second full pass. ``make handoff-check`` read every hand-off view of both levels back and passed.
+Every check passed. ``make checks`` then ran whole on the same build, ended with 0 and gave the same figures, where it ended with 2 on the utilization in the second full pass. ``make handoff-check`` read every hand-off view of both levels back and passed. ``make checks-fail`` showed each of the 13 check scripts rejecting its bad case.
 
 What else was run, and what was not
 ------------------------------------
