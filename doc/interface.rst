@@ -418,7 +418,7 @@ The victim of a full set is chosen by two flags and the age stamp. The flags are
 * own: the requester's held bit is set and the way's sharer bit of the requester is set;
 * clear: no sharer of the way is held.
 
-The victim is the way with the greatest key {own, clear, age distance}. The age distance is the way's age stamp counted modulo 16 back from the slice's allocation counter, which steps at every allocation. The new way records the counter's value before the step. The age distance uses the counter at edge 6, which does not yet count an allocation decided in the two cycles before. Among equal keys the lowest way wins. While no host is held, every way has the same flags, and the victim is the oldest line. The choice is, in order of preference:
+The victim is the way with the greatest key {own, clear, age distance}. The age distance is the way's age stamp counted modulo 16 back from the slice's allocation counter, which steps at every allocation. The new way records the counter as its decision is registered (edge 7), which does not yet count an allocation that leaves the decision register at that edge, so an allocation decided directly after another records the same stamp. The age distance uses the counter at edge 6, which does not yet count an allocation decided in the two cycles before. Among equal keys the lowest way wins. While no host is held, every way has the same flags, and the victim is the oldest line. The choice is, in order of preference:
 
 .. list-table::
    :header-rows: 1
