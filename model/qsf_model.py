@@ -311,9 +311,10 @@ class Slice:
     def victim(self, ways, requester):
         own_held = requester in self.held_mask
         chosen = []
-        # The specification does not say whether a new way records the counter before or after
-        # it steps. The two readings differ only where a way is a multiple of 16 allocations old,
-        # so a case that reaches such a choice is refused.
+        # The model counts every allocation in its stamp, but the block gives an allocation decided
+        # directly after another that one's stamp, and the model has no cycles to tell. A choice
+        # that a one-step shift of the counter would change is refused; a tie from two such
+        # stamps is not caught here.
         for shift in (0, 1):
             best = None
             best_key = None
