@@ -485,6 +485,17 @@ figures from the whole sign-off run, which times every corner and mode.
      - 0
      - 310,483 final
      - 62.08% slice at placement
+   * - `age-stamp-pair`_
+     - top, RTL
+     - afcbaf5
+     - one-off probe on the bench of the third pass's top sign-off (not kept as a test): fails against the model with a back-to-back pair, passes with the pair apart
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 .. _slice-first-synthesis: slice_first_synthesis.rst
 .. _slice-first-placement: slice_first_placement.rst
 .. _slice-wide-trial: slice_first_placement.rst
@@ -515,3 +526,4 @@ figures from the whole sign-off run, which times every corner and mode.
 .. _first-pass-1300: first_pass_1300.rst
 .. _mends-1300: mends_1300.rst
 .. _slice-outline-mended: slice_outline_mended.rst
+.. _age-stamp-pair: age_stamp_pair.rst
